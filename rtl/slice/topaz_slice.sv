@@ -1,6 +1,6 @@
 // Slice partition: fuse front end, four bank queues and the RMW back end.
 module topaz_slice #(
-  parameter int FUSE_ENTRIES = 16
+  parameter int FUSE_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
