@@ -1,0 +1,64 @@
+include = "signoff/topaz_dist.limits.toml"
+design = "designs/topaz_dist.json"
+patience = 2
+
+[files]
+synth = "build/flow/topaz_dist/results/asap7/topaz_dist/base/1_2_yosys.v"
+odb = "build/flow/topaz_dist/results/asap7/topaz_dist/base/6_final.odb"
+gds = "build/flow/topaz_dist/results/asap7/topaz_dist/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/topaz_dist/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/topaz_dist/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/topaz_dist/capture.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["upd_*"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["sl_*", "rb_*", "rst_n", "scan_*", "test_mode"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.70]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level has the same test ports, but the partition has no clock gate for test_mode to open, since its inferred gates take scan_en"
+
+# POWER
+[power]
+workload = "test=workload"
