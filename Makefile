@@ -1,0 +1,105 @@
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR = /tmp
+
+PARTITIONS = topaz_slice topaz_dist
+LEVELS = $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
+
+# The platform overwrites DONT_USE_CELLS, so it is set on the command line. DFFHQx4
+# has no scan twin, and with it barred every flop maps to DFFHQN, which becomes SDFH.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+work = $(CURDIR)/build/flow/$(1)
+results = $(call work,$(1))/results/asap7/$(1)/$(or $(FLOW_VARIANT),base)
+logs = $(call work,$(1))/logs/asap7/$(1)/$(or $(FLOW_VARIANT),base)
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call work,$(1)) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+
+.PHONY: all ci early synth place route final signoff model check-floorplan clean
+all: place
+
+# CONTINUOUS INTEGRATION
+# The bench and lock checks, the slice placed with its checks, and the early
+# constraint checks: on the placed slice, and on the distributor's netlist.
+ci: place-topaz_slice synth-topaz_dist
+	signoff run signoff/topaz_auc.toml --only lock,design,bench
+	$(MAKE) --no-print-directory early
+
+early: early-topaz_slice early-topaz_dist
+early-%:
+	signoff run signoff/$*.toml --early \
+	  $(firstword $(wildcard $(call results,$*)/3_place.odb) $(call results,$*)/1_2_yosys.v)
+
+# SRAM VIEW FOR THE FAST CORNER
+SRAM_FAST_LIB = build/flow/views/fakeregfile_64x64_fast.lib
+$(SRAM_FAST_LIB): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+	mkdir -p $(dir $@)
+	sed 's/^library *( *fakeregfile_64x64 *)/library(fakeregfile_64x64_fast)/' $< > $@
+	grep -q 'library(fakeregfile_64x64_fast)' $@
+
+# SYNTHESIS
+synth: $(addprefix synth-,$(PARTITIONS))
+synth-%: $(SRAM_FAST_LIB)
+	$(call orfs,$*) synth
+
+# FLOORPLAN AND PLACEMENT
+# place-LEVEL runs through global and detailed placement, then fails on an
+# unconstrained endpoint, an unmatched constraint, an illegal macro or an open supply.
+place: $(addprefix place-,$(PARTITIONS))
+place-%: $(SRAM_FAST_LIB)
+	$(call orfs,$*) place
+	$(MAKE) --no-print-directory check-place-$* check-floorplan-$*
+
+check-place-%: $(SRAM_FAST_LIB)
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place >/dev/null \
+	  || (tail -n 20 $(call logs,$*)/check_place.log; false)
+	@! grep -E "\[(WARNING|ERROR) STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(call logs,$*)/check_place.log \
+	  || (echo "check-place-$*: the SDC names objects that do not exist" && false)
+	@tail -n 3 $(call logs,$*)/check_place.log
+
+check-floorplan: $(addprefix check-floorplan-,$(PARTITIONS))
+check-floorplan-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan >/dev/null \
+	  || (tail -n 20 $(call logs,$*)/check_floorplan.log; false)
+	@tail -n 3 $(call logs,$*)/check_floorplan.log
+
+# PLACED REPORT: cells, Vt shares, worst paths and a trial global route
+report-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place >/dev/null \
+	  || (tail -n 20 $(call logs,$*)/report_place.log; false)
+	@grep -E 'FLW-0970|^(tns|wns)|GRT-0096|Total' $(call logs,$*)/report_place.log
+
+# CLOCK TREE, ROUTING AND GDS
+route: $(addprefix route-,$(PARTITIONS))
+route-%: $(SRAM_FAST_LIB)
+	$(call orfs,$*) route
+
+final: $(addprefix final-,$(LEVELS))
+final-%: $(SRAM_FAST_LIB)
+	$(call orfs,$*) finish
+
+# Timing views are written one corner a session: with both loaded, the fast view
+# takes the slow corner's clock-to-output and hides hold at the top.
+abstract-%: final-%
+	for corner in slow fast; do $(call orfs,$*) do-generate_abstract CORNERS=$$corner || exit 1; done
+
+# SIGN-OFF
+signoff: final
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+
+# LAYOUT PICTURE
+picture-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  OR_ARGS=-gui PICTURE=$(CURDIR)/runs/$*_placed.png
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf build/flow
+
+# TOP LEVEL
+# The top's targets come from its own flow directory, on the macros above.
+-include flow/topaz_auc/top.mk

@@ -1,0 +1,26 @@
+export DESIGN_NAME = topaz_dist
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES = $(COMMON_RTL) $(sort $(wildcard $(PROJECT_ROOT)/rtl/dist/*.sv))
+
+# FLOORPLAN
+export TARGET_UTILIZATION = 46
+export TARGET_ASPECT = 0.2045
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/topaz_dist/macros.tcl
+export SRAM_GAP = 8.64
+export PINS_NORTH = clk rst_n upd_* rb_*
+export PINS_SOUTH = sl_*
+export PINS_WEST = scan_* test_mode
+export PIN_CONSTRAINTS_TCL = $(PROJECT_ROOT)/flow/topaz_dist/pins.tcl
+
+# SCAN
+export SCAN_CHAINS = 4
+
+# SPARES
+# Revision B leaves the distributor alone, so its spares only hold the share of
+# instances, on a coarse grid over the dispatch and crossbar logic.
+export SPARE_REGIONS = u_dispatch.* u_xbar.*
+export SPARE_PITCH = 24.0
+
+# LAYOUT PICTURE
+export PICTURE_GROUPS = u_fifo.* u_dispatch.* u_xbar.* u_regs.*

@@ -1,0 +1,28 @@
+export DESIGN_NAME = topaz_slice
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES = $(COMMON_RTL) $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
+ifneq ($(FUSE_ENTRIES),)
+export VERILOG_TOP_PARAMS = FUSE_ENTRIES $(FUSE_ENTRIES)
+endif
+
+# FLOORPLAN
+export TARGET_UTILIZATION = 52
+export TARGET_ASPECT = 1.571
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/topaz_slice/macros.tcl
+export PINS_NORTH = clk rst_n in_* cpl_count* rb_*
+export PINS_SOUTH = bk_*
+export PINS_WEST = scan_* test_mode
+
+# SCAN
+export SCAN_CHAINS = 4
+
+# SPARES
+# Revision B draws on spares in the fuse buffer, the arbiter and the ALU, where
+# every kind must lie within SPARE_REACH um of any point.
+export SPARE_REGIONS = u_front.u_fuse.* u_arbiter.* u_alu.*
+export SPARE_REACH = 15.0
+
+# LAYOUT PICTURE
+export PICTURE_GROUPS = u_front.u_input.* u_front.u_fuse.* u_front.u_evict.* g_queue* \
+  u_arbiter.* u_inflight.* u_alu.*

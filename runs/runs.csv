@@ -1,0 +1,14 @@
+run,level,rtl,stage reached,setup WNS ps (slow),setup TNS ps (slow),hold WNS ps (fast),route overflow,DRC,cells at that stage,cell area um2,placed utilization %,SLVT %,wall time min,record
+stand-in,topaz_slice,scratch stand-in with the real ports,detailed placement,not kept,not kept,not kept,not run,not run,about 9300,not kept,28.6,not kept,4.2,flow_bringup.rst
+fuse8,topaz_slice,first landing with FUSE_ENTRIES=8,synthesis,,,,,,28368,5053,,17.7,0.8,fuse_entries.rst
+fuse12,topaz_slice,first landing with FUSE_ENTRIES=12,synthesis,,,,,,30952,5412,,17.4,1.0,fuse_entries.rst
+fuse16,topaz_slice,first landing with FUSE_ENTRIES=16,synthesis,,,,,,33731,5782,,18.5,1.2,fuse_entries.rst
+fuse20,topaz_slice,first landing with FUSE_ENTRIES=20,synthesis,,,,,,36578,6200,,19.9,1.2,fuse_entries.rst
+slice-A,topaz_slice,first landing (FUSE_ENTRIES=16),detailed placement,-29.0,-494,-9.8,0 (trial),not run,34948,5560,53.7,11.9,11.3,slice_first_place.rst
+slice-B,topaz_slice,later back end (FUSE_ENTRIES=16),detailed placement,-14.0,-40,not measured,not measured,not run,not measured,not measured,53.5,not measured,8.6,slice_first_place.rst
+slice-C,topaz_slice,FUSE_ENTRIES=8,detailed placement,-18.0,-92,-9.5,0 (trial),not run,29804,4826,53.4,11.0,7.6,slice_first_place.rst
+dist-1,topaz_dist,first landing,detailed placement,-14.0,-14,-10.0,30731 (trial),not run,16287,2692,48.3,5.8,8.5,dist_first_place.rst
+dist-2,topaz_dist,first landing,detailed placement (trial: SRAM pairs at both ends),46.5,0,-12.6,0 (trial),not run,15571,2624,47.6,6.0,4.0 from pin placement,dist_split_sram.rst
+dist-3,topaz_dist,first landing,detailed placement (SRAMs at both ends facing the crossbar),55.5,0,-12.7,5 (trial),not run,15698,2637,47.8,6.0,4.0 from macro placement,dist_split_sram.rst
+slice-D,topaz_slice,front-end update (FUSE_ENTRIES=8),detailed placement,35.4,0,-9.8,0 (trial),not run,29573,4796,53.2,10.1,about 6,slice_first_place.rst
+slice-tree,topaz_slice,front-end update (FUSE_ENTRIES=8),clock tree (failed in hold repair: RSZ-0060),3.6 after repair,not kept,-41.7 (6245 endpoints),not run,not run,29056 synthesized,not kept,not kept,15.8 (synthesis),8.5,slice_cts_trial.rst
