@@ -6,11 +6,10 @@ set dbu [$block getDbUnitsPerMicron]
 set vt $::env(PRIMARY_VT_TAG)
 
 # SPARE MIX
-# One cluster of each kind on every grid point. The tie-low cell holds the inputs
-# of its cluster, and the spare flops hang on the clock root and the scan enable.
-set mix [list \
-  NAND2x1 2 NOR2x1 2 INVx1 2 BUFx2 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 \
-  SDFHx1 2 TIEHIx1 1 TIELOx1 1]
+# One cluster on every grid point, of the level's SPARE_MIX (kind and count). The
+# tie-low cell holds the inputs of its cluster, and the spare flops hang on the clock
+# root and the scan enable.
+set mix $::env(SPARE_MIX)
 set per_cluster 0
 foreach {kind count} $mix {
   incr per_cluster $count

@@ -23,6 +23,12 @@ export SCAN_CHAINS = 4
 export SPARE_REGIONS = u_front.u_fuse.* u_arbiter.* u_alu.*
 export SPARE_REACH = 15.0
 
+# The mix is sized from the revision B trial synthesis with a margin of 1.5 to 3
+# on each kind (run record: revision B trial), so it takes 5% of the instances.
+export SPARE_MIX = NAND2x1 6 NOR2x1 4 OAI21x1 3 INVx1 3 SDFHx1 3 AOI21x1 1 AOI22x1 1 \
+  XOR2x1 1 XNOR2x1 1 BUFx2 1 TIEHIx1 1 TIELOx1 1
+export SPARE_FRACTION = 0.05
+
 # LAYOUT PICTURE
 export PICTURE_GROUPS = u_front.u_input.* u_front.u_fuse.* u_front.u_evict.* g_queue* \
   u_arbiter.* u_inflight.* u_alu.*
