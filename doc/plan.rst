@@ -63,9 +63,9 @@ Address mapping
 For a fixed ``addr[29:7]`` the bank is ``addr[6:3]`` XOR a constant, so the
 mapping is one to one in every row and column, and ``addr[6:3]`` can be
 recovered from ``{bank, row, col}``. Column and row strides both spread over
-the 16 banks (Topaz-AUC design review, R4). A column is named by the 25-bit key
+the 16 banks (Topaz-AUC design review, R4). A column is named by the 27-bit key
 ``{bank, row, col}`` wherever columns are compared. Inside a slice the key is
-the 2-bit bank in the slice with the row and column.
+25 bits, the 2-bit bank in the slice with the row and column.
 
 Ordering
 ~~~~~~~~
