@@ -5,6 +5,8 @@ patience = 3
 [vars]
 dist = "build/flow/topaz_dist/results/asap7/topaz_dist/base"
 slice = "build/flow/topaz_slice/results/asap7/topaz_slice/base"
+dist_views = "build/flow/views/topaz_dist"
+slice_views = "build/flow/views/topaz_slice"
 
 [files]
 synth = "build/flow/topaz_auc/results/asap7/topaz_auc/base/1_2_yosys.v"
@@ -72,15 +74,15 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "topaz_dist"
-lef = "$dist/topaz_dist.lef"
+lef = "$dist_views/topaz_dist.lef"
 gds = "$dist/6_final.gds"
-lib = { slow = "$dist/topaz_dist_slow.lib", typical = "$dist/topaz_dist_typ.lib", fast = "$dist/topaz_dist_fast.lib" }
+lib = { slow = "$dist_views/topaz_dist_slow.lib", typical = "$dist_views/topaz_dist_typ.lib", fast = "$dist_views/topaz_dist_fast.lib" }
 
 [[macro]]
 name = "topaz_slice"
-lef = "$slice/topaz_slice.lef"
+lef = "$slice_views/topaz_slice.lef"
 gds = "$slice/6_final.gds"
-lib = { slow = "$slice/topaz_slice_slow.lib", typical = "$slice/topaz_slice_typ.lib", fast = "$slice/topaz_slice_fast.lib" }
+lib = { slow = "$slice_views/topaz_slice_slow.lib", typical = "$slice_views/topaz_slice_typ.lib", fast = "$slice_views/topaz_slice_fast.lib" }
 
 # SCAN
 [[inserted]]

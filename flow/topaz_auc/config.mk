@@ -1,0 +1,54 @@
+export DESIGN_NAME = topaz_auc
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+TOP_DIR = $(PROJECT_ROOT)/flow/topaz_auc
+
+# SOURCES
+# The partitions are hardened blocks: their RTL is read for the port lists only.
+export VERILOG_FILES = $(COMMON_RTL) $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/dist/*.sv)) $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
+export SYNTH_BLACKBOXES = topaz_dist topaz_slice
+export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/synth_blackboxes.tcl
+
+# PARTITION VIEWS
+# Abstracts of the placed partitions, one Liberty file a corner, written by
+# abstract-place-topaz_slice and abstract-place-topaz_dist.
+export VIEWS_DIR ?= $(PROJECT_ROOT)/build/flow/views
+PARTITIONS = topaz_dist topaz_slice
+export ADDITIONAL_LEFS += $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition).lef)
+export SLOW_LIB_FILES += $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition)_slow.lib)
+export FAST_LIB_FILES += $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition)_fast.lib)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/partitions.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/post_macro_place.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export EDGE_STRIP = 6.0
+export CHANNEL = 10.0
+export PASS_STAGE_WIDTH = 8.0
+export MAX_ROUTING_LAYER = M7
+export PIN_LAYERS = $(IO_PLACER_H) $(IO_PLACER_V)
+
+# PLACEMENT
+# Every port is placed after the partitions in POST_MACRO_PLACE_TCL, so the pin
+# placer has nothing left to do.
+export PRE_IO_PLACEMENT_TCL =
+export PLACE_DENSITY = 0.50
+# The detailed placement optimizer ignores regions and moved stage flops out of
+# theirs, so the top is legalized without it.
+export ENABLE_DPO = 0
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_detail_place.tcl
+
+# SCAN
+export SCAN_CHAINS = 4
+export SYNC_FIRST_STAGE = u_*_reset_sync.stage1*
+
+# SPARES
+# The top's spares only hold the share of instances, so they stand on a coarse
+# grid over the regions of the top's own logic.
+export SPARE_REGIONS = u_axil_slave.* u_reg_file.* u_rb_bridge.* u_cpl_adder.* u_pt_stage1.* u_pt_stage2.*
+export SPARE_PITCH = 24.0
+
+# LAYOUT PICTURE
+# Stages, register block and completions, then port buffers and repeaters.
+export PICTURE_GROUPS = u_pt_stage1.* u_pt_stage2.* u_axil_slave.* u_rb_bridge.* u_cpl_adder.* *put* place*

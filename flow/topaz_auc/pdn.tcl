@@ -1,0 +1,28 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails and M5 straps as in the partitions for the top's own cells. M6 and M7
+# run over the whole die, partitions included, and the M7 straps are the top's
+# supply pins. M8 and M9 stay empty.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default V6 arrays break the via spacing rule, so the cuts get an explicit pitch.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+
+# PARTITION SUPPLY PINS
+# The partitions' supply pins are their M5 straps. The top's M6 straps cross
+# them and land on them with V5 vias.
+define_pdn_grid -name partitions -macro -cells {topaz_slice topaz_dist} -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M5 M6}

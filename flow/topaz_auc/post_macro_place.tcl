@@ -1,0 +1,2 @@
+source $::env(DESIGN_DIR)/pins.tcl
+source $::env(DESIGN_DIR)/regions.tcl

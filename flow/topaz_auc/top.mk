@@ -1,0 +1,53 @@
+# PARTITION ABSTRACTS
+# LEF and one Liberty view a corner from a partition's placed database, for the
+# top's floorplan and placement before the partitions are routed. Each corner
+# runs in its own openroad session, from the partition's SDC with clk left
+# undriven. Logs go under the views, so the partition's own build is only read.
+VIEWS = $(CURDIR)/build/flow/views
+VIEW_CORNERS = slow typ fast
+view_args = ABSTRACT_STAGE=3_place VIEW_DIR=$(VIEWS)/$(1) VIEW_SDC=$(VIEWS)/$(1)/func_view.sdc \
+  VIEW_CORNERS='$(VIEW_CORNERS)' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB)' LOG_DIR=$(VIEWS)/$(1)/logs
+
+.PHONY: abstract-place-topaz_slice abstract-place-topaz_dist
+abstract-place-topaz_slice abstract-place-topaz_dist: abstract-place-%: $(SRAM_FAST_LIB)
+	@test -s $(call results,$*)/3_place.odb || (echo "abstract-place-$*: no placed database" && false)
+	mkdir -p $(VIEWS)/$*/logs
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' constraints/$*/func.sdc \
+	  > $(VIEWS)/$*/func_view.sdc
+	@grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $(VIEWS)/$*/func_view.sdc \
+	  || (echo "abstract-place-$*: the SDC's driving cell command was not found" && false)
+	for corner in $(VIEW_CORNERS); do \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner $(call view_args,$*) >/dev/null \
+	    || { tail -n 20 $(VIEWS)/$*/logs/abstract_$$corner.log; exit 1; }; \
+	  grep FLW-0981 $(VIEWS)/$*/logs/abstract_$$corner.log; \
+	done
+
+# TOP LEVEL
+# The top needs both partitions' views. It is synthesized with the partitions
+# as black boxes and placed with them as fixed blocks.
+TOP_VIEWS = $(foreach partition,topaz_dist topaz_slice,$(VIEWS)/$(partition)/$(partition).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(partition)/$(partition)_$(corner).lib))
+
+.PHONY: top-views synth-topaz_auc place-topaz_auc check-place-topaz_auc
+top-views:
+	@for view in $(TOP_VIEWS); do \
+	  test -s $$view || { echo "missing partition view $$view"; exit 1; }; \
+	done
+
+synth-topaz_auc: $(SRAM_FAST_LIB) top-views
+	$(call orfs,topaz_auc) synth
+
+place-topaz_auc: $(SRAM_FAST_LIB) top-views
+	$(call orfs,topaz_auc) place
+	$(MAKE) --no-print-directory check-place-topaz_auc
+
+check-place-topaz_auc: $(SRAM_FAST_LIB)
+	$(call orfs,topaz_auc) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place >/dev/null \
+	  || (tail -n 20 $(call logs,topaz_auc)/check_place.log; false)
+	@! grep -E "\[(WARNING|ERROR) STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(call logs,topaz_auc)/check_place.log \
+	  || (echo "check-place-topaz_auc: the SDC names objects that do not exist" && false)
+	$(call orfs,topaz_auc) run RUN_SCRIPT=$(CURDIR)/flow/topaz_auc/check_top.tcl RUN_LOG_NAME_STEM=check_top >/dev/null \
+	  || (tail -n 20 $(call logs,topaz_auc)/check_top.log; false)
+	@tail -n 3 $(call logs,topaz_auc)/check_place.log
+	@tail -n 2 $(call logs,topaz_auc)/check_top.log
