@@ -20,13 +20,28 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 all: place
 
 # CONTINUOUS INTEGRATION
-# The bench and lock checks, the slice placed with its checks, and the early
-# constraint checks: on the placed slice, and on the distributor's netlist.
-ci: place-topaz_slice synth-topaz_dist
-	signoff run signoff/topaz_auc.toml --only lock,design,bench
+# The function checks (lock, design, bench, coverage and mutants) run beside the two
+# partition placements, each with its own threads: 3 for sign-off, 8 for the slice
+# and 4 for the distributor. The top is then synthesized on the partitions' placed
+# abstracts, and the early constraint checks run on every level.
+CI = build/ci
+ci:
+	rm -rf $(CI) && mkdir -p $(CI)
+	$(MAKE) --no-print-directory $(SRAM_FAST_LIB)
+	{ signoff run signoff/topaz_auc.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI)/function \
+	    > $(CI)/function.log 2>&1; echo $$? > $(CI)/function.rc; } & \
+	{ $(MAKE) --no-print-directory place-topaz_dist NUM_CORES=4 > $(CI)/place_dist.log 2>&1; \
+	    echo $$? > $(CI)/place_dist.rc; } & \
+	$(MAKE) --no-print-directory place-topaz_slice NUM_CORES=8 > $(CI)/place_slice.log 2>&1; \
+	  echo $$? > $(CI)/place_slice.rc; wait
+	for step in function place_dist place_slice; do \
+	  tail -n 12 $(CI)/$$step.log; \
+	  test "$$(cat $(CI)/$$step.rc)" = 0 || { echo "ci: $$step failed"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory abstract-place-topaz_slice abstract-place-topaz_dist synth-topaz_auc NUM_CORES=8
 	$(MAKE) --no-print-directory early
 
-early: early-topaz_slice early-topaz_dist
+early: early-topaz_slice early-topaz_dist early-topaz_auc
 early-%:
 	signoff run signoff/$*.toml --early \
 	  $(firstword $(wildcard $(call results,$*)/3_place.odb) $(call results,$*)/1_2_yosys.v)
