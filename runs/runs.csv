@@ -12,3 +12,6 @@ dist-2,topaz_dist,first landing,detailed placement (trial: SRAM pairs at both en
 dist-3,topaz_dist,first landing,detailed placement (SRAMs at both ends facing the crossbar),55.5,0,-12.7,5 (trial),not run,15698,2637,47.8,6.0,4.0 from macro placement,dist_split_sram.rst
 slice-D,topaz_slice,front-end update (FUSE_ENTRIES=8),detailed placement,35.4,0,-9.8,0 (trial),not run,29573,4796,53.2,10.1,about 6,slice_first_place.rst
 slice-tree,topaz_slice,front-end update (FUSE_ENTRIES=8),clock tree (failed in hold repair: RSZ-0060),3.6 after repair,not kept,-41.7 (6245 endpoints),not run,not run,29056 synthesized,not kept,not kept,15.8 (synthesis),8.5,slice_cts_trial.rst
+ci-slice,topaz_slice,commit cbecc2a (FUSE_ENTRIES=8) with the revision B spare mix,detailed placement,14.3,0,not measured,not run,not run,29064 instances,4742 (synthesized),54.0,not measured,about 9 (make ci),ci_first_run.rst
+ci-dist,topaz_dist,commit cbecc2a,detailed placement,55.5,0,not measured,not run,not run,15224 instances,2509 (synthesized),47.8,not measured,about 9 (make ci),ci_first_run.rst
+top-6,topaz_auc,partition abstracts of slice-D and dist-3,detailed placement,-0.9,-1.4,-9 (no tree),0 (trial),not run,10211,1305,5.4 of free core,2.1,5.9,top_first_place.rst

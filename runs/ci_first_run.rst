@@ -1,0 +1,30 @@
+First CI run from a clean checkout
+==================================
+
+``.ci/run`` was run on a fresh clone of commit ``cbecc2a`` with an empty home
+folder and no build folder, the way CI runs it. It took 11 min 54 s of wall
+time (47 min of CPU) and passed.
+
+=========================== =========================================================
+step                        result
+=========================== =========================================================
+lock, design, bench         design 14 of 14, bench 15 of 15 (12 runs)
+coverage                    3 of 3 items (100% of lines and branches)
+mutants                     2 of 2 items (565 s with the placements beside it)
+slice placement and checks  WNS +14.3 ps, TNS 0 (slow corner, ideal clocks), 54.0%
+                            placed, spares 5.18%, 4 chains of 1,697 to 1,698 flops
+distributor placement       WNS +55.5 ps, TNS 0, 47.8% placed, spares 3.03%,
+                            4 chains of 1,018 to 1,019 flops
+early runs                  slice, distributor and top: lock, taps, sdc, constrained
+                            and exceptions pass (SIGNOFF PARTIAL)
+=========================== =========================================================
+
+The bench printed ``rmw_per_kcycle`` 4000 against the goal of 3,960.
+
+The lock check printed N/A in this run, because the clone had no locked
+limits beside it to compare. The slice's WNS differs from run slice-D (+35.4 ps)
+because of the larger spare mix, and from the 6-thread trial of that mix
+(-26.6 ps), because placement depends on the thread count.
+
+The top was only synthesized in this run. Its placement is in the run record
+"First placement of the top".
