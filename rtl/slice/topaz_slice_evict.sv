@@ -4,11 +4,10 @@ module topaz_slice_evict #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic [FUSE_ENTRIES-1:0]       entry_valid,
-  input  logic [FUSE_ENTRIES-1:0][1:0]  entry_bank,
   input  logic [FUSE_ENTRIES-1:0][63:0] entry_word,
-  input  logic [FUSE_ENTRIES-1:0]       alloc_older,
-  input  logic [FUSE_ENTRIES-1:0]       alloc_younger,
+  input  logic [1:0]                    alloc_valid,   // port 1 is the younger new entry
+  input  logic [1:0][FUSE_ENTRIES-1:0]  alloc_entry,
+  input  logic [1:0][1:0]               alloc_bank,
   input  logic                          idle,
   input  logic                          crowded,
   input  logic [7:0]                    cfg_max_age,
@@ -19,50 +18,27 @@ module topaz_slice_evict #(
   output logic [255:0]                  evict_word
 );
 
-  localparam int PAIRS = FUSE_ENTRIES * (FUSE_ENTRIES - 1) / 2;
-
-  function automatic int pair_index(input int low, input int high);
-    pair_index = low * FUSE_ENTRIES - low * (low + 1) / 2 + high - low - 1;
-  endfunction
-
-  // AGE ORDER
-  logic [PAIRS-1:0]                         order_q;   // set when the lower entry is the older one
-  logic [FUSE_ENTRIES-1:0][FUSE_ENTRIES-1:0] older;    // [j][i] set when j is older than i
-
-  for (genvar i = 0; i < FUSE_ENTRIES; i++) begin : g_order_row
-    for (genvar j = i + 1; j < FUSE_ENTRIES; j++) begin : g_order_column
-      always_ff @(posedge clk) begin
-        if (alloc_younger[j]) begin
-          order_q[pair_index(i, j)] <= 1'b1;
-        end else if (alloc_younger[i]) begin
-          order_q[pair_index(i, j)] <= 1'b0;
-        end else if (alloc_older[j]) begin
-          order_q[pair_index(i, j)] <= 1'b1;
-        end else if (alloc_older[i]) begin
-          order_q[pair_index(i, j)] <= 1'b0;
-        end
-      end
-
-      assign older[i][j] = order_q[pair_index(i, j)];
-      assign older[j][i] = !order_q[pair_index(i, j)];
-    end
-    assign older[i][i] = 1'b0;
-  end
+  localparam int INDEX_BITS = $clog2(FUSE_ENTRIES);
+  localparam int COUNT_BITS = $clog2(FUSE_ENTRIES + 1);
 
   // AGE
+  // The compare with the maximum age is registered to keep it out of the plan.
   logic [FUSE_ENTRIES-1:0][7:0] age_q;
+  logic [FUSE_ENTRIES-1:0][7:0] next_age;
   logic [FUSE_ENTRIES-1:0]      expired;
 
   for (genvar i = 0; i < FUSE_ENTRIES; i++) begin : g_age
+    assign next_age[i] = (age_q[i] == 8'hff) ? age_q[i] : age_q[i] + 1'b1;
+
     always_ff @(posedge clk) begin
-      if (alloc_older[i] || alloc_younger[i]) begin
+      if (alloc_entry[0][i] || alloc_entry[1][i]) begin
         age_q[i] <= '0;
-      end else if (age_q[i] != 8'hff) begin
-        age_q[i] <= age_q[i] + 1'b1;
+        expired[i] <= (cfg_max_age == '0);
+      end else begin
+        age_q[i] <= next_age[i];
+        expired[i] <= (next_age[i] >= cfg_max_age);
       end
     end
-
-    assign expired[i] = (age_q[i] >= cfg_max_age);
   end
 
   // LEAVING NOW
@@ -70,6 +46,7 @@ module topaz_slice_evict #(
   logic [1:0][3:0]              slot_bank;    // one-hot, zero for an empty slot
   logic [1:0][FUSE_ENTRIES-1:0] slot_entry;
   logic [1:0]                   slot_ready;
+  logic [3:0]                   leaving_bank;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -79,55 +56,119 @@ module topaz_slice_evict #(
 
   assign evict_now = (slot_entry[0] & {FUSE_ENTRIES{slot_ready[0]}}) | (slot_entry[1] & {FUSE_ENTRIES{slot_ready[1]}});
   assign evict_count = 2'(slot_ready[0]) + 2'(slot_ready[1]);
+  assign leaving_bank = (slot_bank[0] | slot_bank[1]) & evict_ready;
+
+  // BANK ORDER
+  // The entries of a bank form a list from oldest to youngest. Eviction only
+  // ever takes the head, so head, second and tail registers and one link per
+  // entry keep the order, and the plan below needs no age compare.
+  logic [3:0][COUNT_BITS-1:0]               bank_count;
+  logic [3:0][FUSE_ENTRIES-1:0]             head;      // one-hot
+  logic [3:0][FUSE_ENTRIES-1:0]             second;    // one-hot
+  logic [3:0][INDEX_BITS-1:0]               tail;
+  logic [FUSE_ENTRIES-1:0][INDEX_BITS-1:0]  link;      // next younger entry of the bank
+
+  logic [1:0][INDEX_BITS-1:0]   alloc_index;
+  logic                         alloc_same_bank;
+  logic [3:0][COUNT_BITS-1:0]   remaining;      // entries that stay after this cycle
+  logic [3:0]                   new0_here;
+  logic [3:0]                   new1_here;
+  logic [3:0]                   new_here;
+  logic [3:0]                   new_pair_here;
+  logic [3:0][FUSE_ENTRIES-1:0] new_first;
+  logic [3:0][INDEX_BITS-1:0]   third_index;
+  logic [3:0][FUSE_ENTRIES-1:0] third;
+
+  for (genvar p = 0; p < 2; p++) begin : g_alloc_index
+    always_comb begin
+      alloc_index[p] = '0;
+      for (int i = 0; i < FUSE_ENTRIES; i++) begin
+        alloc_index[p] = alloc_index[p] | (INDEX_BITS'(i) & {INDEX_BITS{alloc_entry[p][i]}});
+      end
+    end
+  end
+
+  assign alloc_same_bank = (&alloc_valid) && (alloc_bank[0] == alloc_bank[1]);
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    assign remaining[b] = bank_count[b] - COUNT_BITS'(leaving_bank[b]);
+    assign new0_here[b] = alloc_valid[0] && (alloc_bank[0] == 2'(b));
+    assign new1_here[b] = alloc_valid[1] && (alloc_bank[1] == 2'(b));
+    assign new_here[b] = new0_here[b] || new1_here[b];
+    assign new_pair_here[b] = new0_here[b] && new1_here[b];
+    assign new_first[b] = new0_here[b] ? alloc_entry[0] : alloc_entry[1];
+    assign third[b] = (FUSE_ENTRIES)'(1) << third_index[b];
+
+    always_comb begin
+      third_index[b] = '0;
+      for (int i = 0; i < FUSE_ENTRIES; i++) begin
+        third_index[b] = third_index[b] | (link[i] & {INDEX_BITS{second[b][i]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_count <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        bank_count[b] <= remaining[b] + COUNT_BITS'(new_here[b]) + COUNT_BITS'(new_pair_here[b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (remaining[b] == '0) begin
+        head[b] <= new_here[b] ? new_first[b] : '0;
+        second[b] <= new_pair_here[b] ? alloc_entry[1] : '0;
+      end else if (remaining[b] == COUNT_BITS'(1)) begin
+        head[b] <= leaving_bank[b] ? second[b] : head[b];
+        second[b] <= new_here[b] ? new_first[b] : '0;
+      end else if (leaving_bank[b]) begin
+        head[b] <= second[b];
+        second[b] <= third[b];
+      end
+      if (new1_here[b]) begin
+        tail[b] <= alloc_index[1];
+      end else if (new0_here[b]) begin
+        tail[b] <= alloc_index[0];
+      end
+    end
+  end
+
+  // A new entry is linked behind the tail of its bank, or behind the other
+  // new entry of this cycle when both open in one bank.
+  logic [1:0] link_behind_tail;
+
+  assign link_behind_tail[0] = alloc_valid[0] && (remaining[alloc_bank[0]] != '0);
+  assign link_behind_tail[1] = alloc_valid[1] && !alloc_same_bank && (remaining[alloc_bank[1]] != '0);
+
+  for (genvar i = 0; i < FUSE_ENTRIES; i++) begin : g_link
+    always_ff @(posedge clk) begin
+      if (link_behind_tail[0] && (tail[alloc_bank[0]] == INDEX_BITS'(i))) begin
+        link[i] <= alloc_index[0];
+      end else if (link_behind_tail[1] && (tail[alloc_bank[1]] == INDEX_BITS'(i))) begin
+        link[i] <= alloc_index[1];
+      end else if (alloc_same_bank && alloc_entry[0][i]) begin
+        link[i] <= alloc_index[1];
+      end
+    end
+  end
 
   // CANDIDATES
-  // An entry that leaves now was the oldest of its bank, so that bank offers
-  // its second oldest entry next. This keeps the leaving entries out of the
-  // age compare, which would otherwise be too deep for one cycle.
-  logic [FUSE_ENTRIES-1:0][FUSE_ENTRIES-1:0] ahead;   // [i][j] set when j is older in the bank of i
-  logic [FUSE_ENTRIES-1:0]      behind;                // an older entry shares the bank
-  logic [FUSE_ENTRIES-1:0]      oldest;
-  logic [FUSE_ENTRIES-1:0]      second;
-  logic [3:0]                   leaving_bank;
-  logic [3:0][FUSE_ENTRIES-1:0] in_bank;
+  // An entry that leaves now is the head of its bank, so that bank offers
+  // its second entry next.
   logic [3:0][FUSE_ENTRIES-1:0] candidate;
   logic [3:0]                   present;
   logic [3:0]                   due;
   logic [3:0]                   wanted;
 
   always_comb begin
-    for (int i = 0; i < FUSE_ENTRIES; i++) begin
-      for (int j = 0; j < FUSE_ENTRIES; j++) begin
-        ahead[i][j] = entry_valid[j] && (entry_bank[j] == entry_bank[i]) && older[j][i];
-      end
-      behind[i] = |ahead[i];
-    end
-  end
-
-  assign oldest = entry_valid & ~behind;
-
-  always_comb begin
-    for (int i = 0; i < FUSE_ENTRIES; i++) begin
-      second[i] = entry_valid[i] && behind[i] && !(|(ahead[i] & ~oldest));
-    end
-  end
-
-  assign leaving_bank = (slot_bank[0] | slot_bank[1]) & evict_ready;
-
-  always_comb begin
     for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < FUSE_ENTRIES; i++) begin
-        in_bank[b][i] = entry_valid[i] && (entry_bank[i] == 2'(b));
-      end
-      if (leaving_bank[b]) begin
-        candidate[b] = in_bank[b] & second;
-        present[b] = |(in_bank[b] & behind);
-        due[b] = |(in_bank[b] & behind & expired);
-      end else begin
-        candidate[b] = in_bank[b] & oldest;
-        present[b] = |in_bank[b];
-        due[b] = |(in_bank[b] & expired);
-      end
+      candidate[b] = leaving_bank[b] ? second[b] : head[b];
+      present[b] = (bank_count[b] > COUNT_BITS'(leaving_bank[b]));
+      due[b] = |(candidate[b] & expired);
     end
   end
 
@@ -187,8 +228,8 @@ module topaz_slice_evict #(
 
   logic [1:0][FUSE_ENTRIES-1:0] next_slot_entry;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
+  for (genvar k = 0; k < 2; k++) begin : g_next_slot
+    always_comb begin
       next_slot_entry[k] = '0;
       for (int b = 0; b < 4; b++) begin
         next_slot_entry[k] = next_slot_entry[k] | (candidate[b] & {FUSE_ENTRIES{pick[k][b]}});
@@ -203,8 +244,8 @@ module topaz_slice_evict #(
   // QUEUE PUSH
   logic [1:0][63:0] slot_word;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
+  for (genvar k = 0; k < 2; k++) begin : g_slot_word
+    always_comb begin
       slot_word[k] = '0;
       for (int i = 0; i < FUSE_ENTRIES; i++) begin
         slot_word[k] = slot_word[k] | (entry_word[i] & {64{slot_entry[k][i]}});

@@ -23,11 +23,10 @@ module topaz_slice_front #(
   logic [1:0][1:0]               head_bank;
   logic [FUSE_ENTRIES-1:0]       evict_now;
   logic [1:0]                    evict_count;
-  logic [FUSE_ENTRIES-1:0]       entry_valid;
-  logic [FUSE_ENTRIES-1:0][1:0]  entry_bank;
   logic [FUSE_ENTRIES-1:0][63:0] entry_word;
-  logic [FUSE_ENTRIES-1:0]       alloc_older;
-  logic [FUSE_ENTRIES-1:0]       alloc_younger;
+  logic [1:0]                    alloc_valid;
+  logic [1:0][FUSE_ENTRIES-1:0]  alloc_entry;
+  logic [1:0][1:0]               alloc_bank;
   logic                          idle;
   logic                          crowded;
 
@@ -55,11 +54,10 @@ module topaz_slice_front #(
     .room          (room),
     .evict_now     (evict_now),
     .evict_count   (evict_count),
-    .entry_valid   (entry_valid),
-    .entry_bank    (entry_bank),
     .entry_word    (entry_word),
-    .alloc_older   (alloc_older),
-    .alloc_younger (alloc_younger),
+    .alloc_valid   (alloc_valid),
+    .alloc_entry   (alloc_entry),
+    .alloc_bank    (alloc_bank),
     .idle          (idle),
     .crowded       (crowded),
     .used          (entries_used),
@@ -72,11 +70,10 @@ module topaz_slice_front #(
   ) u_evict (
     .clk           (clk),
     .rst_n         (rst_n),
-    .entry_valid   (entry_valid),
-    .entry_bank    (entry_bank),
     .entry_word    (entry_word),
-    .alloc_older   (alloc_older),
-    .alloc_younger (alloc_younger),
+    .alloc_valid   (alloc_valid),
+    .alloc_entry   (alloc_entry),
+    .alloc_bank    (alloc_bank),
     .idle          (idle),
     .crowded       (crowded),
     .cfg_max_age   (cfg_max_age),

@@ -10,11 +10,10 @@ module topaz_slice_fuse #(
   output logic [1:0]                    room,          // entries free for updates read now, 0 to 2
   input  logic [FUSE_ENTRIES-1:0]       evict_now,
   input  logic [1:0]                    evict_count,
-  output logic [FUSE_ENTRIES-1:0]       entry_valid,
-  output logic [FUSE_ENTRIES-1:0][1:0]  entry_bank,
   output logic [FUSE_ENTRIES-1:0][63:0] entry_word,    // queue format
-  output logic [FUSE_ENTRIES-1:0]       alloc_older,
-  output logic [FUSE_ENTRIES-1:0]       alloc_younger,
+  output logic [1:0]                    alloc_valid,   // port 1 is the younger new entry
+  output logic [1:0][FUSE_ENTRIES-1:0]  alloc_entry,
+  output logic [1:0][1:0]               alloc_bank,
   output logic                          idle,
   output logic                          crowded,       // at most four entries free or unreserved
   output logic [4:0]                    used,
@@ -29,7 +28,6 @@ module topaz_slice_fuse #(
   logic [FUSE_ENTRIES-1:0]       valid_q;
   logic [FUSE_ENTRIES-1:0]       tail_q;    // youngest entry of its word
   logic [FUSE_ENTRIES-1:0][29:0] addr_q;
-  logic [FUSE_ENTRIES-1:0][1:0]  bank_q;
   logic [FUSE_ENTRIES-1:0][1:0]  op_q;
   logic [FUSE_ENTRIES-1:0][31:0] value_q;
   logic [FUSE_ENTRIES-1:0][3:0]  count_q;   // fused updates minus one
@@ -69,16 +67,14 @@ module topaz_slice_fuse #(
   logic [1:0][31:0]             written_value;
   logic [1:0][3:0]              written_count;
 
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      head_addr[j] = topaz_pkg::update_addr(head_data[j]);
-      head_op[j] = topaz_pkg::update_op(head_data[j]);
-      head_operand[j] = topaz_pkg::update_operand(head_data[j]);
-    end
-  end
+  for (genvar j = 0; j < 2; j++) begin : g_match
+    assign head_addr[j] = topaz_pkg::update_addr(head_data[j]);
+    assign head_op[j] = topaz_pkg::update_op(head_data[j]);
+    assign head_operand[j] = topaz_pkg::update_operand(head_data[j]);
+    assign head_last_match[j][0] = fuse_valid[0] && (fuse_addr[0] == head_addr[j]);
+    assign head_last_match[j][1] = fuse_valid[1] && (fuse_addr[1] == head_addr[j]);
 
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
+    always_comb begin
       head_hit_value[j] = '0;
       head_hit_count[j] = '0;
       head_hit_op[j] = '0;
@@ -87,9 +83,6 @@ module topaz_slice_fuse #(
         head_hit_value[j] = head_hit_value[j] | (value_q[i] & {32{head_hit[j][i]}});
         head_hit_count[j] = head_hit_count[j] | (count_q[i] & {4{head_hit[j][i]}});
         head_hit_op[j] = head_hit_op[j] | (op_q[i] & {2{head_hit[j][i]}});
-      end
-      for (int k = 0; k < 2; k++) begin
-        head_last_match[j][k] = fuse_valid[k] && (fuse_addr[k] == head_addr[j]);
       end
     end
   end
@@ -103,8 +96,8 @@ module topaz_slice_fuse #(
   logic [1:0][31:0]             next_value;
   logic [1:0][3:0]              next_count;
 
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
+  for (genvar j = 0; j < 2; j++) begin : g_forward
+    always_comb begin
       if (head_last_match[j][1]) begin
         next_target[j] = written_entry[1];
         next_present[j] = 1'b1;
@@ -169,11 +162,9 @@ module topaz_slice_fuse #(
   logic [1:0] leaving;
   logic [1:0] joinable;
 
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      leaving[j] = |(fuse_target[j] & evict_now);
-      joinable[j] = fuse_valid[j] && fuse_present[j] && fuse_open[j] && !leaving[j];
-    end
+  for (genvar j = 0; j < 2; j++) begin : g_join
+    assign leaving[j] = |(fuse_target[j] & evict_now);
+    assign joinable[j] = fuse_valid[j] && fuse_present[j] && fuse_open[j] && !leaving[j];
   end
 
   // FUSE DECISION
@@ -228,8 +219,9 @@ module topaz_slice_fuse #(
 
   assign alloc0 = lowest_free & {FUSE_ENTRIES{open0}};
   assign alloc1 = highest_free & {FUSE_ENTRIES{open1}};
-  assign alloc_older = alloc0;
-  assign alloc_younger = alloc1;
+  assign alloc_valid = {open1, open0};
+  assign alloc_entry = {alloc1, alloc0};
+  assign alloc_bank = fuse_bank;
 
   // ENTRY UPDATE
   // Each port writes at most one entry, either a new one or the one it fused
@@ -264,11 +256,9 @@ module topaz_slice_fuse #(
     always_ff @(posedge clk) begin
       if (alloc0[i]) begin
         addr_q[i] <= fuse_addr[0];
-        bank_q[i] <= fuse_bank[0];
         op_q[i] <= fuse_op[0];
       end else if (alloc1[i]) begin
         addr_q[i] <= fuse_addr[1];
-        bank_q[i] <= fuse_bank[1];
         op_q[i] <= fuse_op[1];
       end
     end
@@ -312,8 +302,9 @@ module topaz_slice_fuse #(
 
   // OCCUPANCY
   // Every update in the match and fuse stages may still open an entry, and
-  // entries that leave now are free for the updates read now.
-  logic [5:0] budget;
+  // entries that leave now are free for the updates read now. The sums are
+  // unrolled into compares of the used count with constants, which are shallow.
+  logic [2:0] reserved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,9 +314,27 @@ module topaz_slice_fuse #(
     end
   end
 
-  assign budget = 6'(FUSE_ENTRIES) + 6'(evict_count) - 6'(used) - 6'(fuse_valid[0]) - 6'(fuse_valid[1]) - 6'(head_valid[0]) - 6'(head_valid[1]);
-  assign room = (budget >= 6'd2) ? 2'd2 : budget[1:0];
-  assign crowded = (6'(used) + 6'(fuse_valid[0]) + 6'(fuse_valid[1]) + 6'(head_valid[0]) + 6'(head_valid[1]) + 6'd4 >= 6'(FUSE_ENTRIES));
+  assign reserved = 3'(fuse_valid[0]) + 3'(fuse_valid[1]) + 3'(head_valid[0]) + 3'(head_valid[1]);
+
+  always_comb begin
+    room = 2'd0;
+    crowded = 1'b0;
+    for (int r = 0; r <= 4; r++) begin
+      if (reserved == 3'(r)) begin
+        crowded = (6'(used) + 6'(r) + 6'd4 >= 6'(FUSE_ENTRIES));
+        for (int e = 0; e <= 2; e++) begin
+          if (evict_count == 2'(e)) begin
+            if (6'(used) + 6'(r) + 6'd2 <= 6'(FUSE_ENTRIES + e)) begin
+              room = 2'd2;
+            end else if (6'(used) + 6'(r) + 6'd1 <= 6'(FUSE_ENTRIES + e)) begin
+              room = 2'd1;
+            end
+          end
+        end
+      end
+    end
+  end
+
   assign idle = !(|fuse_valid);
 
   // STATISTICS
@@ -340,13 +349,8 @@ module topaz_slice_fuse #(
   end
 
   // ENTRY VIEW
-  always_comb begin
-    for (int i = 0; i < FUSE_ENTRIES; i++) begin
-      entry_word[i] = {addr_q[i][29:7], addr_q[i][2:0], count_q[i], op_q[i], value_q[i]};
-    end
+  for (genvar i = 0; i < FUSE_ENTRIES; i++) begin : g_word
+    assign entry_word[i] = {addr_q[i][29:7], addr_q[i][2:0], count_q[i], op_q[i], value_q[i]};
   end
-
-  assign entry_valid = valid_q;
-  assign entry_bank = bank_q;
 
 endmodule

@@ -99,10 +99,8 @@ module topaz_slice_input (
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 2; j++) begin
-      head_bank[j] <= read_update[j][65:64];
-      head_data[j] <= read_update[j][63:0];
-    end
+    {head_bank[0], head_data[0]} <= read_update[0];
+    {head_bank[1], head_data[1]} <= read_update[1];
   end
 
   // POINTERS
