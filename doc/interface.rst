@@ -145,7 +145,9 @@ The slave serves one access at a time:
   can hold off the other for more than one access.
 * ``axil_bvalid`` and ``axil_rvalid`` stay high until ``axil_bready`` or
   ``axil_rready``. ``axil_rdata`` is 0 with an error response and unknown
-  until the first read response.
+  until the first read response. After a register reset, ``axil_bresp`` and
+  ``axil_rresp`` read OKAY from cycle ``k + 4`` (section Resets) until the
+  first write or read response.
 
 Let ``h`` be the ``clk_reg`` edge after which an access is the slave's
 current one. A top register access, and every access answered DECERR or

@@ -266,6 +266,26 @@ module topaz_auc_tb;
     pt_in <= next;
   end
 
+  // REQUEST GAPS PER BANK
+  bit     gap_watch = 0;
+  longint last_request[16];
+  longint longest_gap[16];
+
+  always @(posedge clk) begin
+    if (gap_watch && rst_n) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        if (bk_req_valid[slice]) begin
+          int bank;
+          bank = 4 * slice + int'(bk_req_bank[slice]);
+          if (cycle - last_request[bank] > longest_gap[bank]) begin
+            longest_gap[bank] = cycle - last_request[bank];
+          end
+          last_request[bank] = cycle;
+        end
+      end
+    end
+  end
+
   // HELPERS
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -1120,6 +1140,33 @@ module topaz_auc_tb;
     expect_read(slice_register(slice, SLICE_CONFIG), 32'(MAX_AGE_RESET), 32'hFF, "slice CONFIG after core reset");
   endtask
 
+  // The round-robin pointer restarts at bank 0, so bank 1 ranks first and
+  // bank 0 last. Each slice's first grant after the reset is taken with one
+  // lone head, or two heads evicted together, in fixed banks.
+  task automatic check_first_grants();
+    bit [511:0] flit;
+    int         pairs[6][2] = '{'{1, 1}, '{3, 3}, '{1, 2}, '{0, 3}, '{2, 2}, '{0, 0}};
+    stop_feeder();
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      drain_and_compare($sformatf("before first grant, pattern %0d", pattern));
+      pulse_core_reset(RESET_MINIMUM);
+      access_after_core_reset(pattern % 4);
+      flit = empty_flit();
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int index = 0; index < 2; index++) begin
+          if (index == 0 || pairs[pattern][0] != pairs[pattern][1]) begin
+            flit[64*(2*slice+index) +: 64] = random_update(address_at(4'(4 * slice + pairs[pattern][index]),
+                                                                     17'($urandom()), 6'($urandom()), 3'($urandom())));
+          end
+        end
+      end
+      u_source.push(flit);
+      drain_and_compare($sformatf("first grant after core reset, banks %0d and %0d", pairs[pattern][0],
+                                  pairs[pattern][1]), 2000);
+      check_counters(0);
+    end
+  endtask
+
   task automatic test_core_reset();
     bit [31:0] scratch;
     scratch = $urandom();
@@ -1154,6 +1201,7 @@ module topaz_auc_tb;
       check_full_credits($sformatf("core reset, phase %0d", phase));
       expect_read(TOP_SCRATCH, scratch, '1, "SCRATCH after core reset");
     end
+    check_first_grants();
   endtask
 
   // The register reset alone leaves the core running: updates complete
@@ -1347,6 +1395,91 @@ module topaz_auc_tb;
     check_counters(0);
   endtask
 
+  // Every update of the hot words arrives while the entry before it ages,
+  // so the input is never idle and the buffer stays under the nearly-full
+  // level. Each bank with a hot word must then see a request at least once
+  // per MAX_AGE plus the path to the port. A few one-off words ahead of the
+  // stream move the hot words to other fuse entries.
+  localparam int AGE_SHORT = 4;
+  localparam int AGE_PATH = 24;  // cycles beyond MAX_AGE, including the path from the first flit to the port
+
+  task automatic check_age_rule();
+    bit [511:0]    flit;
+    word_address_t hot[4][2];
+    bit [1:0]      hot_op[4][2];
+    int            worst;
+    set_banks(1, 0, 1, 0);
+    set_max_age(AGE_SHORT);
+    worst = 0;
+    for (int trial = 0; trial < 3; trial++) begin
+      int ones;
+      int length;
+      ones = trial % 3;
+      length = 48 + 8 * (trial % 4);
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int index = 0; index < 2; index++) begin
+          hot[slice][index] = address_at(4'(4 * slice + (trial + 2 * index) % 4), 17'($urandom()), 6'($urandom()),
+                                         3'($urandom()));
+          hot_op[slice][index] = random_op();
+        end
+      end
+
+      // One-off words in the other two banks of each slice
+      if (ones != 0) begin
+        flit = empty_flit();
+        for (int slice = 0; slice < 4; slice++) begin
+          for (int index = 0; index < ones; index++) begin
+            flit[64*(2*slice+index) +: 64] = random_update(address_at(4'(4 * slice + (trial + 2 * index + 1) % 4),
+                                                                     17'($urandom()), 6'($urandom()), 3'($urandom())));
+          end
+        end
+        u_source.push(flit);
+      end
+
+      // Hot stream, one or two hot words per slice in every flit
+      for (int index = 0; index < length; index++) begin
+        flit = empty_flit();
+        for (int slice = 0; slice < 4; slice++) begin
+          int first;
+          first = (trial % 2 == 0) ? 0 : index % 2;
+          flit[64*(2*slice) +: 64] = make_update(hot[slice][first], hot_op[slice][first],
+                                                 random_operand(hot_op[slice][first]) & 32'hFF);
+          if (trial % 4 >= 2) begin
+            flit[64*(2*slice+1) +: 64] = make_update(hot[slice][1-first], hot_op[slice][1-first],
+                                                     random_operand(hot_op[slice][1-first]) & 32'hFF);
+          end
+        end
+        u_source.push(flit);
+      end
+
+      // Gaps are taken while the stream is still going
+      wait_cycles(2);
+      for (int bank = 0; bank < 16; bank++) begin
+        last_request[bank] = cycle;
+        longest_gap[bank] = 0;
+      end
+      gap_watch = 1;
+      wait_source_empty();
+      gap_watch = 0;
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int index = 0; index < ((trial % 4 == 0) ? 1 : 2); index++) begin
+          int bank;
+          bank = int'(bank_of(hot[slice][index]));
+          if (longest_gap[bank] > worst) begin
+            worst = longest_gap[bank];
+          end
+          if (longest_gap[bank] > AGE_SHORT + AGE_PATH) begin
+            fail($sformatf("MAX_AGE %0d, trial %0d: bank %0d of slice %0d with a hot word went %0d cycles without a request",
+                           AGE_SHORT, trial, bank % 4, slice, longest_gap[bank]));
+          end
+        end
+      end
+      drain_and_compare($sformatf("MAX_AGE %0d, trial %0d", AGE_SHORT, trial));
+    end
+    $display("FIGURE max_age_request_gap %0d", worst);
+    set_max_age(MAX_AGE_RESET);
+  endtask
+
   task automatic test_registers();
     bit [31:0] data;
     bit [31:0] fuse_id;
@@ -1469,6 +1602,7 @@ module topaz_auc_tb;
     set_max_age(255);
     send_flits(100);
     drain_and_compare("MAX_AGE 255");
+    check_age_rule();
     check_counters(0);
   endtask
 

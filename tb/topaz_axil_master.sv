@@ -48,6 +48,8 @@ module topaz_axil_master (
   bit        write_waiting = 0;  // bvalid without bready at the last clk_reg edge
   bit [33:0] read_held = '0;
   bit [1:0]  write_held = '0;
+  bit        write_fresh = 0;    // no write response since the register reset acted
+  bit        read_fresh = 0;     // no read response since the register reset acted
 
   initial begin
     awvalid = 1'b0;
@@ -99,6 +101,24 @@ module topaz_axil_master (
       fail("AXI4-Lite read response with no read outstanding");
     end
     last_outputs = outputs;
+
+    // Response codes after the register reset
+    if (low_samples >= 5) begin
+      write_fresh = 1;
+      read_fresh = 1;
+    end
+    if (bvalid) begin
+      write_fresh = 0;
+    end
+    if (rvalid) begin
+      read_fresh = 0;
+    end
+    if (write_fresh && bresp != 2'b00) begin
+      fail($sformatf("AXI4-Lite bresp is %b after the register reset, before any write response", bresp));
+    end
+    if (read_fresh && rresp != 2'b00) begin
+      fail($sformatf("AXI4-Lite rresp is %b after the register reset, before any read response", rresp));
+    end
 
     // A response stays, unchanged, until it is taken
     if (reg_edge) begin
