@@ -1,5 +1,5 @@
-First CI run from a clean checkout
-==================================
+CI runs from a clean checkout
+=============================
 
 ``.ci/run`` was run on a fresh clone of commit ``cbecc2a`` with an empty home
 folder and no build folder, the way CI runs it. It took 11 min 54 s of wall
@@ -28,3 +28,24 @@ because of the larger spare mix, and from the 6-thread trial of that mix
 
 The top was only synthesized in this run. Its placement is in the run record
 "First placement of the top".
+
+Second run
+----------
+
+The same command on a fresh clone of commit ``18aba72``, after the slice front
+end changed to a two-stage fuse pipeline with per-bank eviction lists, and the
+bench gained its checks of response values, ageing and first grants.
+
+=========================== =========================================================
+step                        result
+=========================== =========================================================
+design, bench, coverage     design 14 of 14, bench 15 of 15, coverage 3 of 3
+slice placement and checks  29,772 cells synthesized, WNS +25.0 ps, TNS 0, 54.1%
+                            placed, spares 5.26%, 4 chains of 1,719 flops
+distributor placement       unchanged RTL: WNS +55.5 ps, TNS 0
+=========================== =========================================================
+
+The mutant check passed (27 of 30 and 18 of 20, 744 s, with the five
+survivors of the record "Mutant run and its survivors"), the early runs passed
+on all three levels, and the whole run took 15 min 53 s of wall time (67 min of
+CPU), with a routing run of the slice on 8 threads beside it.

@@ -15,3 +15,8 @@ slice-tree,topaz_slice,front-end update (FUSE_ENTRIES=8),clock tree (failed in h
 ci-slice,topaz_slice,commit cbecc2a (FUSE_ENTRIES=8) with the revision B spare mix,detailed placement,14.3,0,not measured,not run,not run,29064 instances,4742 (synthesized),54.0,not measured,about 9 (make ci),ci_first_run.rst
 ci-dist,topaz_dist,commit cbecc2a,detailed placement,55.5,0,not measured,not run,not run,15224 instances,2509 (synthesized),47.8,not measured,about 9 (make ci),ci_first_run.rst
 top-6,topaz_auc,partition abstracts of slice-D and dist-3,detailed placement,-0.9,-1.4,-9 (no tree),0 (trial),not run,10211,1305,5.4 of free core,2.1,5.9,top_first_place.rst
+route-1,topaz_slice,front-end update (FUSE_ENTRIES=8),clock tree (failed in hold repair: RSZ-0060 at 6552 hold buffers),-92.5 before repair,not kept,-57.5 before repair (2341 endpoints),not run,not run,not kept,not kept,not measured,not measured,2.2,slice_route.rst
+route-2,topaz_slice,front-end update (FUSE_ENTRIES=8),global route (failed: GRT-0116 in the bank interface strip),-5.3 at the tree,-8.7 at the tree,8.4 at the tree,175,not run,not kept,not kept,not measured,not measured,5.7,slice_route.rst
+route-3,topaz_slice,front-end update (FUSE_ENTRIES=8),detailed route (failed: DRT-0255 at the upper SRAMs' pins),0.4,0,-0.3 (1 endpoint),0,not run,32624,5438,not measured,not measured,17,slice_route.rst
+ci2-slice,topaz_slice,commit 18aba72 (two-stage fuse pipeline),detailed placement,25.0,0,not measured,not run,not run,29533 instances (29772 synthesized),5228 (synthesized),54.1,not measured,about 12 (make ci),ci_first_run.rst
+ci2-dist,topaz_dist,commit 18aba72,detailed placement,55.5,0,not measured,not run,not run,15224 instances,2509 (synthesized),47.8,not measured,about 12 (make ci),ci_first_run.rst
