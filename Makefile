@@ -90,6 +90,20 @@ route: $(addprefix route-,$(PARTITIONS))
 route-%: $(SRAM_FAST_LIB)
 	$(call orfs,$*) route
 
+# Tree, routing and finish again on a saved placement, as in a FLOW_VARIANT of
+# its own whose 3_place.odb and .sdc were copied in: the do- steps skip make's
+# dependency on the RTL.
+reroute-%: $(SRAM_FAST_LIB)
+	$(call orfs,$*) do-4_1_cts do-4_cts do-route do-finish do-gds
+
+# ROUTED REPORT: per-corner parasitics, clock arrival by group, worst paths
+# (ROUTE_REPORT_STAGE is 4_cts, 5_1_grt or 6_final)
+report-route-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_report.tcl RUN_LOG_NAME_STEM=route_report_$(or $(ROUTE_REPORT_STAGE),6_final) \
+	  ROUTE_REPORT_STAGE=$(or $(ROUTE_REPORT_STAGE),6_final) >/dev/null \
+	  || (tail -n 20 $(call logs,$*)/route_report_$(or $(ROUTE_REPORT_STAGE),6_final).log; false)
+	@grep -E 'FLW-097|^worst slack|^tns' $(call logs,$*)/route_report_$(or $(ROUTE_REPORT_STAGE),6_final).log
+
 final: $(addprefix final-,$(LEVELS))
 final-%: $(SRAM_FAST_LIB)
 	$(call orfs,$*) finish
@@ -103,7 +117,11 @@ abstract-%: final-%
 signoff: final
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
 
-# LAYOUT PICTURE
+# LAYOUT PICTURES
+picture-routed-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_picture.tcl RUN_LOG_NAME_STEM=route_picture \
+	  OR_ARGS=-gui PICTURE=$(CURDIR)/runs/$*_routed.png
+
 picture-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  OR_ARGS=-gui PICTURE=$(CURDIR)/runs/$*_placed.png

@@ -16,6 +16,8 @@ SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 SRAM_FAST_LIB = $(PROJECT_ROOT)/build/flow/views/fakeregfile_64x64_fast.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB)
+# The kit has no layout for the SRAM, so the GDS merge leaves it an empty cell.
+export GDS_ALLOW_EMPTY = fake.*
 
 # CORNERS
 export CORNER = WC
@@ -66,6 +68,7 @@ export SYNC_FIRST_STAGE = *stage1*
 # CLOCK TREE AND REPAIR
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20

@@ -20,3 +20,4 @@ route-2,topaz_slice,front-end update (FUSE_ENTRIES=8),global route (failed: GRT-
 route-3,topaz_slice,front-end update (FUSE_ENTRIES=8),detailed route (failed: DRT-0255 at the upper SRAMs' pins),0.4,0,-0.3 (1 endpoint),0,not run,32624,5438,not measured,not measured,17,slice_route.rst
 ci2-slice,topaz_slice,commit 18aba72 (two-stage fuse pipeline),detailed placement,25.0,0,not measured,not run,not run,29533 instances (29772 synthesized),5228 (synthesized),54.1,not measured,about 12 (make ci),ci_first_run.rst
 ci2-dist,topaz_dist,commit 18aba72,detailed placement,55.5,0,not measured,not run,not run,15224 instances,2509 (synthesized),47.8,not measured,about 12 (make ci),ci_first_run.rst
+route-4,topaz_slice,front-end update (FUSE_ENTRIES=8),detailed route (stopped at the time limit in iteration 2 with 1732 violations),-6.6 at global route,-36 at global route,-9.9 at global route (113 endpoints),0,not run,34035,5611,54.5,not measured,65 (46 in detailed route),slice_route.rst

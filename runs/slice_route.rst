@@ -10,7 +10,7 @@ that the RTL edits made since then are not in it. Placement was rerun in the
 variant with the current ``config.mk`` (5% spares) and passed both placement
 checks. Timing is at the slow corner for setup and the fast corner for hold.
 
-The failed trial (``slice_cts_trial.rst``) had three causes. The tree builder
+The failed trial (run record "Clock tree trial on the slice") had three causes. The tree builder
 hung the 111 clock gates and 8 SRAM clock pins on a tree of their own, the
 chains were stitched by location only, and ``scan_en`` was never buffered. Two
 more problems showed on the way: the hold buffers of the bank interface
@@ -26,27 +26,29 @@ one fed from the clock port. The SRAM clock pins are now taken off the clock net
 in ``PRE_CTS_TCL`` (``cts_macros.tcl``) and get a buffer of their own after the
 tree, of the nearest ungated leaf buffer's type and fed from that leaf's input
 net. Hung directly on a leaf, the two pins of one SRAM (25 fF each) made that
-leaf 15 ps late.
+leaf about 15 ps late.
 
 With the SRAMs off, the first tree holds only the 111 gates, and the builder's
 latency balancer then sizes three delay buffers into the register tree's root.
-Two trees were built on the same placement without repair, and the arrivals
+Two trees were built on the same placement without repair (``cts_probe.tcl``
+with the options in ``CTS_PROBE_ARGS``), and the arrivals
 grouped by kind (ps, rising clock at the register pins):
 
 ==================================== ============== ============== ==============
 tree                                 gated, slow    ungated, slow  SRAM, slow
 ==================================== ============== ============== ==============
-trial: SRAMs on the gate tree        145 to 328 over all registers
+trial: SRAMs on the gate tree        145 to 328     145 to 328     not kept
 ``-no_insertion_delay``, one tree    313 to 382     215 to 242     245 to 252
 stock options, SRAMs off             309 to 370     326 to 356     342 to 350
 ==================================== ============== ============== ==============
 
-With ``-no_insertion_delay`` every gated register sits a clock gate and two
+The trial was measured over all registers, not by group. With
+``-no_insertion_delay`` every gated register sits a clock gate and two
 buffer levels behind the ungated ones (110 ps), and ``-balance_levels`` is
 obsolete in this release, so the stock options were kept. Gated and ungated
 registers now have the same mean arrival at the slow corner (335 and 338 ps).
-At the fast corner the gated branches come 8 ps earlier on average, because
-the gates are RVT cells and the tree buffers LVT.
+At the fast corner the gated branches come 8 ps earlier on average. The gates
+are RVT cells and the tree buffers LVT, which is the likely cause.
 
 Scan enable and shift paths
 ---------------------------
@@ -133,22 +135,22 @@ step, placed, and ran the tree and global routing with every fix above. The
 figures at global route are from ``make report-route-topaz_slice
 ROUTE_REPORT_STAGE=5_1_grt FLOW_VARIANT=route``, with global-route parasitics.
 
-========================================= ============== ============== ==============
-figure                                    trial          route-3 (GRT)  route-4 (GRT)
-========================================= ============== ============== ==============
-placed setup WNS (ps)                     +35.4          +35.4          +46.0
-setup WNS / TNS, slow (ps)                +3.6 / n.m.    +0.4 / 0       -6.6 / -36
-setup violations                          n.m.           0              22
-hold WNS, fast (ps)                       -41.7          -0.3           -9.9
-hold violations                           6,245          1              113
-hold repair buffers                       6,498 (limit)  1,434          1,679
-global route overflow                     not run        0              0
-usage M2 / M3 / M4 / M5 (%)               not run        45 / 49 / 27 / 11   45 / 49 / 27 / 11
-cells (taps, fill and macros left out)    n.m.           32,624         34,035
-cell area (um2)                           n.m.           5,438          5,611
-register arrival, slow (ps)               145 to 328     320 to 401     324 to 395
-register arrival, fast (ps)               n.m.           165 to 222     167 to 220
-========================================= ============== ============== ==============
+====================================== =============== ================= =================
+figure                                 trial           route-3 (GRT)     route-4 (GRT)
+====================================== =============== ================= =================
+placed setup WNS (ps)                  +35.4           +35.4             +46.0
+setup WNS / TNS, slow (ps)             +3.6 / not kept +0.4 / 0          -6.6 / -36
+setup violations                       not kept        0                 22
+hold WNS, fast (ps)                    -41.7           -0.3              -9.9
+hold violations                        6,245           1                 113
+hold repair buffers                    6,498 (limit)   1,434             1,679
+global route overflow                  not run         0                 0
+usage M2 / M3 / M4 / M5 (%)            not run         45 / 49 / 27 / 11 45 / 48 / 27 / 11
+cells (taps, fill and macros left out) not kept        32,624            34,035
+cell area (um2)                        not kept        5,438             5,611
+register arrival, slow (ps)            145 to 328      320 to 401        324 to 395
+register arrival, fast (ps)            not kept        165 to 222        167 to 220
+====================================== =============== ================= =================
 
 Route-3 ran on a copy of the base variant's placement (2.65% spares), route-4
 on the variant's own placement with the current 5% spares, which has about
@@ -165,14 +167,28 @@ that hold wants costs setup at the slow corner too. Detailed routing was
 started on route-4 anyway, because a further tree change could not be run and
 routed in the time left, and no other route of the slice existed.
 
-DETAILED_ROUTE
+Detailed routing of route-4 passed pin access on all four SRAMs and was
+converging when it was stopped at the time limit, after 46 minutes on 8
+threads, in its third iteration:
+
+============ ============ ==========
+iteration    violations   minutes
+============ ============ ==========
+0            13,237       12
+1            2,352        18
+2 (80%)      1,732        12
+============ ============ ==========
 
 Not run or open
 ---------------
 
-* Detailed routing of route-4 DRT_STATE. No finish, GDS, picture of a routed
-  database or sign-off run was made, so no DRC count and no extracted timing
-  exist yet.
+* Detailed routing of route-4 was stopped in iteration 2, so there is no
+  routed database. Finish, GDS, the routed picture, the extracted report
+  (``report-route-topaz_slice``) and ``signoff run --only timing,layout`` with
+  ``build/signoff_config/topaz_slice_route.toml`` (the sign-off configuration
+  with its files on the variant) were not run, and no DRC count or extracted
+  timing exists. ``make reroute-topaz_slice FLOW_VARIANT=route`` repeats the
+  tree, routing, finish and GDS on the variant's placement.
 * ``flow/topaz_slice/macros.tcl`` still stacks the upper SRAMs off the M4 track
   grid. The snap in ``route_macros.tcl`` must go into it, or every routed run
   of CI's placement stops in DRT-0255 as route-3 did.

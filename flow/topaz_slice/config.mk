@@ -29,6 +29,17 @@ export SPARE_MIX = NAND2x1 6 NOR2x1 4 OAI21x1 3 INVx1 3 SDFHx1 3 AOI21x1 1 AOI22
   XOR2x1 1 XNOR2x1 1 BUFx2 1 TIEHIx1 1 TIELOx1 1
 export SPARE_FRACTION = 0.05
 
+# CLOCK TREE AND REPAIR
+# Hold is repaired to 10 ps at the tree and again at global route. The margin
+# covers the step from estimated to extracted parasitics and the 4 to 6 ps that
+# flat timing at the top loses.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# ASAP7 has no antenna rules, so antenna repair would only cost router passes.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # LAYOUT PICTURE
 export PICTURE_GROUPS = u_front.u_input.* u_front.u_fuse.* u_front.u_evict.* g_queue* \
   u_arbiter.* u_inflight.* u_alu.*
