@@ -37,8 +37,14 @@ runs are listed in `runs/runs.csv`.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | runs/mutants.rst |
 
 Open:
-- Clock trees, routing, GDS and the full sign-off run at every level. A first
-  clock tree of the slice failed its hold repair (runs/slice_cts_trial.rst).
+- Clock trees, routing, GDS and the full sign-off run at every level. The
+  slice reached global route with a balanced tree and no overflow (setup
+  -6.6 ps, hold -9.9 ps with 113 misses, global-route parasitics); its
+  detailed routing was stopped while converging (runs/slice_route.rst, run
+  route-4). The distributor and the top have no clock tree yet.
+- The base floorplan leaves the upper SRAM of each slice column 16 nm off the
+  M4 track grid. Only the routing variant snaps it, so CI's placement cannot
+  be routed as it stands.
 - The workload's margin over the goal is thin: one other seed of the same run
   gives 3,956 over a 6,000-cycle window.
 - Five mutants survive (the bars pass); runs/mutants.rst lists them with
