@@ -99,8 +99,12 @@ Ports that run straight to a top pin take the top budget plus 100 ps: about
 50 ps for the port buffer in the edge strip and the wire down to the pin, and
 50 ps for the partition's port registers being clocked away from the top's
 mean. ``upd_ready`` takes 50 ps more for the AND with the synchronized core
-reset at the top. Scan ports take the top's scan budget plus 500 ps in the
-test modes, for scan wiring across the die's width.
+reset at the top. The distributor's scan ports follow that rule in ``func``.
+The slice's keep the 650 and 700 ps of its buses, which leave it less time
+than the rule and which it meets; in the distributor they left no room for the
+hold delay of a chain's first flop at the slow corner (run dist-final-2). Scan
+ports take the top's scan budget plus 500 ps in the test modes, for scan
+wiring across the die's width.
 
 =============== =========================== =============================== ===== ======
 level           ports                       path at the top                 in ps out ps
@@ -114,7 +118,8 @@ level           ports                       path at the top                 in p
 ``topaz_dist``  ``sl_*``                    from and to the slices          650   700
 ``topaz_dist``  ``rb_*``                    from and to the bridge          650   700
 both            ``rst_n``                   from the reset synchronizer     650
-both            ``scan_*`` in func          from and to top pins (250)      650   700
+``topaz_slice`` ``scan_*`` in func          from and to top pins (250)      650   700
+``topaz_dist``  ``scan_*`` in func          from and to top pins (250)      350   350
 both            ``scan_*`` in test          from and to top pins (3000)     3500  3500
 =============== =========================== =============================== ===== ======
 

@@ -38,9 +38,15 @@ input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.60]
 
 [[timing.port]]
-name = ["sl_*", "rb_*", "rst_n", "scan_*", "test_mode"]
+name = ["sl_*", "rb_*", "rst_n"]
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
 
 # MACROS
 [[macro]]

@@ -43,7 +43,10 @@ set_output_delay {*}$core -max 700 [get_ports {rb_ack rb_rdata}]
 set_output_delay {*}$core -min 0 [get_ports {rb_ack rb_rdata}]
 
 # SCAN PORTS
-set_input_delay {*}$core -max 650 [get_ports {scan_in scan_en test_mode}]
+# They run straight to the top's scan pins (250 ps in func), so they take that
+# budget plus 100 ps. The first flop of a chain needs a hold delay, which the
+# 650 ps of the partition buses left no room for at the slow corner.
+set_input_delay {*}$core -max 350 [get_ports {scan_in scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in scan_en test_mode}]
-set_output_delay {*}$core -max 700 [get_ports scan_out]
+set_output_delay {*}$core -max 350 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]

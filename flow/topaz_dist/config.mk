@@ -28,10 +28,13 @@ export SPARE_PITCH = 24.0
 # hold repair ran out of buffers (RSZ-0060 at 3,704), so the margin is the
 # slice's 10 ps.
 export HOLD_SLACK_MARGIN = 10
-# Sinks are clustered within 30 um. With the stock setting a leaf of a gated
-# branch drove 15 crossbar registers spread over 86 um of the 46 um tall
-# block, and 34 clock pins came to 125 ps of slew at the typical corner.
-export CTS_CLUSTER_DIAMETER = 30
+# Leaf nets are split so that no leaf's sinks span more than 20 um. The tree
+# builder clusters by count: in run dist-final-1 a leaf of a gated branch drove
+# 15 crossbar registers over 86 um, routed on M2 and M3, and 34 clock pins came
+# to 125 ps of slew at the typical corner against 60 ps. Clustering within
+# 30 um (CTS_CLUSTER_DIAMETER, run dist-final-2) left leaves of 80 um and 217
+# pins over, so the stock clustering stands and the leaves are split after it.
+export CTS_LEAF_SPAN = 20
 # Repair keeps slew 15% under the Liberty limit. With the stock margin four
 # scan hops came out of extraction 3% over the 320 ps limit.
 export SLEW_MARGIN = 15

@@ -1,0 +1,144 @@
+# CLOCK LEAVES BY SPAN
+# The tree builder clusters sinks by count, and a leaf of a gated branch can
+# still drive registers spread over 80 um of a 46 um tall block: its far clock
+# pins then see 125 to 150 ps of slew at the typical corner against 60 ps.
+# Each leaf net whose sinks span more than CTS_LEAF_SPAN um (the larger of
+# width and height) is split here: its sinks are halved at the median of the
+# longer side until every group fits, and each group past the first gets a
+# copy of the leaf buffer on the same input net. No sink changes depth, so the
+# balance of the tree stays as built; each copy and the original stand at
+# their group's centre and are legalized with the repair's cells. Spare flops
+# alone in a group go back to the original, so that each leaf clocks at least
+# one functional register.
+
+proc leaf_sinks_span { points } {
+  set xs [lmap p $points { lindex $p 1 }]
+  set ys [lmap p $points { lindex $p 2 }]
+  set w [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set h [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  return [list $w $h]
+}
+
+# Groups of {iterm x y} whose span is at most max_span (dbu).
+proc leaf_groups { points max_span } {
+  lassign [leaf_sinks_span $points] w h
+  if { [llength $points] < 2 || ($w <= $max_span && $h <= $max_span) } {
+    return [list $points]
+  }
+  set axis [expr { $w >= $h ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat \
+    [leaf_groups [lrange $sorted 0 [expr { $half - 1 }]] $max_span] \
+    [leaf_groups [lrange $sorted $half end] $max_span]]
+}
+
+proc leaf_centre { points } {
+  set n [llength $points]
+  set x 0
+  set y 0
+  foreach p $points {
+    set x [expr { $x + [lindex $p 1] }]
+    set y [expr { $y + [lindex $p 2] }]
+  }
+  return [list [expr { $x / $n }] [expr { $y / $n }]]
+}
+
+proc split_clock_leaves { max_span_um } {
+  set block [ord::get_db_block]
+  set max_span [expr { round($max_span_um * [$block getDbUnitsPerMicron]) }]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if { [string match clkbuf_leaf_* [$inst getName]] } {
+      lappend leaves $inst
+    }
+  }
+  set split 0
+  set copies 0
+  foreach buffer $leaves {
+    set output [$buffer getFirstOutput]
+    set input ""
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input $iterm
+      }
+    }
+    if { $output == "NULL" || $input == "" } {
+      continue
+    }
+    set net [$output getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] ok x y
+        if { !$ok } {
+          set loc [[$iterm getInst] getLocation]
+          set x [lindex $loc 0]
+          set y [lindex $loc 1]
+        }
+        lappend points [list $iterm $x $y]
+      }
+    }
+    if { [llength $points] < 2 } {
+      continue
+    }
+    # A group of spare flops alone stays on the leaf's own buffer, so that no
+    # leaf clocks spares only.
+    set groups {}
+    set spare_only {}
+    foreach group [leaf_groups $points $max_span] {
+      set functional 0
+      foreach p $group {
+        if { ![string match spare_* [[[lindex $p 0] getInst] getName]] } {
+          set functional 1
+        }
+      }
+      if { $functional } {
+        lappend groups $group
+      } else {
+        lappend spare_only {*}$group
+      }
+    }
+    if { [llength $groups] == 0 } {
+      continue
+    }
+    if { [llength $spare_only] } {
+      lset groups 0 [concat [lindex $groups 0] $spare_only]
+    }
+    if { [llength $groups] < 2 } {
+      continue
+    }
+    incr split
+    set master [$buffer getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set index 0
+    foreach group $groups {
+      lassign [leaf_centre $group] cx cy
+      set x [expr { $cx - $width / 2 }]
+      set y [expr { $cy - $height / 2 }]
+      if { $index == 0 } {
+        $buffer setLocation $x $y
+        incr index
+        continue
+      }
+      set name "[$buffer getName]_split$index"
+      set copy [odb::dbInst_create $block $master $name]
+      set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      [$copy findITerm [[[$buffer getFirstOutput] getMTerm] getName]] connect $copy_net
+      foreach p $group {
+        set iterm [lindex $p 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+      incr copies
+    }
+  }
+  global_connect
+  utl::info FLW 970 "Clock leaves over $max_span_um um split: $split, leaf buffer copies added: $copies."
+}
