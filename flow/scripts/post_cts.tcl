@@ -2,10 +2,11 @@ source $::env(FLOW_SCRIPTS)/cts_report.tcl
 attach_sram_clocks
 if { [env_var_exists_and_non_empty CTS_LEAF_SPAN] } {
   source $::env(FLOW_SCRIPTS)/split_clock_leaves.tcl
+  merge_spare_leaves
   split_clock_leaves $::env(CTS_LEAF_SPAN)
 }
-if { [env_var_equals CTS_TRIM_GATE_DELAYS 1] } {
-  source $::env(FLOW_SCRIPTS)/trim_gate_delays.tcl
+if { [env_var_exists_and_non_empty CTS_BALANCE_TCL] } {
+  source $::env(CTS_BALANCE_TCL)
 }
 source $::env(FLOW_SCRIPTS)/cts_scan_order.tcl
 

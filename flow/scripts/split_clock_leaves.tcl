@@ -142,3 +142,62 @@ proc split_clock_leaves { max_span_um } {
   global_connect
   utl::info FLW 970 "Clock leaves over $max_span_um um split: $split, leaf buffer copies added: $copies."
 }
+
+# SPARE-ONLY LEAVES
+# The tree builder can give spare flops a leaf of their own, away from every
+# functional register. Those flops move to the nearest leaf that clocks a
+# functional register, and the empty leaf buffer goes.
+proc merge_spare_leaves { } {
+  set block [ord::get_db_block]
+  set functional {}
+  set spare_only {}
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_leaf_* [$inst getName]] } {
+      continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    set spares 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [string match spare_* [[$iterm getInst] getName]] } {
+        incr spares
+      } else {
+        incr others
+      }
+    }
+    if { $others } {
+      lappend functional $inst
+    } elseif { $spares } {
+      lappend spare_only $inst
+    }
+  }
+  set moved 0
+  foreach leaf $spare_only {
+    set net [[$leaf getFirstOutput] getNet]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      set best_distance 0
+      foreach other $functional {
+        lassign [$other getLocation] ox oy
+        set distance [expr { abs($ox - $x) + abs($oy - $y) }]
+        if { $best == "" || $distance < $best_distance } {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$best getFirstOutput] getNet]
+      incr moved
+    }
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+  }
+  utl::info FLW 969 "Spare flops moved off [llength $spare_only] leaves of their own: $moved."
+}

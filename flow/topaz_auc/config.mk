@@ -46,24 +46,24 @@ export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_detail_place.tcl
 
 # REPAIR
-# Timing repair at global route is skipped. On the routed partitions' views it
-# ran 40 minutes without moving the worst slack (-370 ps, the AXI handshake
-# outputs against clk_reg), whose cause is the clock tree, not the wiring.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Design and timing repair run at global route. The trial on the routed
+# partitions skipped them, and the pass-through bus kept slews of 1.2 ns where
+# global routing had detoured it.
+export SKIP_INCREMENTAL_REPAIR = 0
 # Repair keeps slew 15% under the Liberty limit. With the stock margin, scan
 # hops in the distributor came out of extraction 3% over the 320 ps limit.
 export SLEW_MARGIN = 15
 
 # CLOCK TREE
-# The tree builder delays the clock gates' branch with the partitions' insertion
-# delay, so the gates move ahead of those delay chains after the tree.
-export CTS_TRIM_GATE_DELAYS = 1
+# After the tree, each partition's clock pin gets a buffer of its own, and the
+# partitions, the register tree and each clock gate are balanced to the latest
+# partition's port registers by whole buffers (clock_balance.tcl). Leaves whose
+# sinks span more than 20 um are split.
+export CTS_BALANCE_TCL = $(TOP_DIR)/clock_balance.tcl
+export CTS_LEAF_SPAN = 20
 
 # ROUTING
-# Detailed routing stops after 8 passes. From the 8th pass on, 55 M5 spacing
-# markers between the north edge's pin wires and VSS at y = 196.9 um stayed,
-# which only a change of those pins can remove.
-export DETAILED_ROUTE_END_ITERATION = 8
+export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 
 # SCAN
 export SCAN_CHAINS = 4

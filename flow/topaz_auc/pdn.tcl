@@ -23,6 +23,8 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 # PARTITION SUPPLY PINS
 # The partitions' supply pins are their M5 straps. The top's M6 straps cross
 # them and land on them with V5 vias.
+# The top's M5 straps stop 0.3 um short of the partitions, since a strap that
+# ends on a partition's edge meets the wires to its edge pins there.
 define_pdn_grid -name partitions -macro -cells {topaz_slice topaz_dist} -voltage_domains CORE \
-  -halo {0 0 0 0}
+  -halo {0.3 0.3 0.3 0.3}
 add_pdn_connect -grid partitions -layers {M5 M6}

@@ -139,28 +139,13 @@ set names [concat scan_en test_mode [lrange [bus_ports scan_in 24] 0 7] \
 spread_ports $names left $low $high
 
 # PASS-THROUGH BUS
-# Both ends span the south band in bit order at the same heights, so the bus
-# runs straight from west to east. The bits stand in groups of 32 at four
-# tracks, and the gaps between groups take the top's scan ports, which the
-# stitching moves to the ends of its chains in this band.
-proc spread_groups { names side low high size } {
-  lassign [dict get $::pin_tracks $side] layer origin count step
-  set pitch [expr { 4 * $step / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
-  set groups [expr { int(ceil([llength $names] / double($size))) }]
-  set span [expr { ($high - $low) / $groups }]
-  for { set group 0 } { $group < $groups } { incr group } {
-    set members [lrange $names [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
-    set first [expr { $low + ($group + 0.5) * $span - ([llength $members] - 1) * $pitch / 2 }]
-    set index 0
-    foreach name $members {
-      place_port $name $side [expr { $first + $index * $pitch }]
-      incr index
-    }
-  }
-}
+# Both ends span the south band evenly in bit order at the same heights, so the
+# bus runs straight from west to east on M6 over the slices. In groups of 32 at
+# four tracks, each group took 5.2 wires per um where M6 over a slice gives
+# about 5.3 after its straps, and global routing detoured bits through M3 and M7.
 lassign [dict get $layout regions pass_west] x0 low x1 high
-spread_groups [bus_ports pt_in 576] left $low $high 32
-spread_groups [bus_ports pt_out 576] right $low $high 32
+spread_ports [bus_ports pt_in 576] left $low $high
+spread_ports [bus_ports pt_out 576] right $low $high
 
 # SLICE SCAN PORTS
 # In the west end of the channel between the bands, from where the scan
