@@ -1,8 +1,8 @@
 source $::env(FLOW_SCRIPTS)/cts_report.tcl
 attach_sram_clocks
+source $::env(FLOW_SCRIPTS)/split_clock_leaves.tcl
+merge_spare_leaves
 if { [env_var_exists_and_non_empty CTS_LEAF_SPAN] } {
-  source $::env(FLOW_SCRIPTS)/split_clock_leaves.tcl
-  merge_spare_leaves
   split_clock_leaves $::env(CTS_LEAF_SPAN)
 }
 if { [env_var_exists_and_non_empty CTS_BALANCE_TCL] } {
@@ -29,6 +29,9 @@ unset_case_analysis [get_ports scan_en]
 # scan_en changes only between shift and capture under the 10 ns test clock,
 # whose setup the shift mode checks. At 1 GHz its setup is no requirement.
 set_false_path -setup -from [get_ports scan_en]
+if { [env_var_exists_and_non_empty FLOW_EXCEPTIONS_TCL] } {
+  source $::env(FLOW_EXCEPTIONS_TCL)
+}
 estimate_parasitics -placement
 
 # TREE BEFORE REPAIR

@@ -119,7 +119,9 @@ foreach bterm [$block getBTerms] {
 foreach item $ends {
   lassign $item name wanted
   set track [expr { round(([tcl::mathfunc::max $low [tcl::mathfunc::min $high $wanted]] - 0.012) / 0.048) }]
-  for { set step 0 } { $step < 2000 } { incr step } {
+  set clear 0
+  set steps [expr { 2 * int(($high - $low) / 0.048) + 2 }]
+  for { set step 0 } { $step < $steps } { incr step } {
     set height [expr { 0.012 + 0.048 * ($track + ($step % 2 ? ($step + 1) / 2 : -$step / 2)) }]
     if { $height < $low || $height > $high } {
       continue
@@ -134,6 +136,9 @@ foreach item $ends {
     if { $clear } {
       break
     }
+  }
+  if { !$clear } {
+    utl::error FLW 967 "No free M4 track on the west edge for $name."
   }
   lappend taken $height
   place_pin -pin_name $name -layer $::env(IO_PLACER_H) -pin_size {0.084 0.024} \

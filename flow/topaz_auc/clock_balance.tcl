@@ -6,6 +6,9 @@ set partitions [concat $slices [list $dist]]
 set ::clock_buffer BUFx24_ASAP7_75t_L
 set ::stage_delay 25.0
 
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
 # PARTITION CLOCK PINS
 # The tree builder drives the partitions' clock pins straight from its leaf
 # nets, which the router takes on M2 and M3: u_slice1's pin got 136 ps of wire
@@ -26,7 +29,6 @@ foreach inst $partitions {
     -buffer_name clkbuf_partition_$name -net_name clknet_partition_$name
 }
 
-source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
 # Arrivals are read only after a full search.

@@ -57,10 +57,12 @@ export SLEW_MARGIN = 15
 # CLOCK TREE
 # After the tree, each partition's clock pin gets a buffer of its own, and the
 # partitions, the register tree and each clock gate are balanced to the latest
-# partition's port registers by whole buffers (clock_balance.tcl). Leaves whose
-# sinks span more than 20 um are split.
+# partition's port registers by whole buffers (clock_balance.tcl).
 export CTS_BALANCE_TCL = $(TOP_DIR)/clock_balance.tcl
-export CTS_LEAF_SPAN = 20
+export FLOW_EXCEPTIONS_TCL = $(TOP_DIR)/flow_exceptions.tcl
+# Hold margin as in the partitions. At 20 ps the stage 1 flops took three HB4 cells
+# behind each pt_in pin, 330 ps at the slow corner against the 550 ps budget.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl

@@ -5,15 +5,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
-# Rails and M5 straps as in the partitions for the top's own cells. M6 and M7
-# run over the whole die, partitions included, and the M7 straps are the top's
-# supply pins. M8 and M9 stay empty.
+# Rails and M5 straps as in the partitions for the top's own cells. M6 runs
+# over the die outside the slices, M7 over the whole die, and the M7 straps are
+# the top's supply pins. M8 and M9 stay empty.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+# M7 runs at 7.2 um rather than 10.8 um to shorten the M6 path from the slices.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 7.2 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -21,10 +22,21 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 
 # PARTITION SUPPLY PINS
-# The partitions' supply pins are their M5 straps. The top's M6 straps cross
-# them and land on them with V5 vias.
-# The top's M5 straps stop 0.3 um short of the partitions, since a strap that
-# ends on a partition's edge meets the wires to its edge pins there.
-define_pdn_grid -name partitions -macro -cells {topaz_slice topaz_dist} -voltage_domains CORE \
+# The partitions' supply pins are their M5 straps, where the top's M6 straps
+# land with V5 vias. The top's M5 straps stop 0.3 um short of the partitions,
+# since a strap that ends on a partition's edge meets the wires to its edge
+# pins there.
+define_pdn_grid -name distributor -macro -cells topaz_dist -voltage_domains CORE \
   -halo {0.3 0.3 0.3 0.3}
-add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid distributor -layers {M5 M6}
+
+# M6 runs over the slices at half the top's pitch. A slice's current reaches
+# the top through its M5 straps, and at 4.32 um the drop at the slice's centre
+# was 2.0% on VDD and 2.2% on VSS. About 1,270 of the 2,090 tracks over a slice
+# stay free for the pass-through bus. The offset puts every other strap in
+# line with the top's M6 in the channels.
+define_pdn_grid -name slices -macro -cells topaz_slice -voltage_domains CORE \
+  -halo {0.3 0.3 0.3 0.3}
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.852
+add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
