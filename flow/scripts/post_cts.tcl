@@ -4,6 +4,7 @@ source $::env(FLOW_SCRIPTS)/split_clock_leaves.tcl
 merge_spare_leaves
 if { [env_var_exists_and_non_empty CTS_LEAF_SPAN] } {
   split_clock_leaves $::env(CTS_LEAF_SPAN)
+  split_clock_parents [expr { 3 * $::env(CTS_LEAF_SPAN) }] 12
 }
 if { [env_var_exists_and_non_empty CTS_BALANCE_TCL] } {
   source $::env(CTS_BALANCE_TCL)

@@ -201,3 +201,96 @@ proc merge_spare_leaves { } {
   }
   utl::info FLW 969 "Spare flops moved off [llength $spare_only] leaves of their own: $moved."
 }
+
+# PARENTS OF SPLIT LEAVES
+# Each copy of a leaf buffer loads the net above it, and one such net grew to
+# 27 leaf buffers over 300 um, whose slew reached 340 ps at their inputs. A
+# net above the leaves whose loads exceed the fanout or the span is split the
+# same way, one level up, so the depth stays as built.
+proc split_clock_parents { max_span_um max_fanout } {
+  set block [ord::get_db_block]
+  set max_span [expr { round($max_span_um * [$block getDbUnitsPerMicron]) }]
+  set parents {}
+  foreach inst [$block getInsts] {
+    if { [string match clkbuf_leaf_* [$inst getName]] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+          set driver [[$iterm getNet] getFirstOutput]
+          if { $driver != "NULL" && [string match clkbuf_* [[$driver getInst] getName]] } {
+            dict set parents [[$driver getInst] getName] [$driver getInst]
+          }
+        }
+      }
+    }
+  }
+  set split 0
+  set copies 0
+  dict for {name buffer} $parents {
+    set input ""
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input $iterm
+      }
+    }
+    set net [[$buffer getFirstOutput] getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $iterm $x $y]
+      }
+    }
+    lassign [leaf_sinks_span $points] w h
+    if { [llength $points] <= $max_fanout && $w <= $max_span && $h <= $max_span } {
+      continue
+    }
+    set groups [list $points]
+    set done 0
+    while { !$done } {
+      set done 1
+      set next {}
+      foreach group $groups {
+        lassign [leaf_sinks_span $group] w h
+        if { [llength $group] > $max_fanout || (([llength $group] > 1) && ($w > $max_span || $h > $max_span)) } {
+          set axis [expr { $w >= $h ? 1 : 2 }]
+          set sorted [lsort -integer -index $axis $group]
+          set half [expr { [llength $sorted] / 2 }]
+          lappend next [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]
+          set done 0
+        } else {
+          lappend next $group
+        }
+      }
+      set groups $next
+    }
+    incr split
+    set master [$buffer getMaster]
+    set index 0
+    foreach group $groups {
+      lassign [leaf_centre $group] cx cy
+      set x [expr { $cx - [$master getWidth] / 2 }]
+      set y [expr { $cy - [$master getHeight] / 2 }]
+      if { $index == 0 } {
+        $buffer setLocation $x $y
+        incr index
+        continue
+      }
+      set copy [odb::dbInst_create $block $master "${name}_split$index"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      [$copy findITerm [[[$buffer getFirstOutput] getMTerm] getName]] connect $copy_net
+      foreach p $group {
+        set iterm [lindex $p 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+      incr copies
+    }
+  }
+  global_connect
+  utl::info FLW 973 "Clock nets above the leaves split: $split, buffer copies added: $copies."
+}

@@ -34,6 +34,9 @@ export HOLD_SLACK_MARGIN = 10
 # to 125 ps of slew at the typical corner against 60 ps. Clustering within
 # 30 um (CTS_CLUSTER_DIAMETER, run dist-final-2) left leaves of 80 um and 217
 # pins over, so the stock clustering stands and the leaves are split after it.
+# The nets above the split leaves are split in turn at 60 um or 12 loads: one
+# had grown to 27 leaf buffers over 300 um, 340 ps of slew at their inputs
+# (run dist-final-3).
 export CTS_LEAF_SPAN = 20
 # Repair keeps slew 15% under the Liberty limit. With the stock margin four
 # scan hops came out of extraction 3% over the 320 ps limit.
