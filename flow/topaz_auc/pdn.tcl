@@ -30,13 +30,15 @@ define_pdn_grid -name distributor -macro -cells topaz_dist -voltage_domains CORE
   -halo {0.3 0.3 0.3 0.3}
 add_pdn_connect -grid distributor -layers {M5 M6}
 
-# M6 runs over the slices at half the top's pitch. A slice's current reaches
-# the top through its M5 straps, and at 4.32 um the drop at the slice's centre
-# was 2.0% on VDD and 2.2% on VSS. About 1,270 of the 2,090 tracks over a slice
-# stay free for the pass-through bus. The offset puts every other strap in
-# line with the top's M6 in the channels.
+# M6 runs over the slices in narrow straps at a quarter of the top's pitch. A
+# slice's current reaches the top through its M5 straps, and at 4.32 um the
+# drop at the slice's centre was 2.0% on VDD and 2.2% on VSS. Wide straps at
+# 2.16 um left every fourth global-routing row over the slices without a free
+# M6 track, and the pass-through bus overflowed there (24,031 on M6 after 30
+# extra passes); these leave at least two in every row and about 1,290 of the
+# 2,090 tracks over a slice.
 define_pdn_grid -name slices -macro -cells topaz_slice -voltage_domains CORE \
   -halo {0.3 0.3 0.3 0.3}
-add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.852
+add_pdn_stripe -grid slices -layer M6 -width 0.160 -spacing 0.096 -pitch 1.08 -offset 0.426
 add_pdn_connect -grid slices -layers {M5 M6}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
