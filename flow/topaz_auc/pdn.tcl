@@ -12,7 +12,9 @@ define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
+# VDD and VSS straps on M6 alternate at even spacing. A pair side by side
+# covers a whole 0.57 um global-routing row, which then has no horizontal track.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.5
 # M7 runs at 7.2 um rather than 10.8 um to shorten the M6 path from the slices.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 7.2 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
@@ -30,15 +32,13 @@ define_pdn_grid -name distributor -macro -cells topaz_dist -voltage_domains CORE
   -halo {0.3 0.3 0.3 0.3}
 add_pdn_connect -grid distributor -layers {M5 M6}
 
-# M6 runs over the slices in narrow straps at a quarter of the top's pitch. A
-# slice's current reaches the top through its M5 straps, and at 4.32 um the
-# drop at the slice's centre was 2.0% on VDD and 2.2% on VSS. Wide straps at
-# 2.16 um left every fourth global-routing row over the slices without a free
-# M6 track, and the pass-through bus overflowed there (24,031 on M6 after 30
-# extra passes); these leave at least two in every row and about 1,290 of the
-# 2,090 tracks over a slice.
+# M6 runs over the slices at half the top's pitch, since a slice's current
+# reaches the top through its M5 straps: at 4.32 um the drop at the slice's
+# centre was 2.0% on VDD and 2.2% on VSS. Paired straps at 2.16 um left every
+# fourth global-routing row over the slices without an M6 track, and the
+# pass-through bus overflowed there (24,031 on M6 after 30 extra passes).
 define_pdn_grid -name slices -macro -cells topaz_slice -voltage_domains CORE \
   -halo {0.3 0.3 0.3 0.3}
-add_pdn_stripe -grid slices -layer M6 -width 0.160 -spacing 0.096 -pitch 1.08 -offset 0.426
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.426
 add_pdn_connect -grid slices -layers {M5 M6}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
