@@ -7,9 +7,7 @@
 # longer side until every group fits, and each group past the first gets a
 # copy of the leaf buffer on the same input net. No sink changes depth, so the
 # balance of the tree stays as built; each copy and the original stand at
-# their group's centre and are legalized with the repair's cells. Spare flops
-# alone in a group go back to the original, so that each leaf clocks at least
-# one functional register.
+# their group's centre and are legalized with the repair's cells.
 
 proc leaf_sinks_span { points } {
   set xs [lmap p $points { lindex $p 1 }]
@@ -31,6 +29,12 @@ proc leaf_groups { points max_span } {
   return [concat \
     [leaf_groups [lrange $sorted 0 [expr { $half - 1 }]] $max_span] \
     [leaf_groups [lrange $sorted $half end] $max_span]]
+}
+
+proc leaf_functional_register { inst } {
+  set master [[$inst getMaster] getName]
+  return [expr { ([string match *DFF* $master] || [string match SDFH* $master])
+    && ![string match spare_* [$inst getName]] }]
 }
 
 proc leaf_centre { points } {
@@ -82,29 +86,62 @@ proc split_clock_leaves { max_span_um } {
     if { [llength $points] < 2 } {
       continue
     }
-    # A group of spare flops alone stays on the leaf's own buffer, so that no
-    # leaf clocks spares only.
-    set groups {}
-    set spare_only {}
-    foreach group [leaf_groups $points $max_span] {
+    # Spare flops in a group without a functional register join the nearest
+    # group that has one, so that no leaf clocks spares only.
+    set groups [leaf_groups $points $max_span]
+    set kept {}
+    set spares {}
+    foreach group $groups {
       set functional 0
       foreach p $group {
-        if { ![string match spare_* [[[lindex $p 0] getInst] getName]] } {
+        if { [leaf_functional_register [[lindex $p 0] getInst]] } {
           set functional 1
         }
       }
       if { $functional } {
-        lappend groups $group
-      } else {
-        lappend spare_only {*}$group
+        lappend kept $group
+        continue
+      }
+      set rest {}
+      foreach p $group {
+        if { [string match spare_* [[[lindex $p 0] getInst] getName]] } {
+          lappend spares $p
+        } else {
+          lappend rest $p
+        }
+      }
+      if { [llength $rest] } {
+        lappend kept $rest
       }
     }
-    if { [llength $groups] == 0 } {
-      continue
+    if { [llength $spares] } {
+      set targets {}
+      for { set i 0 } { $i < [llength $kept] } { incr i } {
+        foreach p [lindex $kept $i] {
+          if { [leaf_functional_register [[lindex $p 0] getInst]] } {
+            lappend targets $i
+            break
+          }
+        }
+      }
+      if { [llength $targets] == 0 } {
+        continue
+      }
+      foreach p $spares {
+        set best [lindex $targets 0]
+        set best_distance ""
+        foreach i $targets {
+          lassign [leaf_centre [lindex $kept $i]] cx cy
+          set distance [expr { abs($cx - [lindex $p 1]) + abs($cy - [lindex $p 2]) }]
+          if { $best_distance == "" || $distance < $best_distance } {
+            set best $i
+            set best_distance $distance
+          }
+        }
+        lset kept $best [concat [lindex $kept $best] [list $p]]
+      }
     }
-    if { [llength $spare_only] } {
-      lset groups 0 [concat [lindex $groups 0] $spare_only]
-    }
+    set groups $kept
     if { [llength $groups] < 2 } {
       continue
     }
@@ -146,7 +183,7 @@ proc split_clock_leaves { max_span_um } {
 # SPARE-ONLY LEAVES
 # The tree builder can give spare flops a leaf of their own, away from every
 # functional register. Those flops move to the nearest leaf that clocks a
-# functional register, and the empty leaf buffer goes.
+# functional register, and a leaf buffer left without loads goes.
 proc merge_spare_leaves { } {
   set block [ord::get_db_block]
   set functional {}
@@ -164,7 +201,7 @@ proc merge_spare_leaves { } {
       }
       if { [string match spare_* [[$iterm getInst] getName]] } {
         incr spares
-      } else {
+      } elseif { [leaf_functional_register [$iterm getInst]] } {
         incr others
       }
     }
@@ -177,8 +214,13 @@ proc merge_spare_leaves { } {
   set moved 0
   foreach leaf $spare_only {
     set net [[$leaf getFirstOutput] getNet]
+    set left 0
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { ![string match spare_* [[$iterm getInst] getName]] } {
+        incr left
         continue
       }
       lassign [[$iterm getInst] getLocation] x y
@@ -196,8 +238,10 @@ proc merge_spare_leaves { } {
       $iterm connect [[$best getFirstOutput] getNet]
       incr moved
     }
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $net
+    if { $left == 0 } {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $net
+    }
   }
   utl::info FLW 969 "Spare flops moved off [llength $spare_only] leaves of their own: $moved."
 }
