@@ -66,6 +66,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+# Run top-final-7 was still clearing overflow when the stock 30 extra passes ended.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
 # SCAN
 export SCAN_CHAINS = 4

@@ -28,6 +28,9 @@ export SPARE_PITCH = 24.0
 # hold repair ran out of buffers (RSZ-0060 at 3,704), so the margin is the
 # slice's 10 ps.
 export HOLD_SLACK_MARGIN = 10
+# Sign-off read one output port 5.6 ps short where the flow's global route had
+# +4.1 ps (run dist-final-5), so setup is repaired to a 10 ps margin.
+export SETUP_SLACK_MARGIN = 10
 # Leaf nets are split so that no leaf's sinks span more than 20 um. The tree
 # builder clusters by count: in run dist-final-1 a leaf of a gated branch drove
 # 15 crossbar registers over 86 um, routed on M2 and M3, and 34 clock pins came
