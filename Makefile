@@ -109,6 +109,18 @@ report-route-%:
 final: $(addprefix final-,$(LEVELS))
 final-%: $(SRAM_FAST_LIB)
 	$(call orfs,$*) finish
+	test ! -f flow/$*/eco_slvt.txt || $(MAKE) --no-print-directory eco-$*
+
+# ECO ON THE ROUTED DATABASE
+# Cells listed in flow/LEVEL/eco_slvt.txt take their SLVT flavor, and the GDS is
+# written again.
+eco-%: $(SRAM_FAST_LIB)
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=eco_vt_swap \
+	  ECO_SLVT_FILE=$(CURDIR)/flow/$*/eco_slvt.txt >/dev/null \
+	  || (tail -n 20 $(call logs,$*)/eco_vt_swap.log; false)
+	@grep FLW-0985 $(call logs,$*)/eco_vt_swap.log
+	rm -f $(call results,$*)/6_1_merged.gds $(call results,$*)/6_final.gds
+	$(call orfs,$*) do-gds
 
 # Timing views are written one corner a session: with both loaded, the fast view
 # takes the slow corner's clock-to-output and hides hold at the top.
@@ -126,7 +138,7 @@ signoff-%:
 SIGNOFF_CORES ?= 6
 signoff:
 	@mkdir -p build; failed=""; \
-	{ $(MAKE) --no-print-directory final-topaz_dist NUM_CORES=4 > build/signoff_dist_flow.log 2>&1 || echo dist >> build/signoff_failed; } & \
+	{ $(MAKE) --no-print-directory final-topaz_dist NUM_CORES=6 > build/signoff_dist_flow.log 2>&1 || echo dist >> build/signoff_failed; } & \
 	$(MAKE) --no-print-directory final-topaz_slice NUM_CORES=8 || failed="$$failed slice-flow"; wait; \
 	test ! -s build/signoff_failed || failed="$$failed dist-flow"; rm -f build/signoff_failed; \
 	for level in topaz_slice topaz_dist; do \

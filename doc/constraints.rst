@@ -164,6 +164,17 @@ exception                          modes          reason
 
 There is no multicycle path, clock group or disabled arc at any level.
 
+The flow adds exceptions of its own that the sign-off SDCs do not have. After
+the clock tree it frees ``scan_en`` so that shift paths get hold repair, with
+``set_false_path -setup`` from ``scan_en``, because the enable changes only
+between shift and capture under the 10 ns test clock. At the top it also sets
+``set_false_path`` between ``clk`` and ``clk_reg`` in both directions. With the
+slow and fast corners loaded in one session, OpenSTA takes the generated
+clock's latency from the fast corner at the slow one too, and these paths read
+up to 190 ps of skew that neither corner has, so hold repair put 617 ps of
+delay cells on bridge paths. Sign-off times them one corner at a time with the
+SDCs above.
+
 Power and IR drop
 -----------------
 

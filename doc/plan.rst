@@ -292,6 +292,24 @@ clock ``clk``. Setup uncertainty is 3% of the period (30 ps on ``clk``, 60 ps
 on ``clk_reg``) and hold uncertainty 8 ps. The SDCs add 5% OCV and derate the
 SRAM 10% (Topaz-AUC timing constraints, section Clocks and modes).
 
+Clock tree
+----------
+
+Each partition builds its own tree. SRAM clock pins are taken off the net
+before the tree and hang on the register tree after it. In the distributor,
+leaves whose sinks span more than 20 um are split into copies of the leaf
+buffer on the same input net, and the nets above them are split at 60 um or
+12 loads, so no sink changes depth.
+
+The top's tree is built on the partitions' routed views. After it, every
+partition's clock pin gets a buffer just outside its edge. The partitions'
+port registers, reached through that buffer and the middle of the view's
+clock tree path, set the target arrival at the slow corner, and the other
+partitions, the register tree and each clock gate are moved to it by whole
+buffers. Paths between ``clk`` and ``clk_reg`` are left out of the flow's
+repair, because with both corners loaded the generated clock takes the fast
+corner's latency at the slow one; sign-off times them one corner at a time.
+
 Resets
 ------
 
@@ -574,7 +592,8 @@ level           ports                                          in ps out ps
 ``topaz_dist``  ``upd_ready`` (through the reset AND)                600
 ``topaz_dist``  ``sl_*``, ``rb_*``                             650   700
 both            ``rst_n``                                      650
-both            ``scan_*`` in ``func``                         650   700
+``topaz_slice`` ``scan_*`` in ``func``                         650   700
+``topaz_dist``  ``scan_*`` in ``func``                         350   350
 both            ``scan_*`` in the test modes                   3500  3500
 =============== ============================================== ===== ======
 

@@ -30,18 +30,18 @@ topaz_dist,bench_rmw_per_kcycle,4000
 topaz_dist,bench_round_robin_breaks,0
 topaz_dist,bench_sequential_rmw_per_kcycle,2342
 topaz_dist,bench_stride_rmw_per_kcycle,4000
-topaz_dist,cell_area_um2,2977.08
+topaz_dist,cell_area_um2,3086.5
 topaz_dist,core_area_um2,9557.31
 topaz_dist,die_area_um2,10123.8
 topaz_dist,excepted_endpoints,0
 topaz_dist,exceptions,3
-topaz_dist,hold_slack_ns,9.8e-05
+topaz_dist,hold_slack_ns,0.001172
 topaz_dist,period_ns,1
-topaz_dist,power_mw,73.8626
-topaz_dist,setup_slack_ns,-0.004142
+topaz_dist,power_mw,75.2038
+topaz_dist,setup_slack_ns,0.020982
 topaz_dist,synth_cells,14183
 topaz_dist,timed_endpoints,27813
-topaz_dist,wire_length_um,172786
+topaz_dist,wire_length_um,176674
 topaz_slice,bench_cycles,8289
 topaz_slice,bench_hot_rmws_after_probe,132
 topaz_slice,bench_hot_updates_per_kcycle,1667.8

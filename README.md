@@ -14,17 +14,18 @@ a slice partition (`topaz_slice`, four 64x64 SRAMs) placed four times.
 
 ## Status
 
-The slice is signed off: `signoff run signoff/topaz_slice.toml` ends in
-`SIGNOFF PASS` on run slice-final-2 (flow of commit `83a7ab6`). The
-distributor reached GDS and passes 25 of the 27 checks that apply (run
-dist-final-2, flow of commit `16d6fc1`). The top reached GDS as a trial on the
-routed partitions (flow of commit `9e71051`, see runs/first_full_pass.rst) and
-its whole sign-off run passes the function, equivalence, constraint and power
-checks but misses timing, slew, port skew, IR drop and 55 M5 routing markers.
-The RTL is frozen at commit `7f10d23`. The bench and
-function figures come from the sign-off runs named below. The runs are listed
-in `runs/runs.csv`, the sign-off figures in `runs/signoff.csv`, and the first
-full pass is recorded in runs/first_full_pass.rst.
+The slice and the distributor are signed off: `signoff run` ends in
+`SIGNOFF PASS` on run slice-final-2 (flow of commit `83a7ab6`) and on run
+dist-final-6 with its SLVT swap ECO (flow of commit `a1a6e52`). The top is
+not signed off. Its only whole sign-off run is the trial on the routed
+partitions (flow of commit `9e71051`, runs/first_full_pass.rst), which misses
+timing, slew, port skew, IR drop and 55 M5 routing markers. The current top
+flow rebuilds its clock tree, pins and grid (runs/closure_pass.rst): after the
+tree and its repair it reaches +36.9 ps setup and +10.1 ps hold (run
+top-final-7), but its global routing still ends with M6 overflow, so it has no
+detailed route, GDS or sign-off run yet. The RTL is frozen at commit
+`7f10d23`. The runs are listed in `runs/runs.csv` and the sign-off figures in
+`runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,41 +34,41 @@ full pass is recorded in runs/first_full_pass.rst.
 | slice setup / hold WNS | 0 ps, every mode and corner | +6.8 ps / +3.9 ps | slice-final-2 |
 | slice clock skew, clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps of the mean | 95.7 ps, 34.4 ps, 18.9 ps | slice-final-2 |
 | slice power, IR drop (workload, SRAM at 2.5 mW, estimate) | IR drop at most 1.5% | 49.9 mW, 0.49% | slice-final-2 |
-| distributor, whole sign-off | SIGNOFF PASS | FAIL: slack, clocks (25 checks pass) | dist-final-2 |
-| distributor setup / hold WNS | 0 ps | -4.1 ps (2 endpoints) / +0.1 ps | dist-final-2 |
-| distributor clock-pin slew | at most 60 ps at typical | 147.6 ps (217 of 4,062 pins) | dist-final-2 |
-| distributor power, IR drop (estimate) | IR drop at most 1.5% | 73.9 mW, 0.80% | dist-final-2 |
-| DRC, LVS, equivalence, gate-level simulation | clean | clean at both partitions | slice-final-2, dist-final-2 |
+| distributor, whole sign-off | SIGNOFF PASS | PASS, 27 checks | dist-final-6 and its ECO |
+| distributor setup / hold WNS | 0 ps | +21.0 ps / +1.2 ps | dist-final-6 and its ECO |
+| distributor clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps of the mean | 41.1 ps, 31.6 ps | dist-final-6 and its ECO |
+| distributor power, IR drop (estimate) | IR drop at most 1.5% | 75.2 mW, 0.79% | dist-final-6 and its ECO |
+| DRC, LVS, equivalence, gate-level simulation | clean | clean at both partitions | slice-final-2, dist-final-6 |
 | top, whole sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir, routing, lvs, drc, macros, levels | top trial, runs/first_full_pass.rst |
-| top setup / hold WNS | 0 ps | -356.5 ps / -41.5 ps | top trial |
-| top IR drop, partitions' own power as load | at most 1.5% | 2.02% VDD, 2.22% VSS | top trial |
-| flat timing, three levels | 0 ps | setup -356.5 ps, hold -72.4 ps (func) | `make flat-timing`, runs/flat_timing/ |
+| top setup / hold WNS | 0 ps | -356.5 ps / -41.5 ps (trial); +36.9 ps / +10.1 ps after the tree, estimated parasitics | top trial; top-final-7 |
+| top IR drop, partitions' own power as load | at most 1.5% | 2.02% VDD, 2.22% VSS (trial); 1.17% and 1.15% with the current grid on the trial's database (estimate) | top trial; grid study in runs/closure_pass.rst |
+| flat timing, three levels | 0 ps | setup -356.5 ps, hold -72.4 ps (func) | `make flat-timing` on the trial, runs/flat_timing/ |
 | slice cells (synthesized) | estimate 24,000 | 29,768 (`FUSE_ENTRIES` = 8) | slice-final-2 |
-| distributor cells (synthesized) | estimate 20,000 | 14,183 | dist-final-2 |
-| SLVT share | at most 32% per level | slice 7.1%, distributor 5.2%, top 1.7% | `make targets-LEVEL`, final databases |
-| spares | at least 2% per level, each kind within 15 um of fuse buffer, arbiter and ALU, on existing clock leaves | slice 5.66% (farthest kind 11.9 um), distributor 2.17%, top 2.31% with 8 spare flops on 2 leaves of their own (fails) | `make targets-LEVEL`, final databases |
+| distributor cells (synthesized) | estimate 20,000 | 14,183 | dist-final-6 |
+| SLVT share | at most 32% per level | slice 7.1%, distributor 5.64%, top 1.7% | `make targets-LEVEL`, final databases |
+| spares | at least 2% per level, each kind within 15 um of fuse buffer, arbiter and ALU, on existing clock leaves | slice 5.66% (farthest kind 11.9 um), distributor 2.16%, top 2.31% with 8 spare flops on 2 leaves of their own (fails, trial) | `make targets-LEVEL`, final databases |
 | starting utilization | slice 52%, distributor 46% | 52.03%, 46.08% | `make targets-LEVEL` |
-| outline | about 2:1 | 403.5 by 203.0 um (1.99:1) | top floorplan of the trial |
+| outline | about 2:1 | 403.5 by 203.0 um (1.99:1) | top floorplan |
 | coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
 | mutants (top bench) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | runs/mutants.rst |
 | four-state outputs after reset | no unknown control output | none in 592 cycles | `make fourstate` |
-| scan shift | every chain shifts | slice 4 x 1,729, distributor 4 x 1,016, top 4 x 370 | `make scan-shift-LEVEL`, final databases |
+| scan shift | every chain shifts | slice 4 x 1,729, distributor 4 x 1,016, top 4 x 370 | `make scan-shift-LEVEL`, final databases (top: trial) |
 
 Open:
-- The top's clock tree: the tree builder delays every top register to the
-  partitions' insertion delay, and the clock gates moved ahead of that chain
-  leave the `clk_reg` registers early. The pass-through stages miss setup by
-  356 ps without repair at global route, the AXI handshake outputs by 171 ps,
-  bank read data into the slices misses hold by up to 72 ps in flat timing,
-  and the north edge's pin wires short to VSS on M5 (runs/first_full_pass.rst,
-  `signoff/pending`). Eight of the top's spare flops sit on clock leaves of
-  their own, which the own spare check fails.
-- The distributor's clock-pin slew (147.6 ps against 60 ps) and two scan_in
-  endpoints 4.1 ps short of setup, both in `signoff/pending` with their
-  cause.
-- Revision B exists only as a trial synthesis (eco/revb). A metal ECO on the
-  routed slice stopped in detailed routing (`DRT-1231`), so no ECO stage is
-  in the flow yet.
+- The top is not routed with its current flow. Global routing of run
+  top-final-7 ended with 23,120 of M6 overflow after 30 extra passes, with the
+  last overflowing cells in the channel between the bands under the
+  distributor's slice ports, where the buses to slices 0 and 1 turn west
+  (runs/closure_pass.rst). Its timing, slew, port skew, IR drop, routing, LVS
+  and DRC figures are therefore still the trial's (`signoff/pending`).
+- The top's IR grid (M6 over the slices at 2.16 um, M7 at 7.2 um) rests on a
+  study with OpenROAD's solver on the trial's database, not on sign-off.
+- Flat timing and the top's own checks (spares on leaves of their own, scan
+  shift) were last run on the trial.
+- Revision B exists only as a trial synthesis (eco/revb). The only ECO stage
+  in the flow swaps listed cells to SLVT on the routed database
+  (`flow/LEVEL/eco_slvt.txt`); a metal ECO with new wiring stopped in detailed
+  routing on the slice (`DRT-1231`).
 - The workload's margin over the goal is thin: one other seed of the same run
   gives 3,956 over a 6,000-cycle window.
 - Three mutants of the top bench survive (runs/mutants.rst): 13 is
@@ -116,11 +117,13 @@ The full build, which CI does not run (about three hours on 15 cores):
 
     make signoff
 
-It takes both partitions to GDS, runs the sign-off command whole on each,
-writes their routed views, takes the top to GDS and signs it off, and then
+It takes both partitions to GDS (with the SLVT swap ECO where a level lists
+cells for it), runs the sign-off command whole on each, writes their routed
+views, takes the top to GDS and signs it off, and then
 runs the own checks (`make targets`, `make scan-shift`, `make flat-timing`,
 `make fourstate`). Other targets: `make final-LEVEL` (flow to GDS),
-`make signoff-LEVEL`, `make targets-LEVEL`, `make scan-shift-LEVEL`,
+`make eco-LEVEL` (the SLVT swap on the routed database, run by
+`final-LEVEL`), `make signoff-LEVEL`, `make targets-LEVEL`, `make scan-shift-LEVEL`,
 `make abstract-route-LEVEL` (a partition's views, one corner a session),
 `make picture-routed-LEVEL`, `make model` (protocol models, outside CI) and
 `make -f eco/revb/trial.mk` (revision B trial synthesis).
