@@ -5,9 +5,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
-# Rails and M5 straps as in the partitions for the top's own cells. M6 runs
-# over the die outside the slices, M7 over the whole die, and the M7 straps are
-# the top's supply pins. M8 and M9 stay empty.
+# Rails and M5 straps as in the partitions for the top's own cells. M6 and M7
+# run over the whole die, partitions included, and the M7 straps are the top's
+# supply pins. M8 and M9 stay empty.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -32,13 +32,9 @@ define_pdn_grid -name distributor -macro -cells topaz_dist -voltage_domains CORE
   -halo {0.3 0.3 0.3 0.3}
 add_pdn_connect -grid distributor -layers {M5 M6}
 
-# M6 runs over the slices at half the top's pitch, since a slice's current
-# reaches the top through its M5 straps: at 4.32 um the drop at the slice's
-# centre was 2.0% on VDD and 2.2% on VSS. Paired straps at 2.16 um left every
-# fourth global-routing row over the slices without an M6 track, and the
-# pass-through bus overflowed there (24,031 on M6 after 30 extra passes).
+# The top's M6 and M7 run over the slices as elsewhere. Denser M6 over the
+# slices (2.16 um) gave 1.17% of drop in a study against 1.64% and 1.88% with
+# this grid, but global routing then ended with 23,120 of M6 overflow.
 define_pdn_grid -name slices -macro -cells topaz_slice -voltage_domains CORE \
   -halo {0.3 0.3 0.3 0.3}
-add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.426
 add_pdn_connect -grid slices -layers {M5 M6}
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
