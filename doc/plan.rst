@@ -518,7 +518,7 @@ Pass-through
   both within the south band. Stage 1 sits in a top region at the west end of
   the south band and stage 2 at the east end. Between them the bus runs on
   M6 over the slices, where the 134 um band has about 2,090 tracks, about
-  1,270 after the straps, so the bus takes 45% of them. The pins of both ends
+  1,700 after the straps, so the bus takes 34% of them. The pins of both ends
   are spread evenly over the band, since in groups of 32 they matched M6's
   capacity after the straps and global routing detoured bits. Its repeaters stand
   in the channels between slices, about 94 um apart, and the 370 um stage to
@@ -559,12 +559,14 @@ Power and IR drop
   to the top and 1.5% to each partition, because their drops add. Each SRAM
   counts 2.5 mW, and the top's IR run is loaded with every partition's
   signed-off power over its supply pins (Topaz-AUC design review, S3). A
-  slice's current reaches the top through its M5 straps, so the top's M6 runs
-  over the slices at 2.16 um, half its pitch elsewhere, and M7 at 7.2 um. With
-  M6 at 4.32 um and M7 at 10.8 um the top's run measured 2.0% on VDD and 2.2%
-  on VSS at slice 0; a study on that database with this grid gave 1.2% on
-  both rails (an estimate until the top is signed off with it). SLVT
-  cells are held to the specification's 32% of the cells at each level.
+  slice's current reaches the top through its M5 straps and the top's M6.
+  The top's M6 straps (VDD and VSS interleaved, 4.32 um pitch) and M7 straps
+  (7.2 um) run over the whole die. A study on the trial's database with the
+  sign-off's resistances and loads gave 1.64% on VDD and 1.88% on VSS with
+  this grid, and 1.17% and 1.15% with M6 at 2.16 um over the slices, which
+  global routing could not clear (Closure pass on the distributor and the
+  top, section Top routing). The top's drop is open. SLVT cells are held to
+  the specification's 32% of the cells at each level.
 
 Port budgets
 ------------

@@ -104,11 +104,47 @@ top-final-4  pass-through pins spread evenly, M6 kept at 90%  stopped: scan_out[
                                                               (GRT-0080), the stitch now fails instead
 top-final-5  M6 over the slices at 2.16 um (IR study)         24,031 on M6 after 30 extra passes
 top-final-6  M6 over the slices, 0.16 um at 1.08 um           1,377 cells over after 15 passes, stopped
-top-final-7  VDD and VSS straps interleaved                   89 cells over after 25 passes
+top-final-7  VDD and VSS straps interleaved                   23,120 on M6 after 30 and 30 extra passes
+top-exp-9    M6 over the slices as elsewhere (4.32 um,        0 after 20 extra passes (25 minutes)
+             interleaved), M7 at 7.2 um
 ============ ================================================ ===========================================
 
 A VDD/VSS pair of straps side by side covers a whole 0.57 um global-routing
-row, so every such row over the slices had no M6 track. Interleaved straps
-leave at least three. The remaining overflow lies in the channel between the
-bands under the distributor's slice ports (x = 170 to 180 um), where the
-buses to slices 0 and 1 turn west.
+row, so every such row had no M6 track; interleaved straps leave at least
+three. Even interleaved, M6 at 2.16 um over the slices left too little room:
+the overflow of top-final-7 settled at about 30 cells in the channel between
+the bands under the distributor's slice ports, where the buses to slices 0
+and 1 turn west, and layer assignment then put 23,120 over M6's capacity.
+With the top's M6 at 4.32 um over the slices too (run top-exp-9, on the
+views of dist-final-6) the tree and its repair ended at +19.4 ps setup and
++10.2 ps hold, and global routing ended with no overflow:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M6              875760        198349           22.65%             0 /  0 /  0
+  Total          5042895       1081444           21.44%             0 /  0 /  0
+  [INFO GRT-0303] Global routing runtime = 00:25:05
+
+The IR study (OpenROAD's solver with the sign-off's resistances, partition
+power and M7 sources, on the trial's database) gives for the two grids:
+
+================================================= ========= =========
+grid                                              VDD drop  VSS drop
+================================================= ========= =========
+trial: M6 4.32 um in pairs, M7 10.8 um            2.02%     2.22%
+M6 2.16 um over the slices, interleaved, M7 7.2   1.17%     1.15%
+M6 4.32 um everywhere, interleaved, M7 7.2        1.64%     1.88%
+================================================= ========= =========
+
+The study feeds each slice's current in at one node on the middle of its M5
+straps, as the sign-off's solver does, so the drop lies in the slices' own
+M5 straps up to the nearest M6 strap. The flow now carries the routable grid
+(4.32 um), and the top's IR drop stays open at the study's 1.64% and 1.88%.
+
+Repair at global route (``repair_design`` on global-route parasitics) then
+went through about 330 of the 15,768 driver pins a minute and had inserted
+1,590 buffers on 1,001 nets after 3,000 of them. At that rate it needed about
+50 minutes before timing repair and detailed routing, more than was left of
+the working time, so run top-exp-9 was stopped there. Nothing after global
+routing has been run on the current top flow.

@@ -10,7 +10,7 @@ a slice partition (`topaz_slice`, four 64x64 SRAMs) placed four times.
 
 ![topaz_slice routed](runs/topaz_slice_routed.png)
 
-![topaz_auc routed](runs/topaz_auc_routed.png)
+![topaz_auc routed, trial on the partitions' views](runs/topaz_auc_routed.png)
 
 ## Status
 
@@ -21,9 +21,9 @@ not signed off. Its only whole sign-off run is the trial on the routed
 partitions (flow of commit `9e71051`, runs/first_full_pass.rst), which misses
 timing, slew, port skew, IR drop and 55 M5 routing markers. The current top
 flow rebuilds its clock tree, pins and grid (runs/closure_pass.rst): after the
-tree and its repair it reaches +36.9 ps setup and +10.1 ps hold (run
-top-final-7), but its global routing still ends with M6 overflow, so it has no
-detailed route, GDS or sign-off run yet. The RTL is frozen at commit
+tree and its repair it reaches +19.4 ps setup and +10.2 ps hold, and it routes
+globally with no overflow (run top-exp-9, flow of commit
+`244b4b4`), but it has no detailed route, GDS or sign-off run yet. The RTL is frozen at commit
 `7f10d23`. The runs are listed in `runs/runs.csv` and the sign-off figures in
 `runs/signoff.csv`.
 
@@ -40,8 +40,8 @@ detailed route, GDS or sign-off run yet. The RTL is frozen at commit
 | distributor power, IR drop (estimate) | IR drop at most 1.5% | 75.2 mW, 0.79% | dist-final-6 and its ECO |
 | DRC, LVS, equivalence, gate-level simulation | clean | clean at both partitions | slice-final-2, dist-final-6 |
 | top, whole sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir, routing, lvs, drc, macros, levels | top trial, runs/first_full_pass.rst |
-| top setup / hold WNS | 0 ps | -356.5 ps / -41.5 ps (trial); +36.9 ps / +10.1 ps after the tree, estimated parasitics | top trial; top-final-7 |
-| top IR drop, partitions' own power as load | at most 1.5% | 2.02% VDD, 2.22% VSS (trial); 1.17% and 1.15% with the current grid on the trial's database (estimate) | top trial; grid study in runs/closure_pass.rst |
+| top setup / hold WNS | 0 ps | -356.5 ps / -41.5 ps (trial); +19.4 ps / +10.2 ps after the tree, estimated parasitics | top trial; top-exp-9 |
+| top IR drop, partitions' own power as load | at most 1.5% | 2.02% VDD, 2.22% VSS (trial); 1.64% and 1.88% with the current grid on the trial's database (estimate) | top trial; grid study in runs/closure_pass.rst |
 | flat timing, three levels | 0 ps | setup -356.5 ps, hold -72.4 ps (func) | `make flat-timing` on the trial, runs/flat_timing/ |
 | slice cells (synthesized) | estimate 24,000 | 29,768 (`FUSE_ENTRIES` = 8) | slice-final-2 |
 | distributor cells (synthesized) | estimate 20,000 | 14,183 | dist-final-6 |
@@ -55,14 +55,15 @@ detailed route, GDS or sign-off run yet. The RTL is frozen at commit
 | scan shift | every chain shifts | slice 4 x 1,729, distributor 4 x 1,016, top 4 x 370 | `make scan-shift-LEVEL`, final databases (top: trial) |
 
 Open:
-- The top is not routed with its current flow. Global routing of run
-  top-final-7 ended with 23,120 of M6 overflow after 30 extra passes, with the
-  last overflowing cells in the channel between the bands under the
-  distributor's slice ports, where the buses to slices 0 and 1 turn west
-  (runs/closure_pass.rst). Its timing, slew, port skew, IR drop, routing, LVS
-  and DRC figures are therefore still the trial's (`signoff/pending`).
-- The top's IR grid (M6 over the slices at 2.16 um, M7 at 7.2 um) rests on a
-  study with OpenROAD's solver on the trial's database, not on sign-off.
+- The top is not routed with its current flow. Run top-exp-9 routed it
+  globally with no overflow, but repair at global route needed about 50
+  minutes and was stopped before detailed routing (runs/closure_pass.rst).
+  Its timing, slew, port skew, IR drop, routing, LVS and DRC figures are
+  therefore still the trial's (`signoff/pending`).
+- The top's IR drop: the routable grid (M6 interleaved at 4.32 um, M7 at
+  7.2 um) gave 1.64% on VDD and 1.88% on VSS in a study with OpenROAD's solver
+  on the trial's database, against 1.5%. M6 at 2.16 um over the slices gave
+  1.17% and 1.15% there but left global routing 23,120 over M6's capacity.
 - Flat timing and the top's own checks (spares on leaves of their own, scan
   shift) were last run on the trial.
 - Revision B exists only as a trial synthesis (eco/revb). The only ECO stage
