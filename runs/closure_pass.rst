@@ -80,8 +80,8 @@ clock gate behind 20 of them. Now ``clock_balance.tcl`` runs after the tree:
   the target by whole buffers, or by leaving out the tree builder's delay
   buffers ahead of them.
 
-In run top-final-7 the gated and ungated registers came to 532 and 552 ps at
-the slow corner against a target of 538 ps (the trial: 494 and 606 ps), and
+In run top-final-7 the gated and ungated registers came to 540 and 561 ps at
+the slow corner against a target of 550 ps (the trial: 494 and 606 ps), and
 the tree's repair ended at +36.9 ps setup and +10.1 ps hold with no hold
 violation (the trial: -216 ps setup).
 
@@ -127,7 +127,7 @@ views of dist-final-6) the tree and its repair ended at +19.4 ps setup and
   [INFO GRT-0303] Global routing runtime = 00:25:05
 
 The IR study (OpenROAD's solver with the sign-off's resistances, partition
-power and M7 sources, on the trial's database) gives for the two grids:
+power and M7 sources, on the trial's database) gives:
 
 ================================================= ========= =========
 grid                                              VDD drop  VSS drop
