@@ -29,7 +29,7 @@ top-trial-1,topaz_auc,commit 9e71051 (views of slice-final-1 and dist-final-1; s
 dist-final-3,topaz_dist,commit 4181008 (leaves split at 20 um; scan ports 350 ps in func),GDS and whole sign-off (FAIL: hold -14.4 ps on 13 shift hops; 9 leaf buffer inputs up to 364 ps; 4 port registers 97 ps late),met at sign-off,0,-14.4 at sign-off,0,0,not recorded,not recorded,not recorded,not recorded,34 on 6 threads,closure_pass.rst
 dist-final-4,topaz_dist,commit 92b0183 (nets above split leaves split too; from the placement of dist-final-3),GDS and whole sign-off: SIGNOFF PASS (own spare check failed on 1 flop),+5.4 at sign-off,0,+7.0 at sign-off,0,0,18557 placed,not recorded,52.8 routed,not recorded,about 35 on 6 threads from the tree,closure_pass.rst
 dist-final-5,topaz_dist,commit 028c693 (spare flops follow a functional register),GDS and whole sign-off (FAIL: output sl_data[319] -5.6 ps),-5.6 at sign-off (1 endpoint),-5.6,not recorded,0,0,18170 placed,not recorded,not recorded,5.6,about 35 on 6 threads from the tree,closure_pass.rst
-dist-final-6,topaz_dist,commit a1a6e52 (setup margin 10 ps) and the SLVT swap ECO of three cells,GDS and whole sign-off: SIGNOFF PASS,+21.0 at sign-off,0,+1.2 at sign-off,0,0,18170 placed,not recorded,52.5 routed,5.6,about 35 on 6 threads from the tree,closure_pass.rst
+dist-final-6,topaz_dist,commit a1a6e52 (setup margin 10 ps) and the SLVT swap ECO of three cells (ECO stage of 1bd3808),GDS and whole sign-off: SIGNOFF PASS,+21.0 at sign-off,0,+1.2 at sign-off,0,0,18170 placed,not recorded,52.5 routed,5.6,about 35 on 6 threads from the tree,closure_pass.rst
 top-final-4,topaz_auc,commit 704d83e (clock balance; pass-through pins spread evenly),global route stopped (GRT-0080: scan_out[1] on a pt_in track),,,,,,,,,,about 25 on 8 threads,closure_pass.rst
 top-final-5,topaz_auc,commit d12f7cd (M6 over the slices at 2.16 um; M7 at 7.2 um; flow exceptions between clk and clk_reg),global route failed (M6 overflow 24031 after 30 extra passes),+64.4 after the tree,0,+9.6 after the tree,24031,not run,not recorded,not recorded,not recorded,not recorded,about 55 on 8 threads,closure_pass.rst
 top-final-6,topaz_auc,commit a936f5f (M6 over the slices 0.16 um at 1.08 um),global route stopped at pass 15 (1377 cells over),,,,,,,,,,about 30 on 8 threads,closure_pass.rst

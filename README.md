@@ -16,14 +16,14 @@ a slice partition (`topaz_slice`, four 64x64 SRAMs) placed four times.
 
 The slice and the distributor are signed off: `signoff run` ends in
 `SIGNOFF PASS` on run slice-final-2 (flow of commit `83a7ab6`) and on run
-dist-final-6 with its SLVT swap ECO (flow of commit `a1a6e52`). The top is
-not signed off. Its only whole sign-off run is the trial on the routed
-partitions (flow of commit `9e71051`, runs/first_full_pass.rst), which misses
-timing, slew, port skew, IR drop and 55 M5 routing markers. The current top
-flow rebuilds its clock tree, pins and grid (runs/closure_pass.rst): after the
-tree and its repair it reaches +19.4 ps setup and +10.2 ps hold, and it routes
-globally with no overflow (run top-exp-9, flow of commit
-`244b4b4`), but it has no detailed route, GDS or sign-off run yet. The RTL is frozen at commit
+dist-final-6 with its SLVT swap ECO (flow of commit `1bd3808`). The top is not
+signed off. Its only whole sign-off run is the trial on the routed partitions
+(flow of commit `9e71051`, runs/first_full_pass.rst), which misses timing,
+slew, port skew, IR drop and 55 M5 routing markers. The current top flow
+rebuilds its clock tree, pins and grid (runs/closure_pass.rst): after the tree
+and its repair it reaches +19.4 ps setup and +10.2 ps hold, and it routes
+globally with no overflow (run top-exp-9, flow of commit `244b4b4`), but it
+has no detailed route, GDS or sign-off run yet. The RTL is frozen at commit
 `7f10d23`. The runs are listed in `runs/runs.csv` and the sign-off figures in
 `runs/signoff.csv`.
 
