@@ -142,9 +142,14 @@ straps, as the sign-off's solver does, so the drop lies in the slices' own
 M5 straps up to the nearest M6 strap. The flow now carries the routable grid
 (4.32 um), and the top's IR drop stays open at the study's 1.64% and 1.88%.
 
-Repair at global route (``repair_design`` on global-route parasitics) then
-went through about 330 of the 15,768 driver pins a minute and had inserted
-1,590 buffers on 1,001 nets after 3,000 of them. At that rate it needed about
-50 minutes before timing repair and detailed routing, more than was left of
-the working time, so run top-exp-9 was stopped there. Nothing after global
-routing has been run on the current top flow.
+Repair at global route then inserted 2,232 buffers on 1,313 nets
+(``repair_design``, 20 minutes), and timing repair left setup at -169.5 ps
+on 151 endpoints, the worst being the slices' ``scan_in`` pins in ``func``
+(``u_slice2/scan_in[0]``), and found 1,466 hold misses, the worst -201.7 ps
+into the completion adder (``u_cpl_adder.count[14]``). Hold repair was still
+running when the run was stopped for the end of the working time, so no
+global-route database of the current flow was saved and nothing after global
+routing has been run on it. The slices' scan inputs keep the 650 ps budget of
+their buses in ``func`` (Topaz-AUC timing constraints, section Partition port
+budgets) while the top's scan pins get 250 ps and the wiring crosses the
+die, which the next top run has to settle.

@@ -34,4 +34,4 @@ top-final-4,topaz_auc,commit 704d83e (clock balance; pass-through pins spread ev
 top-final-5,topaz_auc,commit d12f7cd (M6 over the slices at 2.16 um; M7 at 7.2 um; flow exceptions between clk and clk_reg),global route failed (M6 overflow 24031 after 30 extra passes),+64.4 after the tree,0,+9.6 after the tree,24031,not run,not recorded,not recorded,not recorded,not recorded,about 55 on 8 threads,closure_pass.rst
 top-final-6,topaz_auc,commit a936f5f (M6 over the slices 0.16 um at 1.08 um),global route stopped at pass 15 (1377 cells over),,,,,,,,,,about 30 on 8 threads,closure_pass.rst
 top-final-7,topaz_auc,commit edaa86f (VDD and VSS M6 straps interleaved),global route failed (M6 overflow 23120 after 30 and 30 extra passes),+36.9 after the tree,0,+10.1 after the tree,23120,not run,not recorded,not recorded,not recorded,not recorded,about 80 on 8 threads,closure_pass.rst
-top-exp-9,topaz_auc,flow of commit 244b4b4 (top's M6 at 4.32 um over the slices too; run from a1a6e52 with that grid) and the views of dist-final-6,global route with no overflow after 20 extra passes; stopped in repair at global route,+19.4 after the tree,0,+10.2 after the tree,0,not run,not recorded,not recorded,not recorded,not recorded,about 60 on 6 threads up to the stop,closure_pass.rst
+top-exp-9,topaz_auc,flow of commit 244b4b4 (top's M6 at 4.32 um over the slices too; run from a1a6e52 with that grid) and the views of dist-final-6,global route with no overflow after 20 extra passes; stopped in hold repair at global route (setup -169.5 ps after repair),+19.4 after the tree,0,+10.2 after the tree,0,not run,not recorded,not recorded,not recorded,not recorded,about 60 on 6 threads up to the stop,closure_pass.rst

@@ -56,8 +56,10 @@ has no detailed route, GDS or sign-off run yet. The RTL is frozen at commit
 
 Open:
 - The top is not routed with its current flow. Run top-exp-9 routed it
-  globally with no overflow, but repair at global route needed about 50
-  minutes and was stopped before detailed routing (runs/closure_pass.rst).
+  globally with no overflow, but timing repair at global route left setup at
+  -169.5 ps (the slices' `scan_in` pins in `func`) and hold at -201.7 ps (the
+  completion adder), and the run was stopped in hold repair, before detailed
+  routing (runs/closure_pass.rst).
   Its timing, slew, port skew, IR drop, routing, LVS and DRC figures are
   therefore still the trial's (`signoff/pending`).
 - The top's IR drop: the routable grid (M6 interleaved at 4.32 um, M7 at
