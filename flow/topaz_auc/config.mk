@@ -72,6 +72,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+# The clock is balanced again on a first global route (clock_rebalance.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/clock_rebalance.tcl
 # Run top-final-7 was still clearing overflow when the stock 30 extra passes ended.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
