@@ -110,6 +110,7 @@ final: $(addprefix final-,$(LEVELS))
 final-%: $(SRAM_FAST_LIB)
 	$(call orfs,$*) finish
 	test ! -f flow/$*/eco_slvt.txt || $(MAKE) --no-print-directory eco-$*
+	test -z "$(filter $*,$(HOLD_ECO_LEVELS))" || $(MAKE) --no-print-directory eco-hold-$*
 
 # ECO ON THE ROUTED DATABASE
 # Cells listed in flow/LEVEL/eco_slvt.txt take their SLVT flavor, and the GDS is
@@ -119,6 +120,27 @@ eco-%: $(SRAM_FAST_LIB)
 	  ECO_SLVT_FILE=$(CURDIR)/flow/$*/eco_slvt.txt >/dev/null \
 	  || (tail -n 20 $(call logs,$*)/eco_vt_swap.log; false)
 	@grep FLW-0985 $(call logs,$*)/eco_vt_swap.log
+	rm -f $(call results,$*)/6_1_merged.gds $(call results,$*)/6_final.gds
+	$(call orfs,$*) do-gds
+
+# TIMING ECO ON THE ROUTED DATABASE
+# The flow's sessions load both corners, in which the register clock's latency
+# mixes them, so it leaves the paths between clk and clk_reg to sign-off, and
+# its repair at global route misses slew on a few routed nets. At the top, the
+# slow corner repairs slew and hold on the routed database first, then the
+# fast corner puts delay cells where hold still misses, within the slow
+# corner's setup slack, and the GDS is written again. Each session routes the
+# nets that it changed.
+HOLD_ECO_LEVELS = topaz_auc
+eco_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(2) \
+  ECO_NAME=$(2) ECO_SETUP_SLACKS=$(call results,$(1))/eco_setup_slacks.txt $(3) >/dev/null \
+  || (tail -n 20 $(call logs,$(1))/$(2).log; false)
+eco-hold-%: $(SRAM_FAST_LIB)
+	$(call eco_run,$*,eco_repair,CORNERS=slow ECO_HOLD_MARGIN=5)
+	@grep -E 'FLW-094[249]' $(call logs,$*)/eco_repair.log
+	$(call eco_run,$*,eco_slacks,CORNERS=slow)
+	$(call eco_run,$*,eco_hold,CORNERS=fast ECO_HOLD_MARGIN=10)
+	@grep -E 'FLW-094[1-5]' $(call logs,$*)/eco_hold.log
 	rm -f $(call results,$*)/6_1_merged.gds $(call results,$*)/6_final.gds
 	$(call orfs,$*) do-gds
 
@@ -276,6 +298,7 @@ flat-timing: $(SRAM_FAST_LIB) $(if $(filter-out 6_final,$(FLAT_STAGE)),flat-netl
 # The top's targets come from its own flow directory, on the macros above.
 -include flow/topaz_auc/top.mk
 -include eco/revb/eco.mk
+-include eco/revb/top.mk
 
 # HAND-OFF VIEWS
 include flow/views.mk

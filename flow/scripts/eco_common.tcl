@@ -1,0 +1,187 @@
+# Shared steps of the ECOs on the routed database: one corner loaded with the
+# level's own SDC, edits, legalization of the new cells only, and routing of
+# the nets that changed with the rest standing.
+
+proc eco_load { } {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  if { [llength $::env(CORNERS)] != 1 } {
+    utl::error FLW 940 "An ECO runs one corner a session, not $::env(CORNERS)."
+  }
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+  source $::env(TOPAZ_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc eco_snapshot { } {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $before
+}
+
+proc eco_input_pin { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return [expr { [llength $pins] == 1 ? $pins : "" }]
+}
+
+# HOLD MENDING
+# HB4 gives about 30 ps at the fast corner and 2.6 times that at the slow one.
+# Each round puts one cell, sized to the missing slack, in front of every
+# register input or output still under the margin: a scan input always, since
+# its delay costs only shift-mode slack at 10 ns, a data input or an output
+# while the setup slack (a dict of pin and slack, or the session's own where
+# the dict is empty) carries all the cells that it has taken. An output takes
+# the cells at the input of its port buffer.
+proc eco_mend_hold { margin setup factor } {
+  set block [ord::get_db_block]
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set index 0
+  while { [$block findInst eco_hold_$index] != "NULL" } {
+    incr index
+  }
+  set spent [dict create]
+  set refused [dict create]
+  set total 0
+  for { set round 0 } { $round < 6 } { incr round } {
+    set inserted 0
+    # Paths go stale once a cell is inserted, so the endpoints are read first.
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 \
+                    -endpoint_path_count 1 -sort_by_slack] {
+      lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    foreach endpoint $endpoints {
+      lassign $endpoint name hold
+      set need [expr { $margin - $hold }]
+      set step [expr { min($need, 30.0) }]
+      set used [expr { [dict exists $spent $name] ? [dict get $spent $name] : 0.0 }]
+      set bterm [$block findBTerm $name]
+      if { $bterm != "NULL" } {
+        set object [get_ports $name]
+        set driver [[$bterm getNet] getFirstOutput]
+        set pin [expr { $driver == "NULL" ? "" : [eco_input_pin [$driver getInst]] }]
+      } else {
+        set object [get_pins -quiet $name]
+        set pin $object
+      }
+      if { $pin == "" } {
+        dict set refused $name $hold
+        continue
+      }
+      if { ![string match */SI $name] } {
+        if { [dict size $setup] } {
+          set slack [expr { [dict exists $setup $name] ? [dict get $setup $name] : -1e9 }]
+        } else {
+          set slack [get_property $object slack_max]
+          set used 0.0
+        }
+        if { ![string is double -strict $slack] || $slack < $factor * ($used + $step) + 10 } {
+          dict set refused $name $hold
+          continue
+        }
+      }
+      if { $need <= 8 } {
+        set cell HB1xp67_ASAP7_75t_R
+      } elseif { $need <= 16 } {
+        set cell HB2xp67_ASAP7_75t_R
+      } elseif { $need <= 24 } {
+        set cell HB3xp67_ASAP7_75t_R
+      } else {
+        set cell HB4xp67_ASAP7_75t_R
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+      dict set spent $name [expr { $used + $step }]
+      incr index
+      incr inserted
+    }
+    utl::info FLW 942 "Round $round: $inserted delay cells in front of register inputs and outputs."
+    incr total $inserted
+    if { $inserted == 0 } {
+      break
+    }
+  }
+  dict for {name slack} $refused {
+    utl::warn FLW 943 [format "%s: hold %.1f ps, without the setup slack for another delay cell." $name $slack]
+  }
+  return $total
+}
+
+# LEGALIZATION AND ROUTING
+# Only the new and resized cells may move. The nets whose pins changed or
+# moved lose their wires, and the router adds them to the routing that stands.
+proc eco_route { before } {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name]
+         && [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set unrouted 0
+  dict for {name net} $touched {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  utl::info FLW 944 "[dict size $touched] nets changed, $unrouted of them lose their wires."
+  if { [dict size $touched] } {
+    source $::env(FASTROUTE_TCL)
+    pin_access
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    set_thread_count $::env(NUM_CORES)
+    detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+# RESULT
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+proc eco_write { } {
+  orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
+  write_def $::env(RESULTS_DIR)/6_final.def
+  write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_final.spef
+  report_worst_slack -min
+  report_worst_slack -max
+  utl::info FLW 945 "After the ECO: [sta::endpoint_violation_count min] hold violations, [sta::endpoint_violation_count max] setup violations."
+}

@@ -1,0 +1,26 @@
+# SLEW AND SLOW-CORNER HOLD ECO ON THE ROUTED DATABASE
+# Run at the slow corner, ahead of the fast corner's hold ECO. Repair at global
+# route keeps slew 15% under the limit, but the routed pass-through nets and
+# the register clock gate's test enable came out up to 430 ps against 320 ps
+# at sign-off (run top-final-12), and one scan input missed hold here only.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
+eco_load
+set block [ord::get_db_block]
+
+# The functional SDC holds test_mode and scan_en constant, and repair passes
+# over constant nets, so both are freed here. Both change only under the
+# 10 ns test clock, whose setup the shift mode checks.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_false_path -setup -from [get_ports {test_mode scan_en}]
+report_worst_slack -min
+report_check_types -max_slew -violators
+utl::info FLW 949 "Before the ECO at $::env(CORNERS): [sta::max_slew_violation_count] slew violations, [sta::endpoint_violation_count min] hold violations."
+
+set before [eco_snapshot]
+remove_fillers
+repair_design -slew_margin 10 -cap_margin 10
+eco_mend_hold $::env(ECO_HOLD_MARGIN) [dict create] 2.6
+eco_route $before
+eco_write
+utl::info FLW 949 "After the ECO at $::env(CORNERS): [sta::max_slew_violation_count] slew violations."
