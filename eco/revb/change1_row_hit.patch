@@ -6,7 +6,7 @@
  module topaz_slice_arbiter (
    input  logic         clk,
    input  logic         rst_n,
-@@ -23,6 +23,7 @@
+@@ -23,10 +23,11 @@
  );
  
    localparam logic [3:0] CHAIN_LIMIT = 4'd8;
@@ -14,47 +14,108 @@
  
    logic [3:0]  head_open;               // head present, flags computed, not blocked
    logic [3:0]  head_chained;
-@@ -38,14 +39,38 @@
+-  logic [3:0]  ahead [4];               // banks served before bank b in round-robin order
++  logic [3:0]  ahead [4];               // banks served before bank b, by class and then round robin
+   logic [3:0]  chain_run;               // consecutive chained grants, saturates
+   logic        chain_full;              // chain_run has reached CHAIN_LIMIT
+   logic [1:0]  prev_bank;
+@@ -38,6 +39,18 @@
    logic        take_chain;
    logic [3:0]  round_robin;
  
 +  logic [16:0] open_row [4];            // row of the last request issued to the bank
 +  logic [3:0]  open_valid;
-+  logic [3:0]  row_hit;
 +  logic [3:0]  wait_count [4];          // grants to other banks while eligible, saturates
 +  logic [3:0]  waited_out;              // wait_count has reached WAIT_LIMIT
-+  logic [3:0]  waited_eligible;
-+  logic [3:0]  hit_eligible;
-+  logic [3:0]  contenders;
++  logic [3:0]  wait_due;                // waited out in the next cycle unless granted now
++  logic [3:0]  hit_kept;                // head hits the open row
++  logic [3:0]  hit_granted;             // word behind the head hits the head's row
++  logic [1:0]  class_idle [4];          // 2 waited out, 1 row hit, 0 neither
++  logic [1:0]  class_kept [4];
++  logic [1:0]  class_granted [4];
++  logic [3:0]  ahead_next [4];
 +
    // GRANT
    assign eligible       = head_open & credit_available;
    assign chain_eligible = eligible & head_chained;
-   assign other_eligible = eligible & ~head_chained;
-   assign take_chain     = (chain_eligible != 4'd0) && !(chain_full && (other_eligible != 4'd0));
- 
-+  // Banks that have waited out WAIT_LIMIT grants come first, then heads that hit
-+  // the open row, so a missing head is never held off for good by row hits.
-+  assign waited_eligible = other_eligible & waited_out;
-+  assign hit_eligible    = other_eligible & row_hit;
-+
-+  always_comb begin
-+    if (waited_eligible != 4'd0) begin
-+      contenders = waited_eligible;
-+    end else if (hit_eligible != 4'd0) begin
-+      contenders = hit_eligible;
-+    end else begin
-+      contenders = other_eligible;
-+    end
-+  end
-+
-   for (genvar bank = 0; bank < 4; bank++) begin : g_round_robin
--    assign round_robin[bank] = other_eligible[bank] && ((other_eligible & ahead[bank]) == 4'd0);
-+    assign round_robin[bank] = contenders[bank] && ((contenders & ahead[bank]) == 4'd0);
+@@ -60,9 +73,11 @@
+     end
    end
  
-   assign grant         = take_chain ? chain_eligible : round_robin;
-@@ -108,6 +133,34 @@
+-  // ROUND-ROBIN ORDER
+-  // The priority masks for the bank after the last grant are kept in registers, so
+-  // the grant needs no decode of the last bank.
++  // SERVICE ORDER
++  // ahead holds the whole order of the next cycle, so the row compares and the wait
++  // counts stay off the grant path. Banks that have waited out WAIT_LIMIT grants come
++  // first, then heads that hit the open row, then the others, each class in the
++  // round-robin order after the last grant.
+   function automatic logic [3:0] ahead_of(input logic [1:0] bank, input logic [1:0] last);
+     logic [1:0] rank;
+     logic [1:0] other_rank;
+@@ -74,12 +89,59 @@
+     end
+   endfunction
+ 
++  function automatic logic served_before(input logic [1:0] other_class, input logic [1:0] own_class,
++                                         input logic other_ahead);
++    served_before = (other_class > own_class) || ((other_class == own_class) && other_ahead);
++  endfunction
++
++  // A granted bank goes last in round robin, clears its wait count and opens the row
++  // of its head, which the word behind it is compared with. An eligible bank that is
++  // not granted loses a grant to another bank, because an eligible bank always brings
++  // a grant.
++  for (genvar bank = 0; bank < 4; bank++) begin : g_class
++    assign waited_out[bank]    = wait_count[bank] == WAIT_LIMIT;
++    assign wait_due[bank]      = waited_out[bank] || (eligible[bank] && (wait_count[bank] == WAIT_LIMIT - 4'd1));
++    assign hit_kept[bank]      = open_valid[bank] && (head_word[64*bank+47 +: 17] == open_row[bank]);
++    assign hit_granted[bank]   = next_column[23*bank+6 +: 17] == head_word[64*bank+47 +: 17];
++    assign class_idle[bank]    = {waited_out[bank], hit_kept[bank] && !waited_out[bank]};
++    assign class_kept[bank]    = {wait_due[bank], hit_kept[bank] && !wait_due[bank]};
++    assign class_granted[bank] = {1'b0, hit_granted[bank]};
++  end
++
++  // The order is worked out for each bank that the grant can name and for no grant,
++  // and the grant, which comes late, only selects. Of two banks, the lower-numbered
++  // one's bit is worked out and the other's is its inverse.
+   for (genvar bank = 0; bank < 4; bank++) begin : g_ahead
++    for (genvar other = 0; other < 4; other++) begin : g_other
++      if (other == bank) begin : g_self
++        assign ahead_next[bank][other] = 1'b0;
++      end else if (other < bank) begin : g_mirror
++        assign ahead_next[bank][other] = !ahead_next[other][bank];
++      end else begin : g_pair
++        logic [3:0] by_grant;           // when bank g is granted
++        logic       idle;
++
++        for (genvar last = 0; last < 4; last++) begin : g_last
++          if (last == bank) begin : g_bank
++            assign by_grant[last] = served_before(class_kept[other], class_granted[bank], 1'b1);
++          end else if (last == other) begin : g_other_bank
++            assign by_grant[last] = served_before(class_granted[other], class_kept[bank], 1'b0);
++          end else begin : g_third
++            assign by_grant[last] = served_before(class_kept[other], class_kept[bank],
++                                                  ahead_of(2'(bank), 2'(last))[other]);
++          end
++        end
++
++        assign idle = served_before(class_idle[other], class_idle[bank], ahead_of(2'(bank), prev_bank)[other]);
++        assign ahead_next[bank][other] = grant_valid ? ((grant & by_grant) != 4'd0) : idle;
++      end
++    end
++
+     always_ff @(posedge clk) begin
+       if (!rst_n) begin
+         ahead[bank] <= ahead_of(2'(bank), 2'd0);
+-      end else if (grant_valid) begin
+-        ahead[bank] <= ahead_of(2'(bank), grant_bank);
++      end else begin
++        ahead[bank] <= ahead_next[bank];
+       end
+     end
+   end
+@@ -108,6 +170,31 @@
      end
    end
  
@@ -77,13 +138,10 @@
 +      end else if (grant[bank]) begin
 +        open_valid[bank] <= 1'b1;
 +        wait_count[bank] <= '0;
-+      end else if (grant_valid && eligible[bank] && !waited_out[bank]) begin
++      end else if (eligible[bank] && !waited_out[bank]) begin
 +        wait_count[bank] <= wait_count[bank] + 4'd1;
 +      end
 +    end
-+
-+    assign row_hit[bank]    = open_valid[bank] && (head_word[64*bank+47 +: 17] == open_row[bank]);
-+    assign waited_out[bank] = wait_count[bank] == WAIT_LIMIT;
 +  end
 +
    // FLAGS FOR THE NEXT CYCLE

@@ -1,12 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# DATABASE FROM THE SPLICED DEF
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $::env(ECO_SPLICED_DEF)
+read_db $::env(ECO_ROUTED_DB)
 
 # REGISTER NAMES
 # Each register of revision B takes its RTL name, through a temporary name first

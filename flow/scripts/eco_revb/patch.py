@@ -64,8 +64,7 @@ arrays_b = arrays(names_b)
 for array in set(arrays_a) & set(arrays_b):
     widths = []
     for members in (arrays_a[array], arrays_b[array]):
-        width = max(inner for outer, inner in members.values()) + 1
-        widths.append(1 << (width - 1).bit_length())
+        widths.append(max(inner for outer, inner in members.values()) + 1)
     if widths[0] == widths[1]:
         continue
     flat_a = {outer * widths[0] + inner: name for name, (outer, inner) in arrays_a[array].items()}
@@ -78,14 +77,27 @@ log(f"registers: {len(names_a)} in revision A, {len(names_b)} in revision B, "
     f"{len(renamed)} matched by array index, {len(new_registers)} new")
 
 
+revision_b_name = {name_a: name_b for name_b, name_a in renamed.items()}
+
+
+def override_literal(model_b, source):
+    # source: (revision B net, polarity), ("sink", register) for a register's next
+    # state in revision B, or ("const", value)
+    if source[0] == "const":
+        return source[1]
+    if source[0] == "sink":
+        return model_b.next_state(revision_b_name.get(source[1], source[1]))[0]
+    return model_b.net(source[0]) ^ source[1]
+
+
 def build(overrides=None):
-    # overrides: revision A net -> (revision B net, polarity) that drives it instead
+    # overrides: revision A net -> the source that drives it instead
     aig = Aig()
     states = {}
     model_b = Model(aig, "B", *revb, liberty, states, rename=renamed)
     held = {f"reg:{name}": 0 for name in new_registers}
     model_b0 = Model(aig, "B0", *revb, liberty, states, held, rename=renamed)
-    literals = {net_a: model_b.net(net_b) ^ polarity for net_a, (net_b, polarity) in (overrides or {}).items()}
+    literals = {net_a: override_literal(model_b, source) for net_a, source in (overrides or {}).items()}
     model_a = Model(aig, "A", *reva, liberty, states, overrides=literals)
     return aig, model_a, model_b, model_b0
 
@@ -171,17 +183,26 @@ def fanout_nets(model, nets):
     return seen
 
 
+def drive_strength(model, net):
+    source = model.driver.get(net)
+    if source is None or source[0] == "assign":
+        return 0.0
+    match = re.search(r"x(\d+)(?:p(\d+))?", base_name(model.cells[source[0]][0]))
+    return float(f"{match.group(1)}.{match.group(2) or 0}") if match else 0.0
+
+
 def boundary(result, excluded):
     # node -> (revision A net, polarity) for every net that the patch may read. An
     # input port's own net is read only where no buffered copy of it exists,
-    # because every port must drive a buffer alone.
+    # because every port must drive a buffer alone. Of equal nets, the one with the
+    # strongest driver is read, so that the patch's load slows revision A least.
     ports = result["model_a"].ports
     nodes = {}
     for net, literal in result["net_a"].items():
         if net in excluded or net.startswith("clknet") or literal >> 1 == 0:
             continue
         node = literal >> 1
-        rank = (ports.get(net) == "input", len(net), net)
+        rank = (ports.get(net) == "input", -drive_strength(result["model_a"], net), len(net), net)
         if node not in nodes or rank < nodes[node][2]:
             nodes[node] = (net, literal & 1, rank)
     return {node: (net, polarity) for node, (net, polarity, rank) in nodes.items()}
@@ -190,17 +211,22 @@ def boundary(result, excluded):
 def patch_targets(result, overrides_b):
     # literal that each patched point must take: re-driven nets, then register inputs
     targets = {}
-    for net_a, (net_b, polarity) in overrides_b.items():
-        targets[f"net:{net_a}"] = result["net_b"][net_b] ^ polarity
+    for net_a, source in overrides_b.items():
+        if source[0] == "const":
+            targets[f"net:{net_a}"] = source[1]
+        elif source[0] == "sink":
+            targets[f"net:{net_a}"] = result["sink_b"][f"reg:{source[1]}"]
+        else:
+            targets[f"net:{net_a}"] = result["net_b"][source[0]] ^ source[1]
     return targets
 
 
 # PATCH POINTS
-# The register-level patch rebuilds every changed register's input. Most of them
-# change only through the grant, so the smaller patch re-drives the revision A
-# nets whose role a changed revision B net takes (its value with the new
-# registers at reset is that net's). Candidates are tried by how many changed
-# points they reach, and kept when they fix some without breaking others.
+# The register-level patch rebuilds every changed register's input. The smaller
+# patch re-drives the revision A nets whose role a changed revision B net takes
+# (its value with the new registers at reset is that net's). Candidates are tried
+# by how many changed points they reach, and kept when they fix some without
+# breaking others.
 def counterparts(result):
     by_node = collections.defaultdict(list)
     for net, literal in result["net_a"].items():
@@ -284,11 +310,49 @@ for count, net_a, net_b, polarity in scored:
         log(f"  re-drive {net_a} with revision B net {net_b}{' inverted' if polarity else ''}: "
             f"{len(remaining)} to {len(left)} changed points")
         remaining = left
+
+# REGISTERS RE-DRIVEN AT THEIR INPUT
+# A register that no re-driven net fixes has its D pin moved to a new net, which
+# the patch drives with revision B's next state. When revision B clocks it every
+# cycle and revision A through a clock gate, the gate's enable pin moves to a tie
+# net, which is allowed only where the gate clocks no other register.
+model_a = result["model_a"]
+clocked = collections.defaultdict(set)
+for name, index in model_a.registers.items():
+    clocked[tuple(model_a.clock_enable(model_a.cells[index][2]["CLK"])[1])].add(name)
+fallback = dict(overrides_b)
+moved = []
+remaining_registers = {key[4:] for key in remaining if key.startswith("reg:")}
+for name in sorted(remaining_registers):
+    index = model_a.registers[name]
+    instance, pins = model_a.cells[index][1], model_a.cells[index][2]
+    net = f"eco_revb_d_{len(moved)}"
+    moved.append({"instance": instance, "pin": "D", "net": net})
+    fallback[net] = ("sink", name)
+    enable, gates = model_a.clock_enable(pins["CLK"])
+    enable_b = result["model_b"].next_state(revision_b_name.get(name, name))[1]
+    if gates and enable_b == 1:
+        if len(gates) != 1 or not clocked[tuple(gates)] <= remaining_registers:
+            raise SystemExit(f"{name}: its clock gate {gates} clocks registers that revision B leaves alone")
+        if any(entry["instance"] == gates[0] for entry in moved):
+            continue
+        net = f"eco_revb_enable_{len(moved)}"
+        moved.append({"instance": gates[0], "pin": "ENA", "net": net})
+        fallback[net] = ("const", 1)
+if moved:
+    cell_index = {instance: index for index, (master, instance, pins) in enumerate(reva[1])}
+    for entry in moved:
+        reva[1][cell_index[entry["instance"]]][2][entry["pin"]] = entry["net"]
+    trial = match(fallback, with_nets=False)
+    left = set(k for k in changed_sinks(trial) if k in trial["sink_a"])
+    log(f"  move {len(moved)} register and clock gate pins to patch nets: {len(remaining)} to {len(left)} changed points")
+    overrides_b = fallback
+    remaining = left
+    result["model_a"] = trial["model_a"]
 if remaining:
     for line in groups(remaining):
         log(line)
-    raise SystemExit(f"{len(remaining)} changed points are not reached by a re-driven net, and the patch "
-                     "rebuilds none at the register")
+    raise SystemExit(f"{len(remaining)} changed points are not reached by a re-driven net or register input")
 
 # PATCH FUNCTIONS
 # Targets are the re-driven nets and the new registers' next state, the hold of a
@@ -362,10 +426,10 @@ def write_patch_aig(path, targets, inputs, nodes):
 
 
 # MAPPING ONTO THE SPARE TYPES
-# ABC maps the patch with a library of the spare types only, every cell at the
-# same delay. The mapping is for depth, because the row compare joins the grant
-# path: for area it took 518 cells in 29 levels, for depth 521 to 537 in 20. A type that
-# runs short costs double in the next round.
+# ABC maps the patch for depth with a library of the spare types only, every cell
+# at the same delay. It takes every input as arriving at once, so the grant, which
+# comes late in the cycle, can still end up deep in the patch. A type that runs
+# short costs double in the next round.
 GENLIB = {
     "INVx1": ("Y=!A;", ["A"]),
     "BUFx2": ("Y=A;", ["A"]),
@@ -391,6 +455,24 @@ def map_patch(aig_path, costs, stem):
     script = f"read_library {genlib}; read {aig_path}; strash; dch -f; map; mfs; map; write_blif {blif}"
     subprocess.run(["yosys-abc", "-q", script], check=True, capture_output=True)
     return read_mapped(blif)
+
+
+def stand_in_inverters(gates):
+    # Inverters run short first, so a NAND2 or NOR2 spare with both inputs joined
+    # stands in for those beyond the spare count.
+    spare_left = {cell: spare_count.get(cell, 0) - count for cell, count in count(gates).items()}
+    extra = count(gates)["INVx1"] - spare_count.get("INVx1", 0)
+    result = []
+    for cell, pins in gates:
+        if cell == "INVx1" and extra > 0:
+            stand_in = max(("NAND2x1", "NOR2x1"), key=lambda kind: spare_left.get(kind, 0))
+            if spare_left.get(stand_in, 0) > 0:
+                spare_left[stand_in] -= 1
+                extra -= 1
+                result.append((stand_in, {"A": pins["A"], "B": pins["A"], "Y": pins["Y"]}))
+                continue
+        result.append((cell, pins))
+    return result
 
 
 def read_mapped(path):
@@ -490,12 +572,14 @@ patch_aig = os.path.join(work, "patch.aig")
 input_nets, output_targets = write_patch_aig(patch_aig, targets, inputs, nodes)
 log(f"patch: {len(overrides_b)} re-driven nets, {len(new_registers)} new registers, {len(nodes)} AIG nodes, "
     f"{len(inputs)} revision A nets read")
+
 # Types with one spare a cluster cost half again as much, so that the patch leans
 # on the types that every cluster holds several of and finds them nearer.
 fewest = min(spare_count.get(cell, 0) for cell in GENLIB)
 costs = {cell: 1.5 if spare_count.get(cell, 0) <= fewest else 1.0 for cell in GENLIB}
 for attempt in range(6):
     mapped_inputs, mapped_outputs, gates, aliases = map_patch(patch_aig, costs, "patch")
+    gates = stand_in_inverters(gates)
     cells = count(gates)
     short = [cell for cell in cells if cells[cell] > spare_count.get(cell, 0)]
     log(f"mapping {attempt}: " + ", ".join(f"{cell} {cells[cell]}" for cell in sorted(cells))
@@ -716,6 +800,16 @@ def settle(rounds, frozen=()):
         position.update(moved)
 
 
+# An inverter takes the nearest free INVx1, NAND2x1 or NOR2x1 spare, the last two
+# with both inputs joined.
+INVERTER_KINDS = ["INVx1", "NAND2x1", "NOR2x1"]
+
+
+def is_inverter(entry):
+    pins = entry["pins"]
+    return entry["type"] == "INVx1" or (entry["type"] in ("NAND2x1", "NOR2x1") and pins.get("A") == pins.get("B"))
+
+
 def assign(names):
     chosen = {}
     taken = set(assigned.values())
@@ -724,7 +818,9 @@ def assign(names):
     for name in names:
         kind = items[name]["type"]
         x, y = position[name]
-        order[name] = sorted(spares.get(kind, []), key=lambda spare: abs(places[spare][0] - x) + abs(places[spare][1] - y))
+        kinds = INVERTER_KINDS if is_inverter(items[name]) else [kind]
+        candidates = [spare for other in kinds for spare in spares.get(other, [])]
+        order[name] = sorted(candidates, key=lambda spare: abs(places[spare][0] - x) + abs(places[spare][1] - y))
         queue.append(name)
     pointer = {name: 0 for name in names}
     import heapq
@@ -743,6 +839,12 @@ def assign(names):
             continue
         chosen[name] = spare
         taken.add(spare)
+        if is_inverter(items[name]):
+            entry = items[name]
+            kind = next(other for other in INVERTER_KINDS if spare in spares.get(other, []))
+            source, output = entry["pins"]["A"], entry["pins"]["Y"]
+            entry["type"] = kind
+            entry["pins"] = {"A": source, "Y": output} if kind == "INVx1" else {"A": source, "B": source, "Y": output}
     return chosen
 
 
@@ -753,10 +855,135 @@ flop_anchor = {name: position[name] for name in assigned}
 for name, spare in assigned.items():
     position[name] = places[spare]
 settle(30, frozen=set(assigned))
+
+# FANOUT BUFFERS
+# An x1 spare drives at most FANOUT pins, so a larger patch net is split into
+# groups by place, each behind a spare BUFx2. A revision A net that the patch reads
+# at more than two pins gives them one buffer, which keeps its own load near what
+# revision A timed. The largest nets come first while spare buffers last.
+FANOUT = 8
+REVISION_A_LOADS = 3
+output_pins = ("Y", "H", "L", "QN")
+
+
+def loads_of(net):
+    return [(name, pin) for name in dict.fromkeys(members[net]) for pin, value in items[name]["pins"].items()
+            if value == net and pin not in output_pins]
+
+
+def groups_by_place(loads):
+    if len(loads) <= FANOUT:
+        return [loads]
+    xs = [position[name][0] for name, pin in loads]
+    ys = [position[name][1] for name, pin in loads]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    ordered = sorted(loads, key=lambda load: position[load[0]][axis])
+    half = len(ordered) // 2
+    return groups_by_place(ordered[:half]) + groups_by_place(ordered[half:])
+
+
+def add_buffer(net, loads):
+    global internal
+    output = f"eco_revb_{internal}"
+    internal += 1
+    name = f"cell:{len(patch_cells)}"
+    entry = {"type": "BUFx2", "pins": {"A": net, "Y": output}}
+    patch_cells.append(entry)
+    items[name] = entry
+    for load, pin in loads:
+        items[load]["pins"][pin] = output
+        members[net].remove(load)
+        members[output].append(load)
+    members[net].append(name)
+    members[output].append(name)
+    position[name] = (sum(position[load][0] for load, pin in loads) / len(loads),
+                      sum(position[load][1] for load, pin in loads) / len(loads))
+    return output
+
+
+buffers = 0
+budget = spare_count.get("BUFx2", 0) - sum(1 for entry in patch_cells if entry["type"] == "BUFx2")
+candidates = [net for net in members if net not in ("ZERO", "ONE")]
+for net in sorted(candidates, key=lambda name: (-len(loads_of(name)), name)):
+    loads = loads_of(net)
+    revision_a = not net.startswith(("eco_revb_", "state:")) and net not in overrides_b
+    if revision_a and len(loads) > REVISION_A_LOADS and budget > 0:
+        net = add_buffer(net, loads)
+        buffers += 1
+        budget -= 1
+        loads = loads_of(net)
+    while len(loads) > FANOUT:
+        parts = groups_by_place(loads)
+        if len(parts) > budget:
+            break
+        for part in parts:
+            add_buffer(net, part)
+            buffers += 1
+            budget -= 1
+        loads = loads_of(net)
+log(f"fanout buffers: {buffers}")
+for register in new_registers:
+    register_inputs[register] = items[flop_of[register]]["pins"]["D"]
+missing, differ = check_patch()
+if missing or differ:
+    raise SystemExit("the buffered patch does not give revision B")
+
 anchor = dict(position)
 anchor.update(flop_anchor)
 gate_names = [name for name in items if name.startswith("cell:")]
 assigned.update(assign(gate_names))
+
+
+# LOCAL MOVES
+# Each gate then moves to the free spare that is nearest, in the sum of distances,
+# to what it drives and reads as now placed. A few rounds shorten the wires between
+# patch gates, which the first choice, made from estimated places, leaves long.
+def kind_of(spare):
+    return next(kind for kind, names in spares.items() if spare in names)
+
+
+def star_length(spare, points):
+    x, y = places[spare]
+    return sum(abs(x - px) + abs(y - py) for px, py in points)
+
+
+free = collections.defaultdict(set)
+used = set(assigned.values())
+for kind, names in spares.items():
+    free[kind] = {spare for spare in names if spare not in used}
+for _ in range(20):
+    moves = 0
+    for name in gate_names:
+        entry = items[name]
+        here = places[assigned[name]]
+        points = []
+        for pin, net in entry["pins"].items():
+            near = fixed.get(net, [])
+            if near:
+                points.append(min(near, key=lambda point: abs(point[0] - here[0]) + abs(point[1] - here[1])))
+            points += [places[assigned[other]] for other in dict.fromkeys(members[net]) if other != name and other in assigned]
+        if not points:
+            continue
+        kinds = INVERTER_KINDS if is_inverter(entry) else [entry["type"]]
+        best = min((spare for kind in kinds for spare in free[kind]), key=lambda spare: star_length(spare, points),
+                   default=None)
+        if best is None or star_length(best, points) >= star_length(assigned[name], points) - 0.5:
+            continue
+        free[kind_of(assigned[name])].add(assigned[name])
+        kind = kind_of(best)
+        free[kind].remove(best)
+        assigned[name] = best
+        if kind != entry["type"]:
+            source, output = entry["pins"]["A"], entry["pins"]["Y"]
+            entry["type"] = kind
+            entry["pins"] = {"A": source, "Y": output} if kind == "INVx1" else {"A": source, "B": source, "Y": output}
+        moves += 1
+    if moves == 0:
+        break
+log(f"local moves: last round {moves}")
+missing, differ = check_patch()
+if missing or differ:
+    raise SystemExit("the patch on its chosen spares does not give revision B")
 
 # DISTANCES
 reach = arguments.reach
@@ -780,6 +1007,8 @@ for line in lines:
 # with their register and D net, and the revision A drivers that lose their net.
 redriven = []
 for net in sorted(overrides_b):
+    if net not in model_a.driver:
+        continue
     index, pin = model_a.driver[net]
     redriven.append({"net": net, "instance": model_a.cells[index][1], "pin": pin})
 edits = {
@@ -788,6 +1017,7 @@ edits = {
     "flops": [{"instance": assigned[flop_of[register]], "register": register, "D": register_inputs[register]}
               for register in new_registers],
     "redriven": redriven,
+    "moved": moved,
 }
 with open(os.path.join(arguments.out, "edits.json"), "w") as stream:
     json.dump(edits, stream, indent=1)
