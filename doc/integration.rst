@@ -7,10 +7,11 @@ DRAM channel, and every placement uses the same views. Inside, the distributor
 ``u_dist`` sits in the north band and the four slices ``u_slice0`` to
 ``u_slice3`` in a row in the south band, each above its own bank interface.
 
-The slice and the distributor are signed off. The top is not signed off and
-its final database has not been built yet, so every figure of the top below comes from
-the trial on the routed partitions (run top-trial-1) or from run top-exp-9,
-which stopped after global routing, and is marked with its run.
+The slice and the distributor are signed off. The top is routed (run
+top-final-11) but not signed off: sign-off misses setup by 51.3 ps and hold by
+99.0 ps on paths between ``clk`` and ``clk_reg``, slew on the register tree's
+long nets, and port skew on 8 registers. Every figure of the top below is
+marked with the run that gave it.
 
 Views
 -----
@@ -18,7 +19,8 @@ Views
 ``make views`` writes every level's views from its final database into
 ``build/views/REVISION/LEVEL/``. ``make views-LEVEL`` writes one level.
 ``REVISION`` is the flow variant that is read and defaults to ``base``, so a
-revision B variant gets a folder of its own. The target stops with a message
+revision B variant gets a folder of its own (section Revision B). The target
+stops with a message
 naming the missing file when a level has no final database, and when the
 GDS, netlist or SPEF is older than the database. The views are built, never
 committed.
@@ -49,7 +51,9 @@ several corners in one session the fast model takes the slow corner's
 clock-to-output. The LEF
 and the models are made by the same step that writes the partitions' views
 for the top's own flow (``make abstract-route-LEVEL``), and for both
-partitions they are identical to those.
+partitions they are identical to those. The chain list is traced on the final
+database, from each ``scan_in`` pin through the scan flops' ``SI`` and ``QN``
+pins, and equals the flow's own list for all three levels of revision A.
 
 The kit has one set of extraction rules, so a single SPEF serves SS, TT and
 FF. It is the flow's OpenRCX extraction of the final database (written again
@@ -73,13 +77,13 @@ level           run                               flow                   state
 ``topaz_slice`` slice-final-2                     commit ``83a7ab6``     signed off
 ``topaz_dist``  dist-final-6 and its SLVT swap    commit ``a1a6e52``,    signed off
                 ECO                               ECO of ``1bd3808``
-``topaz_auc``   none                              \-                     no final database
+``topaz_auc``   top-final-11                      commit ``d658d76``     not signed off
 =============== ================================= ====================== =======================
 
 The partitions' GDS and databases have the same SHA-256 as the files of their
-passing sign-off runs. ``make views-topaz_auc`` stops with ``views: no final
-database of topaz_auc in variant base`` and the path of the missing
-``6_final.odb``.
+passing sign-off runs. The top's revision A views have not been written from
+top-final-11 yet. Its revision B views, which differ only in the slice's
+layout and timing models, were written from the same database.
 
 Pins
 ----
@@ -88,18 +92,16 @@ Signal pins sit on the die edges, on M5 on the north and south edges and on M4
 on the west and east edges. The top's supply pins are its M7 straps, 56 per
 rail at a 7.2 um pitch over the whole width, and the chip's grid connects to
 them from M8. The partitions' LEFs block M1 to M5 over their whole area, and
-the top's will block M1 to M7 in the same way.
+the top's blocks M1 to M7 in the same way.
 
 The tables give, per interface, edge and layer, the number of pin shapes and
 the offset of the first and last along the edge from the die's south-west
 corner (x on the north and south edges and for straps, y on the west and east
-edges). The top's table comes from its placed and clock-tree database of run
-top-exp-9 (flow of commit ``244b4b4``). The top's pins are placed at the
-floorplan, so a final database of the same flow will have the same pins, but
-the top's LEF does not exist yet. ``make pin-table-LEVEL`` prints a table, with
-``PIN_STAGE=4_cts`` for the top.
+edges). The top's table comes from the final database of run top-final-11,
+and its pins are the same as those of the earlier runs, since they are placed
+at the floorplan. ``make pin-table-LEVEL`` prints a table.
 
-.. Written by scripts/views/pin_table.tcl from 4_cts.odb of topaz_auc.
+.. Written by scripts/views/pin_table.tcl from 6_final.odb of topaz_auc.
 
 ========== ====== ===== ===== ================
 port       shapes edge  layer from, to (um)
@@ -205,21 +207,22 @@ In the test modes the other ports keep their ``func`` delays, and ``axil_*``
 counts against ``clk``. The partitions' budgets inside the top are derived in
 the Topaz-AUC timing constraints, section Partition port budgets.
 
-The mean arrival that these budgets assume is not final for the top:
+The mean arrival that these budgets assume, at the port registers:
 
 =============================== ========= ========= ========= ===============
 registers                       SS ps     TT ps     FF ps     run
 =============================== ========= ========= ========= ===============
-top, ``clk``                    524       409       344       top-trial-1
-top, ``clk_reg``                475       361       298       top-trial-1
-top, ``clk`` (after the tree)   589                           top-exp-9
+top, ``clk``                    594       476       411       top-final-11
+top, ``clk_reg``                504       374       301       top-final-11
 slice, ``clk``                  295       224       185       slice-final-2
 distributor, ``clk``            286       221       186       dist-final-6
 =============================== ========= ========= ========= ===============
 
-The trial's figures are from its sign-off run. In top-exp-9 the top's
-registers came to 548 to 616 ps at SS after the tree, on estimated parasitics.
-The partitions' figures matter only to the top.
+The top's figures are from the sign-off run of top-final-11, over 1,162
+``clk`` and 102 ``clk_reg`` port registers. Eight ``clk`` port registers on
+the register tree arrive up to 61 ps after the mean at SS, against the 50 ps
+that sign-off allows, so the top's figures can still move by that much when
+it is closed. The partitions' figures matter only to the top.
 
 Resets
 ------
@@ -259,7 +262,7 @@ run at 100 MHz.
 =================== ===================== ============================ ===============
 ``scan_in`` bits    chains of             flops per chain, k = 0 to 3  run
 =================== ===================== ============================ ===============
-3:0                 the top's own logic   370, 370, 370, 370           top-exp-9
+3:0                 the top's own logic   370, 371, 371, 371           top-final-11
 7:4                 ``u_dist``            1,015, 1,016, 1,015, 1,016   dist-final-6
 11:8                ``u_slice0``          1,728, 1,729, 1,729, 1,729   slice-final-2
 15:12               ``u_slice1``          as ``u_slice0``
@@ -273,8 +276,7 @@ run at 100 MHz.
 * Every scan flop passes its bit inverted (output ``QN``), so a bit leaves a
   chain of odd length inverted. In both partitions' final databases the
   buffers and inverters along the chains leave the bit as it is.
-* The order of every chain is in ``LEVEL_scan_chains.txt`` of the views. The
-  top's list is from top-exp-9 and will be written again by its final run.
+* The order of every chain is in ``LEVEL_scan_chains.txt`` of the views.
 * The longest chain (1,729 flops) shifts in 17.3 us. The shift simulation
   (``make scan-shift-LEVEL``) passed every chain of both partitions' final
   databases.
@@ -284,11 +286,12 @@ run at 100 MHz.
 Power and IR drop
 -----------------
 
-The top trial's sign-off run gives about 290 mW per placement on the
-testbench's sustained workload: 50 mW for each slice, 74 mW for the
-distributor (its run then, dist-final-2) and 17 mW for the top's own cells.
-Sixteen placements take about 4.6 W. These are estimates, because each SRAM
-counts 2.5 mW (60 mW for the block's 24 SRAMs), and the top is not final.
+The sign-off run of top-final-11 gives 294.4 mW per placement at TT on the
+testbench's sustained workload. Each partition counts with the power of its
+own sign-off run (49.9 mW for each slice, 75.2 mW for the distributor), which
+leaves about 20 mW for the top's own cells. Sixteen placements take about
+4.7 W. These figures are estimates, because each SRAM counts 2.5 mW (60 mW for
+the block's 24 SRAMs).
 
 The specification allows a static drop of 3% per rail. Since the drops of the
 levels add, the locked limits share it out as 2.0% to the top and 1.0% to
@@ -297,17 +300,67 @@ block's figures assume ideal supplies on the top's M7 straps, and any drop in
 the chip's grid down to them comes on top of the 3% and has to be covered by
 the die's own budget.
 
-=============== ======= ================================================ =================
-level           limit   figure                                           run
-=============== ======= ================================================ =================
-``topaz_slice`` 1.0%    0.49%                                            slice-final-2
-``topaz_dist``  1.0%    0.79%                                            dist-final-6
-``topaz_auc``   2.0%    2.02% VDD, 2.22% VSS                             top-trial-1
-``topaz_auc``   2.0%    1.64% VDD, 1.88% VSS with the current grid,      study on the
-                        estimate                                         trial's database
-=============== ======= ================================================ =================
+=============== ======= ====================== =================
+level           limit   figure (estimate)      run
+=============== ======= ====================== =================
+``topaz_slice`` 1.0%    0.49%                  slice-final-2
+``topaz_dist``  1.0%    0.79%                  dist-final-6
+``topaz_auc``   2.0%    1.64% VDD, 1.88% VSS   top-final-11
+=============== ======= ====================== =================
 
-The top's figures load its grid with each partition's own sign-off power.
+The top's figures load its grid with each partition's own sign-off power. All
+of them rest on 2.5 mW per SRAM.
+
+Revision B
+----------
+
+Revision B is a metal-only change of the slice: V1 and above are rewired, and
+the new logic comes from spare cells that were placed in revision A. It adds
+row-hit priority to the bank arbiter and the sticky carry flag in bit 16 of
+the slice's ``STATUS`` register (Topaz-AUC implementation plan, section
+Revision B, and Topaz-AUC interface specification, section Revision B). The
+four slice instances take the same layout. For integration:
+
+* The top's outline, pins, LEF, netlist, placement, wiring, parasitics and
+  SDC are those of revision A. No port, budget or clock arrival of the block
+  changes.
+* The distributor does not change. Its revision B views are written from its
+  revision A database and are its revision A views.
+* The slice's outline, pins and clock tree are frozen, so the slice's LEF
+  stays. The slice's timing models and layout change, and with them the top's
+  timing models and GDS.
+* The scan chains keep their order and length. Inside each slice the spare
+  flops that hold the new registers, and some bits of ``u_arbiter.ahead``,
+  take revision B names at the same chain positions, which the revision B
+  chain list gives.
+
+``make revb-topaz_slice`` builds the slice's revision B database, ``make
+revb-topaz_auc`` builds the top's from it, and ``make views REVISION=revb``
+then writes the views into ``build/views/revb/``:
+
+=============== ========================================= ==============================
+level           database read                             timing models
+=============== ========================================= ==============================
+``topaz_slice`` the slice ECO, flow variant ``revb``        from that database
+``topaz_dist``  revision A (dist-final-6 and its ECO)     from that database
+``topaz_auc``   revision A (top-final-11), flow variant   timed with the revision B
+                ``revb``, GDS merged again with the       slice's models
+                revision B slice
+=============== ========================================= ==============================
+
+The top's revision B variant holds copies of revision A's final database,
+DEF, netlist, SPEF and SDC. Its GDS is merged again from the same DEF with the
+revision B slice's GDS. The slice's timing models for the top are written from
+the revision B slice database, one corner a session as for revision A. The LEF
+written beside them matches revision A's pin by pin (only the supply pins are
+listed in another order), and revision A's file is kept.
+
+A layer XOR of revision A's and revision B's GDS must find no difference
+below V1, at the slice and at the top. On the current revision B slice it
+finds M1 differences (0.19 um2 in 1,042 shapes per slice). Each lies at a V1
+via that the ECO added or removed, whose M1 pad reaches past the cell's M1
+pin. Revision B is not signed off at any level, and its views are not for
+tape-out yet.
 
 Estimates and open items
 ------------------------
@@ -318,9 +371,9 @@ Estimates and open items
   SRAM.
 * The kit has no layout for the SRAM, so the GDS holds an empty
   ``fakeregfile_64x64`` cell at each of the 24 SRAM places.
-* The top has no final database, LEF, timing model, netlist or SPEF yet. Its
-  pins, chains and clock arrival above come from top-exp-9 and the trial, and
-  its IR drop is open.
+* The top (top-final-11) is not signed off. Its clock arrival can still move
+  by up to 61 ps at the port registers, and its timing models will change
+  when the paths between ``clk`` and ``clk_reg`` are closed.
 * The partitions' SDCs were read back in OpenSTA with their own netlist, SPEF
   and SS Liberty. In ``func`` setup came to +8.1 ps (slice) and +18.4 ps
   (distributor) against sign-off's +6.8 ps and +21.0 ps, and hold at SS equal

@@ -1,0 +1,186 @@
+Revision B at the top, layer XOR and revision B views
+=====================================================
+
+Revision B changes only the slice, and the slice's outline, pins and clock
+tree are frozen. The top's revision B database is therefore revision A's
+(run top-final-11), read with the revision B slice's timing views and merged
+with its GDS. This record covers the first build of it on the current
+revision B slice database, the layer XOR of both levels, the revision B views
+and a partial sign-off run. The slice's revision B database is the one of the
+run record Revision B on the slice from spares (SHA-256 of ``6_final.odb``
+``748131ba...``, of ``6_final.gds`` ``ef3b06a5...``).
+
+What the target does
+--------------------
+
+``make revb-topaz_auc`` (``eco/revb/top.mk``):
+
+* copies the top's ``1_2_yosys.v`` and final ``odb``, ``def``, ``v``,
+  ``spef`` and ``sdc`` from the ``base`` variant into ``revb``, with their
+  times, and keeps their checksums;
+* writes the revision B slice's Liberty at SS, TT and FF from its
+  ``6_final.odb`` and ``6_final.spef``, one corner a session, into
+  ``build/revb_top/views/topaz_slice`` (the same step as
+  ``make abstract-route-topaz_slice``), and links the distributor's revision A
+  views beside them;
+* checks the slice LEF written with them against revision A's pin by pin
+  (``scripts/views/same_lef.py``) and keeps revision A's file;
+* merges the top's GDS again from the same DEF, with the distributor's
+  revision A GDS and the slice's revision B GDS, and fails unless the merge
+  log names the revision B slice and not revision A's.
+
+The slice's files are read through a checksum list, not as make
+prerequisites. A first version listed them as prerequisites, and make then
+ran the slice ECO's own rules because its scripts were newer than its
+results: it emptied ``build/revb_eco/eco`` and ran the ECO route for about
+30 minutes before it was stopped, and the slice's ``eco_revb_route.log`` was
+written over. The slice's results were not touched. The target now stops with
+``revb-top: ... is missing, make revb-topaz_slice first`` when a file is
+absent and never builds the slice.
+
+``make revb-top-signoff`` runs ``signoff/topaz_auc_revb.toml`` into
+``build/signoff_revb_top`` (``REVB_TOP_CHECKS`` gives ``--only``).
+
+Layer XOR
+---------
+
+``make xor-topaz_slice`` and ``make xor-topaz_auc`` (2 threads, 63 s and
+142 s of XOR) both fail, on M1:
+
+::
+
+   19/0     M1 drawing               0.193380      1042  below V1
+   FAIL layer_xor topaz_slice: 1 layers below V1 differ (19/0)
+   19/0     M1 drawing               0.773520      4168  below V1
+   FAIL layer_xor topaz_auc: 1 layers below V1 differ (19/0)
+
+========= ===================== ====================== ==============
+layer     slice um2 (shapes)    top um2 (shapes)       level
+========= ===================== ====================== ==============
+M1        0.193 (1,042)         0.774 (4,168)          below V1
+V1        1.170 (3,611)         4.680 (14,444)         V1 and above
+M2        67.325 (48,159)       269.300 (192,636)      V1 and above
+V2        5.317 (16,411)        21.269 (65,644)        V1 and above
+M3        150.524 (69,301)      602.096 (277,204)      V1 and above
+V3        5.373 (12,437)        21.491 (49,748)        V1 and above
+M4        196.078 (29,411)      784.311 (117,644)      V1 and above
+V4        3.808 (6,611)         15.232 (26,444)        V1 and above
+M5        99.802 (9,943)        399.207 (13,283)       V1 and above
+========= ===================== ====================== ==============
+
+No other layer differs, M6 and M7 included. The top's areas are four times
+the slice's (M5 to within 0.002 um2, where top wires end on slice pins), so
+every difference at the top lies inside the four slices.
+
+The M1 shapes are real mask changes. Of the 1,042 per slice, 638 are new and
+404 are gone. Each new one touches a V1 cut that revision A does not have
+(2,104 new cuts) and each lost one a cut that revision B no longer has
+(1,507 cuts). Most are 18 by 11 nm: the M1 pad of ``VIA12`` is 18 by 22 nm,
+and where the via sits at the end of a cell's M1 pin half of the pad lies
+outside it. The slice's ``[frozen]`` table does not see this, because
+``base_layers`` compares cells and M1 is held only by the M1 wire length.
+To pass, the ECO's router has to keep the M1 pad of every new V1 via inside
+the pin (access points away from the pin ends), and leave the vias of nets
+that keep their pins where they were.
+
+Sign-off of the top's configuration
+-----------------------------------
+
+``signoff/topaz_auc_revb.toml`` includes the top's locked limits, reads the
+revision B slice's views and GDS where the top's configuration reads the
+slice's, and points the slice's ``[[macro]]`` at its revision B sign-off
+report. Three things had to change before it ran:
+
+* The ``[frozen]`` start was revision A's ``6_final.odb``. The revision B
+  database is the same file (``write_db`` after ``read_db`` gives the same
+  SHA-256 too), and the check stopped with ``frozen.start is the final layout
+  itself``. The start is now revision A's final DEF.
+* The design file carried all twelve revision A runs and the two revision B
+  runs, and ``design`` failed with ``bench/runs: 14 runs (at most 12)``. The
+  second random seed and the register-side reset alone, which tests only the
+  top's unchanged logic, make room for ``row_hit`` and ``carry_flag``.
+* The slice LEF written from the revision B database differed from revision
+  A's at byte 191, because the supply pins come first when the database is
+  read back from a DEF. The byte compare became a pin-by-pin compare.
+
+=================== =========================================== ===============================
+item                first run                                   after the change
+=================== =========================================== ===============================
+frozen              error: ``frozen.start is the final layout   pass, 0 changes in 21 items
+                    itself``
+design              fail: ``bench/runs: 14 runs (at most 12)``  pass, 12 runs
+goals               error: no figure ``cells_added``            pass, 7 of 7
+slice LEF check     ``differ: byte 191, line 12``               ``PASS same_lef: 775 pins``
+=================== =========================================== ===============================
+
+Run ``make revb-top-signoff REVB_TOP_CHECKS=lock,design,bench,frozen,placement,grid,routing,macros,lvs,goals``
+on 3 threads:
+
+============ ======== ==================================================
+check        result   note
+============ ======== ==================================================
+lock         pass     0 of 3 locked files changed
+design       pass     12 runs
+bench        pass     12 of 12 runs, ``row_hit`` and ``carry_flag`` included
+frozen       pass     0 changes in 21 items, every layer M1 to M7
+placement    pass
+grid         pass
+routing      pass     0 violations, 0 shorts, 0 opens
+macros       pass     the slice's revision B LEF and Liberty agree
+lvs          fail     ``1 shorts: VDD to VSS``
+goals        pass     cells added, removed, moved and resized 0; nets rerouted 0
+============ ======== ==================================================
+
+The short is the slice's. The slice's own revision B run fails LVS with 25
+shorts, the first ``VDD to VSS to _02626_ to _02627_``, and at the top only
+the supply part of it reaches the top's nets. The top's revision A GDS passes
+LVS with the same top wiring.
+
+DRC alone (``--only drc``, its own output folder, 46 minutes on 3 threads)
+fails with 139 markers in 7 rules that stock blocks do not break, 93 of them
+M3 corner spacing (``M3.S.6``). The deck ran on 173 of the top's 861 windows.
+Every marker lies inside one of the four slices, and the slice's own revision
+B run breaks the same 7 rules. Revision A's top GDS passed DRC.
+
+``levels`` alone (``--only levels``, its own output folder) fails as
+expected while the slice is being reworked:
+
+::
+
+   fail topaz_slice: build/signoff_revb_slice/report.json says FAIL, but changed since: build/revb_eco/rtl/slice/topaz_slice_arbiter.sv
+
+The patched slice RTL was written again after the slice database was made,
+so the bench runs above are on that newer RTL, not on the RTL of the slice
+database in this record.
+
+Views
+-----
+
+``make views REVISION=revb NUM_CORES=1`` wrote all three levels in 6
+minutes. The distributor's revision B views are written from its revision A
+database and are byte for byte its revision A views (LEF, Liberty, SDC,
+netlist, SPEF, GDS and chain list). The slice's revision B Liberty equals the
+files that ``revb-topaz_auc`` wrote, and differs from revision A's in 3,015 of
+18,275 lines: arc values, the supply pins' order, and the cell's area, which
+``write_timing_model`` gives 0.4 um2 smaller although both databases hold the
+same 74,836 instances of the same masters.
+
+The chain list is now traced on the final database
+(``scripts/views/scan_chains.tcl``), because the ECO writes no chain report.
+On the revision A databases it equals the flow's report at all three levels.
+On the revision B slice the chains keep their order and length, and 102
+entries carry revision B names. On a copy of the slice database with one
+``SI`` pin disconnected, the script stopped with ``FLW-0989 topaz_slice: 5357
+scan flops on the chains, 6915 in the design``. ``same_lef.py`` failed on a copy
+of revision A's LEF with one pin edge moved by 30 nm (``pin bk_wr_valid
+differs``).
+
+Not run
+-------
+
+* Timing, clocks, electrical, power, IR drop, equivalence, gate-level
+  simulation, coverage and mutants on the revision B top. They wait for a
+  revision B slice that passes its own sign-off.
+* The scan shift simulation of the revision B slice.
+* The top's revision A views (``make views`` with ``REVISION=base`` for the
+  top).
