@@ -10,7 +10,7 @@ a slice partition (`topaz_slice`, four 64x64 SRAMs) placed four times.
 
 ![topaz_slice routed](runs/topaz_slice_routed.png)
 
-![topaz_auc routed, run top-final-11](runs/topaz_auc_routed.png)
+![topaz_auc routed, run top-final-12](runs/topaz_auc_routed.png)
 
 ## Status
 
@@ -18,14 +18,16 @@ The slice and the distributor are signed off: `signoff run` ends in
 `SIGNOFF PASS` with 28 checks on run slice-final-2 (flow of commit `83a7ab6`)
 and on run dist-final-6 with its SLVT swap ECO (flow of commit `1bd3808`),
 signed off again on the sources of commit `1ff8ee5`. The top is not signed
-off. Its latest run, top-final-11 (flow of commit `d658d76`, RTL of
-`1ff8ee5`), routes with no violation and passes routing, DRC, LVS, IR drop,
-antennas, macros, power, equivalence, the bench, coverage and mutants, but
-misses setup by 51.3 ps and hold by 99.0 ps, all on paths between `clk` and
-`clk_reg`, and data and clock slew on one branch of the register tree
-(runs/top_global_route.rst). The RTL was frozen at `7f10d23`; the AXI4-Lite
-slave changed after it at `1ff8ee5` (design review S12). The runs are listed
-in `runs/runs.csv` and the sign-off figures in `runs/signoff.csv`.
+off. Its latest run, top-final-12 (flow of commit `3e0d0e8` from
+top-final-11's tree database, RTL of `1ff8ee5`, with the fast-corner hold ECO
+of `13d62af` in an earlier form), passes routing, DRC, LVS, IR drop, clocks
+(port skew 44.9 ps), power, equivalence, the bench, coverage and mutants, and
+misses setup by 0.5 ps and hold at SS by 2.2 ps on one endpoint each, and
+slew on 19 pins at SS (runs/top_clock_rebalance.rst). Revision B is not
+signed off at any level and its slice database is not routed
+(runs/revb_eco.rst). The RTL was frozen at `7f10d23`; the AXI4-Lite slave
+changed after it at `1ff8ee5` (design review S12). The runs are listed in
+`runs/runs.csv` and the sign-off figures in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,47 +42,50 @@ in `runs/runs.csv` and the sign-off figures in `runs/signoff.csv`.
 | distributor clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps of the mean | 41.1 ps, 31.6 ps | dist-final-6 and its ECO |
 | distributor power, IR drop (estimate) | IR drop at most 1.0% | 75.2 mW, 0.79% | dist-final-6 and its ECO |
 | distributor die | at most 10,130 um2 | 10,123.8 um2 | dist-final-6 |
-| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels | slice-final-2, dist-final-6, top-final-11 |
-| top, whole sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks open | top-final-11 |
-| top setup / hold WNS | 0 ps | -51.3 ps / -99.0 ps, between `clk` and `clk_reg` | top-final-11 |
-| top slew, port skew | data slew at most 320 ps; port registers within 50 ps | 406 ps on 33 pins at SS, up to 425 ps at FF (register tree leaves); 61.0 ps on 8 registers | top-final-11 |
-| top IR drop, partitions' own power as load | at most 2.0% | 1.64% VDD, 1.88% VSS | top-final-11 |
-| top die | at most 81,930 um2 | 81,924.2 um2 | top-final-11 |
-| flat timing, three levels | 0 ps | setup -63.6 ps (func, slow), hold -99.0 ps (func, fast) | `make flat-timing` on top-final-11, runs/flat_timing/ |
+| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels | slice-final-2, dist-final-6, top-final-12 |
+| top, whole sign-off | SIGNOFF PASS | FAIL: slack, electrical open | top-final-12 |
+| top setup / hold WNS | 0 ps | -0.5 ps (one input port path) / -2.2 ps at SS (one scan input); +9.3 ps at FF | top-final-12 |
+| top clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps | 38.3 ps, 44.9 ps (`clk`), 5.0 ps (`clk_reg`) | top-final-12 |
+| top data slew | at most 320 ps | 430 ps on 19 pins at SS (register clock gate's test enable, pass-through repeaters) | top-final-12 |
+| top power, IR drop (partitions' own power as load, estimate) | IR drop at most 2.0% | 294.9 mW, 1.64% VDD, 1.88% VSS | top-final-12 |
+| top die | at most 81,930 um2 | 81,924.2 um2 | top-final-12 |
+| flat timing, three levels | 0 ps | setup -46.3 ps (func, slow), hold -4.3 ps (shift, fast) | `make flat-timing` on top-final-12, runs/flat_timing/ |
 | slice cells (synthesized) | estimate 24,000 | 29,768 (`FUSE_ENTRIES` = 8) | slice-final-2 |
 | distributor cells (synthesized) | estimate 20,000 | 14,183 | dist-final-6 |
-| SLVT share | at most 32% per level | slice 7.14%, distributor 5.64%, top 2.84% | `make targets`, final databases |
-| spares | at least 2% per level, each kind within 15 um of fuse buffer, arbiter and ALU, on existing clock leaves | slice 5.66% (farthest kind 11.9 um), distributor 2.16%, top 2.55% with 50 spare flops on 17 functional leaves | `make targets`, final databases |
+| cells placed, all levels | about 126,000 | 125,890 | sign-off, top-final-12 |
+| SLVT share | at most 32% per level | slice 7.14%, distributor 5.64%, top 2.85% | `make targets`, final databases |
+| spares | at least 2% per level, each kind within 15 um of fuse buffer, arbiter and ALU, on existing clock leaves | slice 5.66% (farthest kind 11.9 um), distributor 2.16%, top 2.60% with 50 spare flops on 17 functional leaves | `make targets`, final databases |
 | spare pins free of M1 wiring | none | none at all three levels | `make targets`, final databases |
 | starting utilization | slice 52%, distributor 46% | 52.03%, 46.08% | `make targets` |
 | outline | about 2:1 | 403.5 by 203.0 um (1.99:1), widest channel 10.37 um | `make targets` |
-| coverage | 90% lines and branches | 100%, 100% | sign-off coverage, top-final-11 |
-| mutants (top bench) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, top-final-11 |
+| coverage | 90% lines and branches | 100%, 100% | sign-off coverage, top-final-12 |
+| mutants (top bench) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, top-final-12 |
 | four-state outputs after reset | no unknown control output | none | `make fourstate` on `1ff8ee5` |
-| scan shift | every chain shifts | every chain of the three levels | `make scan-shift-LEVEL`, final databases |
+| scan shift | every chain shifts | every chain of the three levels | `make scan-shift-LEVEL`, final databases (top-final-12 at the top) |
 | revision B bench | every revision A run and the new cases pass | change 2 alone 13 of 13, both changes 14 of 14 | `make -f eco/revb/revb.mk bench` |
+| revision B, slice | SIGNOFF PASS | not routed (the changed nets of run revb-eco-2 have no wires) | revb-eco-2, runs/revb_eco.rst |
+| layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice and the top (new V1 cuts' pads stand past the pins), on the first revision B slice | `make xor-LEVEL`, runs/revb_top.rst |
 
 Open:
-- The top's timing between `clk` and `clk_reg`. The flow leaves these paths
-  to sign-off because with both corners loaded the timer mixes the generated
-  clock's latency, and the balance sets the register clock's registers by
-  estimate. After routing they stand about 100 ps ahead of the register tree,
-  so scan hops from `clk_reg` to `clk` registers miss hold (53 endpoints at
-  FF in `func`) and `clk` to `clk_reg` paths into the read data miss setup.
-  A scripted ECO with one corner loaded was tried on run top-final-8 and did
-  not work yet (the resizer stopped on routed nets).
-- The register tree's long nets: leaf buffers see up to 425 ps of slew, and
-  eight port registers stand up to 61 ps from the mean arrival (run top-final-11).
-- Global routing over the partitions: the router gives M6 about three tracks
-  a tile there, and the clock nets still took M4 and M5 detours; the flow
-  moves the register tree's upper buffers under the distributor and lets hold
-  repair absorb the rest (752 hold buffers in run top-final-11).
-- Revision B: the RTL and bench patches and their bench runs exist, and a
-  first metal-only ECO of the slice from its spares is routed
-  (`make revb-topaz_slice`, runs/revb_eco.rst). It passes the frozen table,
-  equivalence and the bench, and fails LVS, routing, DRC, slew and setup. No
-  revision B database is signed off, the top has no revision B run, and the
-  layer XOR has run only on test pairs.
+- The top's last misses (run top-final-12): setup -0.5 ps on `pt_in[35]`,
+  whose input took three hold cells in the flow's repair for the fast
+  corner; hold -2.2 ps at SS on `scan_in[3]` into an SI pin, which the
+  fast-corner ECO session cannot see; and slew on 19 pins at SS, the
+  register clock gate's test enable (the flow's repair passes over the
+  `test_mode` net, which the functional SDC holds constant) and repeaters of
+  the pass-through bus. A slow-corner ECO session (`eco_repair.tcl`) is
+  written for them; see runs/top_clock_rebalance.rst for its first run.
+- Flat timing: the distributor's slice bank outputs cross the top on a
+  60.7 fF net with no repeater (setup -46.3 ps), which the top's timing on
+  the partitions' views does not show; bank read data into a slice misses
+  hold by 4 ps there.
+- Revision B: change 1 is restructured so that its logic stands a cycle
+  ahead of the grant (setup estimated at -337 ps before routing, from
+  -1.68 ns routed), but the last ECO run left the changed nets unrouted, and
+  the first routed one failed LVS and DRC. The layer XOR fails on M1, where
+  the new V1 cuts' pads stand past the spare pins. The top's revision B
+  target and sign-off configuration exist and pass the frozen table; they
+  wait for a routed slice. No revision is released.
 - The AXI4-Lite register reset now drops the transfers at two `clk_reg`
   edges (interface specification, section Resets), where the plan's first
   reading named one.
@@ -134,15 +139,18 @@ The full build, which CI does not run (about three hours on 15 cores):
 
 It takes both partitions to GDS (with the SLVT swap ECO where a level lists
 cells for it), runs the sign-off command whole on each, writes their routed
-views, takes the top to GDS and signs it off, and then
+views, takes the top to GDS with its timing ECO and signs it off, and then
 runs the own checks (`make targets`, `make scan-shift`, `make flat-timing`,
 `make fourstate`). Other targets: `make final-LEVEL` (flow to GDS),
 `make eco-LEVEL` (the SLVT swap on the routed database, run by
-`final-LEVEL`), `make signoff-LEVEL`, `make targets-LEVEL`, `make scan-shift-LEVEL`,
+`final-LEVEL`), `make eco-hold-topaz_auc` (the top's timing ECO on the routed
+database, one corner a session, run by `final-topaz_auc`), `make signoff-LEVEL`, `make targets-LEVEL`, `make scan-shift-LEVEL`,
 `make abstract-route-LEVEL` (a partition's views, one corner a session),
 `make picture-routed-LEVEL`, `make model` (protocol models, outside CI),
 `make views` (hand-off views of every level, doc/integration.rst),
 `make xor-LEVEL` (layer XOR of revision A and B GDS, failing on any difference
 below V1), `make -f eco/revb/revb.mk bench` (revision B patched copies and
-their bench runs) and `make -f eco/revb/trial.mk` (revision B trial
+their bench runs), `make revb-topaz_slice` (the slice's revision B ECO on its
+routed database), `make revb-topaz_auc` and `make revb-top-signoff` (the top
+with the revision B slice, runs/revb_top.rst), `make views REVISION=revb` and `make -f eco/revb/trial.mk` (revision B trial
 synthesis).
