@@ -131,8 +131,30 @@ only on its stale pending row, which is now removed. The remaining misses:
   the functional SDC holds ``test_mode`` constant, and repeater inputs of the
   pass-through bus (up to 366 ps).
 
-The slow-corner session was written for these and run once on top-final-12's
-database (run top-final-12r below).
+Slow-corner session, run top-final-12r
+--------------------------------------
+
+``eco_repair.tcl`` was run once on top-final-12's database (6 threads,
+about 30 minutes, router ending with no violation). It put 33 delay cells on
+inputs that missed hold at SS and resized 7 cells, and inserted no buffer:
+the resizer judges slew on its own placement estimate of the wires, which
+sees none of the routed nets' excess. Timed with the project's SDC, one
+corner a session, by the flow's timer (not by sign-off):
+
+=========================== ============= ==============
+figure                      top-final-12  top-final-12r
+=========================== ============= ==============
+hold, SS                    -2.2 ps       +25.6 ps
+hold, FF                    +9.3 ps       +9.5 ps
+setup, SS                   -0.5 ps       -3.1 ps
+slew violations, SS         19            16
+=========================== ============= ==============
+
+It was not signed off, and top-final-12 stays the reference. The two
+causes of the slew misses go into the flow for the next run (not run yet):
+the top's ``SLEW_MARGIN`` rises from 15 to 25, and ``flow_exceptions.tcl``
+frees ``test_mode`` after the tree as ``scan_en`` already is, so repair at
+global route buffers the register clock gate's test enable.
 
 ``make flat-timing`` on slice-final-2, dist-final-6 and top-final-12 gives
 setup -46.3 ps in func at the slow corner (run top-final-11: -63.6 ps) and

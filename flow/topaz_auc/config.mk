@@ -50,9 +50,10 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_detail_place.tcl
 # partitions skipped them, and the pass-through bus kept slews of 1.2 ns where
 # global routing had detoured it.
 export SKIP_INCREMENTAL_REPAIR = 0
-# Repair keeps slew 15% under the Liberty limit. With the stock margin, scan
-# hops in the distributor came out of extraction 3% over the 320 ps limit.
-export SLEW_MARGIN = 15
+# Repair keeps slew 25% under the Liberty limit. At 15%, repeater inputs of the
+# pass-through bus came out of extraction up to 14% over the 320 ps limit
+# (run top-final-12).
+export SLEW_MARGIN = 25
 
 # CLOCK TREE
 # After the tree, each partition's clock pin gets a buffer of its own, and the

@@ -73,8 +73,10 @@ Open:
   fast-corner ECO session cannot see; and slew on 19 pins at SS, the
   register clock gate's test enable (the flow's repair passes over the
   `test_mode` net, which the functional SDC holds constant) and repeaters of
-  the pass-through bus. A slow-corner ECO session (`eco_repair.tcl`) is
-  written for them; see runs/top_clock_rebalance.rst for its first run.
+  the pass-through bus. A slow-corner ECO session (`eco_repair.tcl`) fixed
+  the hold miss on its first run but no slew and not the setup path; the
+  top's slew margin (25%) and a free `test_mode` net are in the flow for
+  the next run, which has not been made (runs/top_clock_rebalance.rst).
 - Flat timing: the distributor's slice bank outputs cross the top on a
   60.7 fF net with no repeater (setup -46.3 ps), which the top's timing on
   the partitions' views does not show; bank read data into a slice misses
