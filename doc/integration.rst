@@ -8,10 +8,9 @@ DRAM channel, and every placement uses the same views. Inside, the distributor
 ``u_slice3`` in a row in the south band, each above its own bank interface.
 
 The slice and the distributor are signed off. The top is routed (run
-top-final-11) but not signed off: sign-off misses setup by 51.3 ps and hold by
-99.0 ps on paths between ``clk`` and ``clk_reg``, slew on the register tree's
-long nets, and port skew on 8 registers. Every figure of the top below is
-marked with the run that gave it.
+top-final-12) but not signed off: sign-off misses setup by 0.5 ps and hold at
+SS by 2.2 ps on one endpoint each, and slew on 19 pins at SS. Every figure of
+the top below is marked with the run that gave it.
 
 Views
 -----
@@ -77,13 +76,13 @@ level           run                               flow                   state
 ``topaz_slice`` slice-final-2                     commit ``83a7ab6``     signed off
 ``topaz_dist``  dist-final-6 and its SLVT swap    commit ``a1a6e52``,    signed off
                 ECO                               ECO of ``1bd3808``
-``topaz_auc``   top-final-11                      commit ``d658d76``     not signed off
+``topaz_auc``   top-final-12                      commit ``3e0d0e8``     not signed off
 =============== ================================= ====================== =======================
 
 The partitions' GDS and databases have the same SHA-256 as the files of their
 passing sign-off runs. The top's revision A views have not been written from
-top-final-11 yet. Its revision B views, which differ only in the slice's
-layout and timing models, were written from the same database.
+top-final-12 yet. Its revision B views, which differ only in the slice's
+layout and timing models, were written from top-final-11's database.
 
 Pins
 ----
@@ -212,17 +211,15 @@ The mean arrival that these budgets assume, at the port registers:
 =============================== ========= ========= ========= ===============
 registers                       SS ps     TT ps     FF ps     run
 =============================== ========= ========= ========= ===============
-top, ``clk``                    594       476       411       top-final-11
-top, ``clk_reg``                504       374       301       top-final-11
+top, ``clk``                    583       459       389       top-final-12
+top, ``clk_reg``                564       422       342       top-final-12
 slice, ``clk``                  295       224       185       slice-final-2
 distributor, ``clk``            286       221       186       dist-final-6
 =============================== ========= ========= ========= ===============
 
-The top's figures are from the sign-off run of top-final-11, over 1,162
-``clk`` and 102 ``clk_reg`` port registers. Eight ``clk`` port registers on
-the register tree arrive up to 61 ps after the mean at SS, against the 50 ps
-that sign-off allows, so the top's figures can still move by that much when
-it is closed. The partitions' figures matter only to the top.
+The top's figures are from the sign-off run of top-final-12, over 1,162
+``clk`` and 102 ``clk_reg`` port registers, which all arrive within 45 ps of
+their mean at every corner. The partitions' figures matter only to the top.
 
 Resets
 ------
@@ -262,7 +259,7 @@ run at 100 MHz.
 =================== ===================== ============================ ===============
 ``scan_in`` bits    chains of             flops per chain, k = 0 to 3  run
 =================== ===================== ============================ ===============
-3:0                 the top's own logic   370, 371, 371, 371           top-final-11
+3:0                 the top's own logic   370, 371, 371, 371           top-final-12
 7:4                 ``u_dist``            1,015, 1,016, 1,015, 1,016   dist-final-6
 11:8                ``u_slice0``          1,728, 1,729, 1,729, 1,729   slice-final-2
 15:12               ``u_slice1``          as ``u_slice0``
@@ -286,7 +283,7 @@ run at 100 MHz.
 Power and IR drop
 -----------------
 
-The sign-off run of top-final-11 gives 294.4 mW per placement at TT on the
+The sign-off run of top-final-12 gives 294.9 mW per placement at TT on the
 testbench's sustained workload. Each partition counts with the power of its
 own sign-off run (49.9 mW for each slice, 75.2 mW for the distributor), which
 leaves about 20 mW for the top's own cells. Sixteen placements take about
@@ -305,7 +302,7 @@ level           limit   figure (estimate)      run
 =============== ======= ====================== =================
 ``topaz_slice`` 1.0%    0.49%                  slice-final-2
 ``topaz_dist``  1.0%    0.79%                  dist-final-6
-``topaz_auc``   2.0%    1.64% VDD, 1.88% VSS   top-final-11
+``topaz_auc``   2.0%    1.64% VDD, 1.88% VSS   top-final-12
 =============== ======= ====================== =================
 
 The top's figures load its grid with each partition's own sign-off power. All
@@ -371,9 +368,9 @@ Estimates and open items
   SRAM.
 * The kit has no layout for the SRAM, so the GDS holds an empty
   ``fakeregfile_64x64`` cell at each of the 24 SRAM places.
-* The top (top-final-11) is not signed off. Its clock arrival can still move
-  by up to 61 ps at the port registers, and its timing models will change
-  when the paths between ``clk`` and ``clk_reg`` are closed.
+* The top (top-final-12) is not signed off. Its clock arrival and timing
+  models can still move by a few ps when its last setup, hold and slew
+  misses are closed.
 * The partitions' SDCs were read back in OpenSTA with their own netlist, SPEF
   and SS Liberty. In ``func`` setup came to +8.1 ps (slice) and +18.4 ps
   (distributor) against sign-off's +6.8 ps and +21.0 ps, and hold at SS equal
