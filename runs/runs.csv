@@ -42,3 +42,4 @@ top-final-11,topaz_auc,commit d658d76 with the RTL of 1ff8ee5 and the views of s
 revb-eco-2,topaz_slice,working tree with change 1 restructured (eco/revb patches),metal ECO with the 1219 changed nets left unrouted; whole sign-off FAIL (lvs; routing; parasitics; slack; mutants; record),+6.9 (not valid: 1219 nets without wires),not recorded,-4.6 (not valid),not run,0 (not valid),34894,5718,60.7,not recorded,about 45 routing and 25 sign-off on 4 threads,revb_eco.rst
 top-final-12,topaz_auc,commit 3e0d0e8 (clock balance on global routes) from top-final-11's tree database with the RTL of 1ff8ee5 and the views of slice-final-2 and dist-final-6; the fast-corner session of the ECO of 13d62af in an earlier form,GDS; fast-corner hold ECO; whole sign-off (slack; electrical open),-0.5 (sign-off),-0.5 (sign-off; func),-2.2 (sign-off; SS),0,0,13443,1871,72 (with partitions),2.85,53 from the tree on 8 threads and 25 for the ECO on 6,top_clock_rebalance.rst
 top-final-12r,topaz_auc,top-final-12 with the slow-corner session of 13d62af's ECO (eco_repair.tcl) after it,ECO routed; not signed off,-3.1 (flow timer; one corner),not recorded,+25.6 at SS and +9.5 at FF (flow timer),0,not run,not recorded,not recorded,72 (with partitions),not recorded,about 30 on 6 threads,top_clock_rebalance.rst
+top-final-12d,topaz_auc,top-final-12r with buffers halfway along every input over 300 ps of extracted slew (trial script; not kept),ECO routed to 1 marker; not signed off,-123.9 (flow timer; one corner),not recorded,not recorded,0,1 router marker,not recorded,not recorded,72 (with partitions),not recorded,about 35 on 6 threads,top_clock_rebalance.rst

@@ -94,6 +94,11 @@ extraction, which drops the router's patches. A first try wrote it after
 extraction, and sign-off then found 12,438 M2 and 1,070 M3 minimum-area
 markers and 9,280 V1 enclosure markers.
 
+The three sessions have not yet run end to end as one ``make`` target:
+top-final-12 took the fast-corner session in an earlier form (one script,
+without the shared procedures), and the slow-corner session ran on its
+database afterwards (top-final-12r).
+
 Results
 -------
 
@@ -150,7 +155,17 @@ setup, SS                   -0.5 ps       -3.1 ps
 slew violations, SS         19            16
 =========================== ============= ==============
 
-It was not signed off, and top-final-12 stays the reference. The two
+It was not signed off, and top-final-12 stays the reference.
+
+A second try on top-final-12r's database (run top-final-12d, not kept in the
+scripts) gave every input over 300 ps of extracted slew a buffer halfway
+between its driver and itself. It found 327 such inputs, most of them
+partition pins of the register bus (up to 1,175 ps into ``u_slice3``, which
+sign-off does not limit), and routed them to one router marker. Timed by the
+flow's timer at the slow corner it came out worse: setup -123.9 ps and 115
+slew violations, since many midpoints fell inside a partition and the
+buffers were legalized far from them. The next attempt should place such
+buffers in the channels along the route. The two
 causes of the slew misses go into the flow for the next run (not run yet):
 the top's ``SLEW_MARGIN`` rises from 15 to 25, and ``flow_exceptions.tcl``
 frees ``test_mode`` after the tree as ``scan_en`` already is, so repair at
