@@ -64,6 +64,44 @@ foreach line $lines {
 if { !$routed && ![info exists dropped] } {
   utl::error FLW 982 "The model of $name has no clock tree path to drop."
 }
+# Every data input pin gets a slew limit. The model's setup and hold
+# constraints are scalars, taken at the slew of the partition's own input
+# driving cell, while its input paths start on delay cells whose delay grows
+# with the input slew (HB4xp67 at SS: 102 ps at 20 ps of slew, 122 at 80, 196
+# at 320). Without a limit the top may drive a partition pin at any slew that
+# the kit allows, and flat timing then misses where the model's scalar passes.
+# The limit makes the top's repair buffer such nets and sign-off check them.
+set limit $::env(VIEW_INPUT_SLEW)
+set clocks [regexp -all -inline {\S+} $::env(VIEW_CLOCK_PINS)]
+set limited {}
+set pin ""
+foreach line $kept {
+  lappend limited $line
+  if { [regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin] } {
+    continue
+  }
+  if { $pin != "" && [regexp {^(\s*)direction : input;} $line -> indent] } {
+    if { [lsearch -exact $clocks $pin] < 0 } {
+      lappend limited "${indent}max_transition : $limit;"
+      incr slew_limited
+    }
+    set pin ""
+  }
+}
+if { ![info exists slew_limited] } {
+  utl::error FLW 983 "The model of $name has no input pin to limit."
+}
+set kept $limited
+
+# Setup and hold of the input pins with the partition's derates (view_ocv.tcl
+# says why), last in the session since it changes input delays and uncertainty.
+source $::env(FLOW_SCRIPTS)/view_ocv.tcl
+set period [get_property [lindex [all_clocks] 0] period]
+set kept [view_ocv_apply $kept [view_ocv_constraints $clocks $period]]
+if { $::view_ocv_raised + $::view_ocv_kept == 0 } {
+  utl::error FLW 984 "No setup or hold value of $name was matched to a derated constraint."
+}
+utl::info FLW 985 "$::view_ocv_raised setup and hold values raised to the derated constraint (up to [format %.1f $::view_ocv_max_raise] ps), $::view_ocv_kept kept."
 set file [open $view w]
 puts -nonewline $file [join $kept "\n"]
 close $file
@@ -73,4 +111,4 @@ close $file
 if { $corner == [lindex $::env(VIEW_CORNERS) 0] } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
-utl::info FLW 981 "Abstract of $name from $::env(ABSTRACT_STAGE).odb at corner $corner in $::env(VIEW_DIR)."
+utl::info FLW 981 "Abstract of $name from $::env(ABSTRACT_STAGE).odb at corner $corner in $::env(VIEW_DIR), $slew_limited input pins limited to $limit ps of slew."

@@ -5,7 +5,13 @@
 # undriven. Logs go under the views, so the partition's own build is only read.
 VIEWS = $(CURDIR)/build/flow/views
 VIEW_CORNERS = slow typ fast
+# Slew limit on the partitions' data input pins in their views (ps, every
+# corner): the top's repair then puts repeaters on the long nets between
+# partitions, and the models' scalar setup and hold hold within about 20 ps of
+# flat timing (top_abstract.tcl says why).
+VIEW_INPUT_SLEW = 80
 view_args = ABSTRACT_STAGE=$(2) VIEW_DIR=$(VIEWS)/$(1) VIEW_SDC=$(VIEWS)/$(1)/func_view.sdc \
+  VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW) VIEW_CLOCK_PINS=clk \
   VIEW_CORNERS='$(VIEW_CORNERS)' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB)' LOG_DIR=$(VIEWS)/$(1)/logs
 
 .PHONY: abstract-place-topaz_slice abstract-place-topaz_dist abstract-cts-topaz_slice abstract-cts-topaz_dist \
