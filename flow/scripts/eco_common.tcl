@@ -185,3 +185,101 @@ proc eco_write { } {
   report_worst_slack -max
   utl::info FLW 945 "After the ECO: [sta::endpoint_violation_count min] hold violations, [sta::endpoint_violation_count max] setup violations."
 }
+
+# SLEW MENDING
+# Repair at global route leaves some routed nets over the limit (the routes
+# come out longer and more resistive than their estimate), and repair_design
+# on the routed database finds nothing, since it times its own placement
+# estimate. Here the violations are read from the extracted parasitics. A
+# buffer or inverter that drives such a net takes a stronger size, and any
+# other driver (a partition pin, a port, a gate) gets a strong buffer beside
+# it for all the loads. Clock nets are left to the tree's own balance.
+proc eco_strongest { master } {
+  if { ![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_([LRS]+)$} $master -> kind vt] } {
+    return ""
+  }
+  set sizes [expr { $kind == "BUF" ? {BUFx12f BUFx16f} : {INVx11 INVx13} }]
+  set current [lsearch -exact $sizes [lindex [split $master _] 0]]
+  set next [lindex $sizes [expr { $current + 1 }]]
+  return [expr { $next == "" ? "" : "${next}_ASAP7_75t_$vt" }]
+}
+
+proc eco_is_clock_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(CLK|clk|GCLK)$} [[$iterm getMTerm] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_mend_slew { fraction cell_limit block_limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  while { [$block findInst eco_slew_$index] != "NULL" } {
+    incr index
+  }
+  set flagged {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set limit [expr { [[$inst getMaster] isBlock] ? $block_limit : $cell_limit }]
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if { $pin == "" } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { [string is double -strict $slew] && $slew > $fraction * $limit } {
+        set worst [expr { max($worst, $slew / $limit) }]
+      }
+    }
+    if { $worst > 0 } {
+      lappend flagged [list $net $worst]
+    }
+  }
+  set resized 0
+  set buffered 0
+  set skipped 0
+  foreach entry $flagged {
+    lassign $entry net ratio
+    if { [eco_is_clock_net $net] } {
+      utl::warn FLW 946 [format "%s: clock net at %.0f%% of its slew limit, left alone." [$net getName] [expr { 100 * $ratio }]]
+      incr skipped
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" } {
+      set inst [$driver getInst]
+      set stronger [eco_strongest [[$inst getMaster] getName]]
+      if { $stronger != "" } {
+        replace_cell [get_cells [$inst getName]] [get_lib_cells $stronger]
+        incr resized
+        continue
+      }
+      set box [$driver getBBox]
+    } else {
+      set bterms [$net getBTerms]
+      if { [llength $bterms] != 1 } {
+        incr skipped
+        continue
+      }
+      set box [[lindex $bterms 0] getBBox]
+    }
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    incr index
+    incr buffered
+  }
+  utl::info FLW 947 "[llength $flagged] nets over [expr { round(100 * $fraction) }]% of their slew limit: $resized drivers resized, $buffered buffered at their driver, $skipped left."
+  return [expr { $resized + $buffered }]
+}

@@ -1,8 +1,9 @@
 # SLEW AND SLOW-CORNER HOLD ECO ON THE ROUTED DATABASE
 # Run at the slow corner, ahead of the fast corner's hold ECO. Repair at global
-# route keeps slew 15% under the limit, but the routed pass-through nets and
-# the register clock gate's test enable came out up to 430 ps against 320 ps
-# at sign-off (run top-final-12), and one scan input missed hold here only.
+# route keeps slew 25% under the limit, but routed pass-through nets came out
+# up to 430 ps against 320 ps at sign-off (run top-final-12), and one scan
+# input missed hold here only. repair_design found nothing on the routed
+# database (run top-final-12r), so slew is mended from the extracted slews.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 eco_load
@@ -19,7 +20,7 @@ utl::info FLW 949 "Before the ECO at $::env(CORNERS): [sta::max_slew_violation_c
 
 set before [eco_snapshot]
 remove_fillers
-repair_design -slew_margin 10 -cap_margin 10
+eco_mend_slew 0.9 $::env(ECO_CELL_SLEW) $::env(ECO_BLOCK_SLEW)
 eco_mend_hold $::env(ECO_HOLD_MARGIN) [dict create] 2.6
 eco_route $before
 eco_write

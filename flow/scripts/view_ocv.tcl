@@ -12,20 +12,22 @@
 # setup and hold constraint that the loaded SDC gives with its derates: with
 # the input arriving at 0 on clk and no clock uncertainty (the top applies its
 # own), hold = -(hold slack) and setup = period - (setup slack), over the paths
-# that end on a register or macro inside the partition. Paths to output ports
-# are the model's combinational arcs, not constraints, and are passed over.
+# that end on a register or macro inside the partition on the first clock.
+# Paths to output ports are the model's combinational arcs, not constraints,
+# and paths to another clock keep the model's value.
 # A pin without such a path keeps the model's value.
 
-proc view_ocv_endpoint_inside { path } {
+proc view_ocv_endpoint_inside { path clock } {
   set pin [get_property $path endpoint]
-  return [expr { ![$pin is_top_level_port] }]
+  set capture [get_property $path endpoint_clock]
+  return [expr { ![$pin is_top_level_port] && $capture != "" && [get_full_name $capture] == $clock }]
 }
 
-proc view_ocv_slack { port edge delay } {
+proc view_ocv_slack { port edge delay clock } {
   set paths [find_timing_paths -${edge}_from $port -path_delay $delay \
     -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
   foreach path $paths {
-    if { [view_ocv_endpoint_inside $path] } {
+    if { [view_ocv_endpoint_inside $path $clock] } {
       return [get_property $path slack]
     }
   }
@@ -45,13 +47,14 @@ proc view_ocv_constraints { clock_pins period } {
       lappend inputs $port
     }
   }
-  set_input_delay 0 -clock [lindex [all_clocks] 0] $inputs
+  set clock [get_full_name [lindex [all_clocks] 0]]
+  set_input_delay 0 -clock $clock $inputs
   set result [dict create]
   foreach port $inputs {
     set values {}
     foreach delay {max min} {
       foreach edge {rise fall} {
-        set slack [view_ocv_slack $port $edge $delay]
+        set slack [view_ocv_slack $port $edge $delay $clock]
         if { $slack == "" } {
           lappend values ""
         } elseif { $delay == "max" } {
