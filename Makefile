@@ -136,7 +136,7 @@ eco_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_L
   ECO_NAME=$(2) ECO_SETUP_SLACKS=$(call results,$(1))/eco_setup_slacks.txt $(3) >/dev/null \
   || (tail -n 20 $(call logs,$(1))/$(2).log; false)
 eco-hold-%: $(SRAM_FAST_LIB)
-	$(call eco_run,$*,eco_repair,CORNERS=slow ECO_HOLD_MARGIN=5 ECO_CELL_SLEW=320 ECO_BLOCK_SLEW=$(VIEW_INPUT_SLEW))
+	$(call eco_run,$*,eco_repair,CORNERS=slow ECO_HOLD_MARGIN=5 ECO_CELL_SLEW=320 ECO_BLOCK_SLEW=$(ECO_BLOCK_SLEW))
 	@grep -E 'FLW-094[24679]' $(call logs,$*)/eco_repair.log
 	$(call eco_run,$*,eco_slacks,CORNERS=slow)
 	$(call eco_run,$*,eco_hold,CORNERS=fast ECO_HOLD_MARGIN=10)

@@ -71,27 +71,30 @@ if { !$routed && ![info exists dropped] } {
 # at 320). Without a limit the top may drive a partition pin at any slew that
 # the kit allows, and flat timing then misses where the model's scalar passes.
 # The limit makes the top's repair buffer such nets and sign-off check them.
-set limit $::env(VIEW_INPUT_SLEW)
+set limit [expr { [info exists ::env(VIEW_INPUT_SLEW)] ? $::env(VIEW_INPUT_SLEW) : "" }]
 set clocks [regexp -all -inline {\S+} $::env(VIEW_CLOCK_PINS)]
-set limited {}
-set pin ""
-foreach line $kept {
-  lappend limited $line
-  if { [regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin] } {
-    continue
-  }
-  if { $pin != "" && [regexp {^(\s*)direction : input;} $line -> indent] } {
-    if { [lsearch -exact $clocks $pin] < 0 } {
-      lappend limited "${indent}max_transition : $limit;"
-      incr slew_limited
+set slew_limited 0
+if { $limit != "" } {
+  set limited {}
+  set pin ""
+  foreach line $kept {
+    lappend limited $line
+    if { [regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin] } {
+      continue
     }
-    set pin ""
+    if { $pin != "" && [regexp {^(\s*)direction : input;} $line -> indent] } {
+      if { [lsearch -exact $clocks $pin] < 0 } {
+        lappend limited "${indent}max_transition : $limit;"
+        incr slew_limited
+      }
+      set pin ""
+    }
   }
+  if { !$slew_limited } {
+    utl::error FLW 983 "The model of $name has no input pin to limit."
+  }
+  set kept $limited
 }
-if { ![info exists slew_limited] } {
-  utl::error FLW 983 "The model of $name has no input pin to limit."
-}
-set kept $limited
 
 # Setup and hold of the input pins with the partition's derates (view_ocv.tcl
 # says why), last in the session since it changes input delays and uncertainty.
@@ -111,4 +114,4 @@ close $file
 if { $corner == [lindex $::env(VIEW_CORNERS) 0] } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
-utl::info FLW 981 "Abstract of $name from $::env(ABSTRACT_STAGE).odb at corner $corner in $::env(VIEW_DIR), $slew_limited input pins limited to $limit ps of slew."
+utl::info FLW 981 "Abstract of $name from $::env(ABSTRACT_STAGE).odb at corner $corner in $::env(VIEW_DIR), $slew_limited input pins limited to [expr { $limit == "" ? "no" : $limit }] ps of slew."

@@ -6,10 +6,13 @@
 VIEWS = $(CURDIR)/build/flow/views
 VIEW_CORNERS = slow typ fast
 # Slew limit on the partitions' data input pins in their views (ps, every
-# corner): the top's repair then puts repeaters on the long nets between
-# partitions, and the models' scalar setup and hold hold within about 20 ps of
-# flat timing (top_abstract.tcl says why).
-VIEW_INPUT_SLEW = 80
+# corner), none when empty. At 80 ps the top's repair put 1,344 repeaters on
+# 630 nets between the partitions at placement, which crowded the channel
+# between the slices and the distributor until global routing failed (runs
+# top-final-13 and 13b). Routed pins over 320 ps take a buffer at their driver
+# in the top's ECO (ECO_BLOCK_SLEW) instead.
+VIEW_INPUT_SLEW =
+ECO_BLOCK_SLEW = 320
 view_args = ABSTRACT_STAGE=$(2) VIEW_DIR=$(VIEWS)/$(1) VIEW_SDC=$(VIEWS)/$(1)/func_view.sdc \
   VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW) VIEW_CLOCK_PINS=clk \
   VIEW_CORNERS='$(VIEW_CORNERS)' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB)' LOG_DIR=$(VIEWS)/$(1)/logs
