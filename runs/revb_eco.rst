@@ -166,15 +166,161 @@ patch, had 5,988 markers by 80% of its first pass and was stopped by hand.
 Every pass of the detailed router takes about 20 minutes here on 4 threads,
 so a clean route needs several passes more than this record covers.
 
+Late select (revb-eco-5)
+------------------------
+
+In the estimate of revb-eco-2 the grant went on through seven x1 spares, and
+a routed database of that patch would not close. We read the worst paths of
+each attempt below with the same placement estimate at SS. Three causes stood
+out:
+
+* ABC maps every input as arriving at once, so the grant (``place3380``, 0.86
+  ns) met the whole class logic after it.
+* ABC shared one inverter of each grant bit among every point that needs the
+  inverse. That x1 cell then drove eight loads over long wires (205 ps), behind
+  two levels of spare buffers.
+* The reset, folded into the order terms, came from the end of revision A's
+  reset tree (``place3849``, 0.78 ns) and went on through nine spares.
+
+The fixes that went into revb-eco-5 are these:
+
+* Change 1 keeps the terms that the grant selects as nets (``(* keep *)`` on
+  ``by_grant``, ``idle`` and ``wait_kept``), and the reset is folded into
+  them. Revision B's bench passes with it (``make -f eco/revb/revb.mk bench``:
+  14 of 14 with both changes, 13 of 13 with change 2 alone).
+* ``patch.py --cut`` maps those nets with the early logic and every point that
+  reads a cut net and a late revision A net (logic level 8 or more) apart from
+  it, so that only the select follows the grant.
+* Each load of an inverter of a late net gets its own clone from the INVx1,
+  NAND2x1 or NOR2x1 spares (80 clones), and a late net gives each group of
+  eight loads a spare buffer of its own.
+* Of equal revision A nets, the earliest one with a driver of x4 or more is
+  read, so the reset is taken at ``_45185_`` (INVx4, 0.61 ns).
+* ``patch.py`` runs with ``PYTHONHASHSEED=0``. Its spare choice walks sets,
+  and two runs of the same patch had differed by up to 50 ps in the estimate.
+
+Revision B's synthesis now lays out ``u_inflight.alloc_ptr`` and
+``free_ptr`` in the words of revision A, so only the twelve ``ahead`` bits are
+matched by flat index, and 105 registers are renamed (93 spare flops among
+them). ``[frozen]`` and the goals on added and removed cells follow that
+count. ``signoff validate`` reads the configuration, but no run has judged it.
+
+=================================================== ========= ========= =========
+patch (placement estimate, SS, func)                worst ps  total ps  endpoints
+=================================================== ========= ========= =========
+patch.py as for revb-eco-2                          -345      -3,667    23
+cut nets and a late part of its own                 -232      -2,198    28
+the same with clones, group buffers, early taps     -205      -647      8
+=================================================== ========= ========= =========
+
+The worst paths left in that estimate start at the reset (-205 ps and five
+more endpoints, through the order terms) and at the queue heads (-96 ps,
+through the row compare, a chain of 15 x1 spares). ``_50968_/ENA``, a
+revision A clock gate enable, misses by 4.5 ps because the patch loads
+``_27959_`` (AO21x1) on its path. Hold has 27.6 ps to spare in the estimate.
+
+Tried and left out (each estimate is one draw of the spare choice, which can
+move it by 50 ps either way):
+
+* No reset on the service order at all (the order is worked out afresh every
+  cycle, and no bank is eligible in the first cycle after a reset): -298 ps.
+  ABC then built the open rows' hold muxes on a shared inverse of the grant,
+  and with the clones the late part lost its cut (-575 ps).
+* Hand-built two-way selects for the points that read one late net: -257 ps
+  against -239 ps without them, both on hash seed 1.
+* Clones of every inverter of a revision A net: -135 ps, but -1,027 ps in
+  total and six revision A clock gate enables down to -38 ps.
+
+Runs revb-eco-3 to revb-eco-5
+-----------------------------
+
+revb-eco-3 asked the router for V1 inside M1 pins
+(``-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1``), so that no new M1
+enclosure could stand past a pin. The router found no access point on 47 pins
+of untouched cells, mostly outputs of clock and placement buffers::
+
+  [ERROR DRT-1231] Pin clkbuf_leaf_14_clk/Y does not have access point
+  [ERROR DRT-1231] Pin _42391_/Y does not have access point
+
+so the option cannot be given for the whole block, and it was taken out.
+revb-eco-4 routed the patch before the fixes above (-212 ps in the estimate)
+and was stopped after the first pass (8,231 markers) to make room for
+revb-eco-5.
+
+revb-eco-5 routed the patch of the table's last line (982 spare gates, 93
+spare flops, 1,343 changed nets) on 4 threads. The first pass took 28 minutes
+and left 8,888 markers, the second 30 minutes and 1,771. Five minutes into the
+third pass the router stopped on a revision A pin that no ECO net touches::
+
+  [ERROR DRT-1231] Pin g_queue\[0\].u_queue.head\[44\]$_DFFE_PP_/D does not have access point
+
+The error did not reach ``route.py`` as an exception, so the script went on,
+found that none of the changed nets had been written back, and stopped as it
+should::
+
+  1334 changed nets have no wires, among them _01333_ _01416_ _01447_ _01480_ _01511_
+
+``route.py`` now reads the log after every router call, whether or not the
+call raised, and reroutes the net of each pin that lost its access point.
+Each such retry starts the router from its first pass again.
+
+revb-eco-6 ran the same patch again with that check. The router is
+deterministic here: 8,888 markers after the first pass and 1,771 after the
+second (29 minutes each), and the same error five minutes into the third.
+This time ``route.py`` caught it and started over::
+
+  attempt 0: pins without access g_queue\[0\].u_queue.head\[44\]$_DFFE_PP_/D, rerouting _00132_
+
+The run was stopped there, 68 minutes in, because its first pass alone would
+not have ended before the session did. Nothing was written to
+``results/asap7/topaz_slice/revb``.
+
+========================== =============== =============== ===============
+run                        revb-eco-4      revb-eco-5      revb-eco-6
+========================== =============== =============== ===============
+patch estimate, SS         -212 ps         -205 ps         -205 ps
+markers after pass 1, 2    8,231, not run  8,888, 1,771    8,888, 1,771
+end                        stopped         DRT-1231, no    DRT-1231 caught,
+                                           wires written   stopped at retry
+========================== =============== =============== ===============
+
+The checks that need no layout were run on the RTL of revb-eco-5 in folders
+of their own: ``signoff run signoff/topaz_slice_revb.toml --only bench``
+passed 15 of 15 runs (``bench_row_miss_longest_wait=8``), and ``--only
+mutants`` passed with 96.7% of all mutants and 75.0% of the control mutants
+caught, against 65% for the control mutants of revb-eco-2. The two survivors
+in change 1 of that run are gone.
+
+Layer XOR of revb-eco-2
+-----------------------
+
+We ran ``scripts/layer_xor.py`` on revb-eco-2's GDS, whose changed nets have
+no wires, to see what taking wires off does below V1::
+
+  19/0     M1 drawing               0.266365      1610  below V1
+  FAIL layer_xor topaz_slice: 1 layers below V1 differ (19/0)
+
+Every difference is M1 that revision A has and revision B lacks, each 18 by
+11 nm at the end of a pin: half of a V1's M1 enclosure (18 by 22 nm) that
+revision A's router placed past the pin's own shape. A via taken off with its
+net's wires therefore leaves an M1 difference, unless the new route puts a via
+back at the same access point. Only a routed revision B database can show how
+many come back.
+
 Not done
 --------
 
-* A routed revision B database. The next run is ``make revb-topaz_slice``
-  with the edits inside the session. Its markers, and whether the router then
-  stops on DRT-1231, are not known.
-* The database in ``results/asap7/topaz_slice/revb`` is revb-eco-2's, with
-  1,219 open nets, and must not be used for views or at the top.
-* Setup with routed patch nets. The placement estimate of this patch is
-  -337 ps on 24 endpoints, all ``ahead`` registers and wait counts.
-* The layer XOR (``make xor-topaz_slice``), revision B views, and a recorded
+* A routed revision B database. The next ``make revb-topaz_slice`` reroutes
+  ``_00132_`` after the third pass and starts over, which on 4 threads takes
+  about 70 minutes before it gets back to where revb-eco-6 stopped. Whether
+  the markers then reach zero within 20 passes is not known. Taking
+  ``_00132_``'s wires off with the changed nets, before the first pass, would
+  save that restart.
+* The database in ``results/asap7/topaz_slice/revb`` is still revb-eco-2's,
+  with 1,219 open nets, and must not be used for views or at the top.
+* Setup with routed patch nets. The placement estimate of the patch is -205 ps
+  on 7 ``ahead`` registers and 4.5 ps on one revision A clock gate enable, so
+  it does not close at SS as it stands. The reset and the row compare are the
+  paths left.
+* The layer XOR of a routed revision B, revision B views, and a recorded
   sign-off run.

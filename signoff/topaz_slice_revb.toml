@@ -15,17 +15,16 @@ gds = "build/flow/topaz_slice/results/asap7/topaz_slice/revb/6_final.gds"
 # and every new connection needs one.
 #
 # The equivalence proofs pair registers by name, so each spare flop that takes a
-# new register is renamed to it, and so are two arrays that revision B's
+# new register is renamed to it, and so is the one array that revision B's
 # synthesis lays out in other words: the twelve bits of u_arbiter.ahead (words of
-# 4 bits against 8, without their clock enable) and 18 bits of
-# u_inflight.alloc_ptr and free_ptr (words of 6 bits against 3). Master and place
-# stay, so these names are excepted.
+# 4 bits against 8, without their clock enable or reset). Master and place stay,
+# so these names are excepted.
 [frozen]
 start = "build/flow/topaz_slice/results/asap7/topaz_slice/base/6_final.odb"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
 except = ["spare_*_sdfh_*", "u_arbiter.ahead*", "u_arbiter.open_row*", "u_arbiter.open_valid*",
   "u_arbiter.wait_count*", "u_alu.add_carry*", "u_front.u_fuse.add_carry*", "u_front.u_fuse.fuse_pair_carry*",
-  "u_regs.carry_flag*", "rb_wdata_q*16*", "u_inflight.alloc_ptr*", "u_inflight.free_ptr*"]
+  "u_regs.carry_flag*", "rb_wdata_q*16*"]
 reason = "revision B changes only V1 and above and draws its logic from the placed spares; the excepted registers are renamed in place"
 
 # MODES
@@ -93,15 +92,14 @@ workload = "test=workload"
 # A metal ECO adds, removes, moves and resizes no cell, since the spares are
 # already placed. The frozen figures count a renamed register as a cell removed
 # and one added, and a name that two flops trade as a cell moved, so the bounds
-# are the 123 renames (93 spare flops, 12 bits of u_arbiter.ahead, 18 of
-# u_inflight.alloc_ptr and free_ptr).
+# are the 105 renames (93 spare flops and 12 bits of u_arbiter.ahead).
 [[goal]]
 figure = "cells_added"
-max = 123
+max = 105
 
 [[goal]]
 figure = "cells_removed"
-max = 123
+max = 105
 
 [[goal]]
 figure = "cells_moved"

@@ -53,7 +53,7 @@
    function automatic logic [3:0] ahead_of(input logic [1:0] bank, input logic [1:0] last);
      logic [1:0] rank;
      logic [1:0] other_rank;
-@@ -74,12 +89,59 @@
+@@ -74,14 +89,64 @@
      end
    endfunction
  
@@ -78,44 +78,52 @@
 +
 +  // The order is worked out for each bank that the grant can name and for no grant,
 +  // and the grant, which comes late, only selects. Of two banks, the lower-numbered
-+  // one's bit is worked out and the other's is its inverse.
++  // one's bit is worked out and the other's is its inverse. The reset order is
++  // folded into the terms that the grant selects, because exactly one of them is
++  // taken in every cycle. The terms are kept as nets, so that the metal ECO can
++  // build them from spares and put nothing but the select behind the grant.
    for (genvar bank = 0; bank < 4; bank++) begin : g_ahead
+-    always_ff @(posedge clk) begin
+-      if (!rst_n) begin
+-        ahead[bank] <= ahead_of(2'(bank), 2'd0);
+-      end else if (grant_valid) begin
+-        ahead[bank] <= ahead_of(2'(bank), grant_bank);
 +    for (genvar other = 0; other < 4; other++) begin : g_other
 +      if (other == bank) begin : g_self
 +        assign ahead_next[bank][other] = 1'b0;
 +      end else if (other < bank) begin : g_mirror
 +        assign ahead_next[bank][other] = !ahead_next[other][bank];
 +      end else begin : g_pair
-+        logic [3:0] by_grant;           // when bank g is granted
-+        logic       idle;
++        (* keep *) logic [3:0] by_grant;  // when bank g is granted
++        (* keep *) logic       idle;
 +
 +        for (genvar last = 0; last < 4; last++) begin : g_last
 +          if (last == bank) begin : g_bank
-+            assign by_grant[last] = served_before(class_kept[other], class_granted[bank], 1'b1);
++            assign by_grant[last] = !rst_n ? ahead_of(2'(bank), 2'd0)[other]
++                                           : served_before(class_kept[other], class_granted[bank], 1'b1);
 +          end else if (last == other) begin : g_other_bank
-+            assign by_grant[last] = served_before(class_granted[other], class_kept[bank], 1'b0);
++            assign by_grant[last] = !rst_n ? ahead_of(2'(bank), 2'd0)[other]
++                                           : served_before(class_granted[other], class_kept[bank], 1'b0);
 +          end else begin : g_third
-+            assign by_grant[last] = served_before(class_kept[other], class_kept[bank],
-+                                                  ahead_of(2'(bank), 2'(last))[other]);
++            assign by_grant[last] = !rst_n ? ahead_of(2'(bank), 2'd0)[other]
++                                           : served_before(class_kept[other], class_kept[bank],
++                                                           ahead_of(2'(bank), 2'(last))[other]);
 +          end
 +        end
 +
-+        assign idle = served_before(class_idle[other], class_idle[bank], ahead_of(2'(bank), prev_bank)[other]);
++        assign idle = !rst_n ? ahead_of(2'(bank), 2'd0)[other]
++                             : served_before(class_idle[other], class_idle[bank], ahead_of(2'(bank), prev_bank)[other]);
 +        assign ahead_next[bank][other] = grant_valid ? ((grant & by_grant) != 4'd0) : idle;
-+      end
-+    end
-+
-     always_ff @(posedge clk) begin
-       if (!rst_n) begin
-         ahead[bank] <= ahead_of(2'(bank), 2'd0);
--      end else if (grant_valid) begin
--        ahead[bank] <= ahead_of(2'(bank), grant_bank);
-+      end else begin
-+        ahead[bank] <= ahead_next[bank];
        end
      end
++
++    always_ff @(posedge clk) begin
++      ahead[bank] <= ahead_next[bank];
++    end
    end
-@@ -108,6 +170,31 @@
+ 
+   // CHAIN STATE
+@@ -108,6 +173,38 @@
      end
    end
  
@@ -124,7 +132,14 @@
 +  // opens the row of each request in order. bk_rd_row_hit comes a read latency later
 +  // and names no bank, so it is left to the ROW_HITS counter. A refresh can close a
 +  // row unseen, which costs an activate and no wrong result.
++  // The wait count's reset is folded into its next value, for the same reason as
++  // the service order's.
 +  for (genvar bank = 0; bank < 4; bank++) begin : g_open_row
++    (* keep *) logic [3:0] wait_kept;   // next wait count unless granted
++
++    assign wait_kept = !rst_n ? 4'd0
++                     : (eligible[bank] && !waited_out[bank]) ? wait_count[bank] + 4'd1 : wait_count[bank];
++
 +    always_ff @(posedge clk) begin
 +      if (grant[bank]) begin
 +        open_row[bank] <= head_word[64*bank+47 +: 17];
@@ -134,13 +149,13 @@
 +    always_ff @(posedge clk) begin
 +      if (!rst_n) begin
 +        open_valid[bank] <= 1'b0;
-+        wait_count[bank] <= '0;
 +      end else if (grant[bank]) begin
 +        open_valid[bank] <= 1'b1;
-+        wait_count[bank] <= '0;
-+      end else if (eligible[bank] && !waited_out[bank]) begin
-+        wait_count[bank] <= wait_count[bank] + 4'd1;
 +      end
++    end
++
++    always_ff @(posedge clk) begin
++      wait_count[bank] <= grant[bank] ? 4'd0 : wait_kept;
 +    end
 +  end
 +

@@ -1,7 +1,7 @@
 REVB = $(CURDIR)/build/revb_eco
 REVB_PATCHES ?= eco/revb/change1_row_hit.patch eco/revb/change2_carry_flag.patch
 REVB_CORES ?= 4
-REVB_ROUTE_PASSES ?= 10
+REVB_ROUTE_PASSES ?= 20
 REVB_SCRIPTS = $(CURDIR)/flow/scripts/eco_revb
 REVB_BASE = $(CURDIR)/build/flow/topaz_slice/results/asap7/topaz_slice/base
 REVB_RESULTS = $(CURDIR)/build/flow/topaz_slice/results/asap7/topaz_slice/revb
@@ -45,13 +45,17 @@ $(REVB_SYNTH): $(REVB)/rtl/.patched
 
 # FUNCTIONAL PATCH
 # Revision B against the routed revision A netlist, mapped onto the spare types
-# and given spares by distance (build/revb_eco/patch/patch_report.txt).
+# and given spares by distance (build/revb_eco/patch/patch_report.txt). The cut
+# nets are the arbiter's terms that the grant only selects (kept in the RTL).
+# The spare choice walks sets, whose order follows Python's hash seed, so the seed
+# is fixed to make the patch repeatable.
+REVB_CUT_NETS = u_arbiter\..*\.(by_grant|idle|wait_kept)
 REVB_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 $(REVB)/patch/edits.json: $(REVB_SYNTH) $(REVB_BASE)/6_final.v $(REVB_BASE)/6_final.def \
   $(addprefix $(REVB_SCRIPTS)/,patch.py model.py netlist.py)
-	python3 $(REVB_SCRIPTS)/patch.py --reva $(REVB_BASE)/6_final.v --revb $(REVB_SYNTH) \
-	  --def $(REVB_BASE)/6_final.def --liberty $(REVB_LIBERTY) --out $(REVB)/patch
+	PYTHONHASHSEED=0 python3 $(REVB_SCRIPTS)/patch.py --reva $(REVB_BASE)/6_final.v --revb $(REVB_SYNTH) \
+	  --def $(REVB_BASE)/6_final.def --liberty $(REVB_LIBERTY) --cut '$(REVB_CUT_NETS)' --out $(REVB)/patch
 
 # ECO ON THE ROUTED DATABASE
 # The spares are wired into a copy of the signed-off database under incremental

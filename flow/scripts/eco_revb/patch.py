@@ -19,6 +19,8 @@ parser.add_argument("--def", dest="def_file", required=True, help="DEF of the ro
 parser.add_argument("--liberty", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--reach", type=float, default=15.0)
+parser.add_argument("--cut", help="revision B nets that the late part reads as inputs (regular expression)")
+parser.add_argument("--late-level", type=int, default=8, help="logic level from which a revision A net is late")
 arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
 work = os.path.join(arguments.out, "work")
@@ -191,18 +193,62 @@ def drive_strength(model, net):
     return float(f"{match.group(1)}.{match.group(2) or 0}") if match else 0.0
 
 
+def logic_levels(model):
+    level = {}
+
+    def walk(start):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in level:
+                stack.pop()
+                continue
+            source = model.driver.get(net)
+            if source is None:
+                level[net] = 0
+                stack.pop()
+                continue
+            if source[0] == "assign":
+                if source[1] in level:
+                    level[net] = level[source[1]]
+                    stack.pop()
+                else:
+                    stack.append(source[1])
+                continue
+            master, instance, pins = model.cells[source[0]]
+            kind = base_name(master)
+            if re.match(r"^(DFFHQN|SDFH|ICG|TIE)", kind) or kind.startswith("fakeregfile"):
+                level[net] = 0
+                stack.pop()
+                continue
+            fanins = [pins[pin] for pin in liberty.get(kind, {"inputs": []})["inputs"] if pin in pins]
+            pending = [fanin for fanin in fanins if fanin not in level]
+            if pending:
+                stack += pending
+                continue
+            level[net] = 1 + max((level[fanin] for fanin in fanins), default=0)
+            stack.pop()
+        return level[start]
+
+    return walk
+
+
 def boundary(result, excluded):
     # node -> (revision A net, polarity) for every net that the patch may read. An
     # input port's own net is read only where no buffered copy of it exists,
-    # because every port must drive a buffer alone. Of equal nets, the one with the
-    # strongest driver is read, so that the patch's load slows revision A least.
+    # because every port must drive a buffer alone. Of equal nets, the earliest one
+    # with a driver of x4 or more is read, else the one with the strongest driver,
+    # so that the patch's load slows revision A little. A buffer tree such as the
+    # reset's is thereby tapped near its root.
     ports = result["model_a"].ports
+    level_of = logic_levels(result["model_a"])
     nodes = {}
     for net, literal in result["net_a"].items():
         if net in excluded or net.startswith("clknet") or literal >> 1 == 0:
             continue
         node = literal >> 1
-        rank = (ports.get(net) == "input", -drive_strength(result["model_a"], net), len(net), net)
+        drive = drive_strength(result["model_a"], net)
+        rank = (ports.get(net) == "input", drive < 4, level_of(net) if drive >= 4 else 0, -drive, len(net), net)
         if node not in nodes or rank < nodes[node][2]:
             nodes[node] = (net, literal & 1, rank)
     return {node: (net, polarity) for node, (net, polarity, rank) in nodes.items()}
@@ -367,8 +413,10 @@ for name in new_registers:
 input_names = result["names"]
 
 
-def source_of(node):
-    # revision A net (or a new register's QN net) and polarity that give an AIG node
+def source_of(node, stops=None):
+    # revision A net (or a new register's QN net, or a cut net) and polarity that give an AIG node
+    if stops and node in stops:
+        return stops[node]
     if node in available:
         return available[node]
     if 0 < node <= result["inputs"]:
@@ -378,7 +426,7 @@ def source_of(node):
     return None
 
 
-def extract(targets):
+def extract(targets, stops=None):
     # cone of the targets down to available nodes; returns (inputs, cone nodes)
     fanins = result["fanins"]
     inputs = {}
@@ -390,7 +438,7 @@ def extract(targets):
             node, expanded = stack.pop()
             if node == 0 or node in seen and not expanded:
                 continue
-            source = source_of(node)
+            source = source_of(node, stops)
             if source is not None:
                 inputs[node] = source
                 seen.add(node)
@@ -568,19 +616,64 @@ log(f"register-level patch: {len(register_targets)} points, {len(nodes)} AIG nod
 
 # PATCH-POINT PATCH
 inputs, nodes = extract(targets)
-patch_aig = os.path.join(work, "patch.aig")
-input_nets, output_targets = write_patch_aig(patch_aig, targets, inputs, nodes)
 log(f"patch: {len(overrides_b)} re-driven nets, {len(new_registers)} new registers, {len(nodes)} AIG nodes, "
     f"{len(inputs)} revision A nets read")
+
+
+# LATE LOGIC
+# ABC takes every input as arriving at once, so a late revision A net (the grant)
+# can end up deep in the patch. Revision B therefore keeps, as nets, the terms that
+# the late nets only select (the cut nets). They are mapped with the early logic,
+# and every point that reads both a late net and a cut net is mapped apart from
+# it, with the cut nets as inputs, so that nothing but the select follows the late
+# net. Other points that read a late net (the open rows' hold muxes) stay with the
+# early logic, where ABC shares less of the grant.
+cut_pattern = re.compile(arguments.cut) if arguments.cut else None
+cuts = {}
+for net_b, literal in sorted(result["net_b"].items()):
+    node = literal >> 1
+    if cut_pattern and cut_pattern.search(net_b) and node != 0 and node not in available and node not in cuts:
+        cuts[node] = (f"eco_revb_cut_{len(cuts)}", 0)
+level_of = logic_levels(result["model_a"])
+late_nets = sorted({net for net, polarity in available.values()
+                    if not net.startswith("state:") and level_of(net) >= arguments.late_level})
+late_nodes = {node for node, (net, polarity) in available.items() if net in late_nets}
+
+stage_targets = {"early": {}, "late": {}}
+for name, literal in targets.items():
+    cone_inputs, _ = extract({name: literal}, cuts)
+    stage = "late" if cone_inputs.keys() & late_nodes and cone_inputs.keys() & cuts.keys() else "early"
+    stage_targets[stage][name] = literal
+used_cuts = set()
+if stage_targets["late"]:
+    late_inputs, _ = extract(stage_targets["late"], cuts)
+    used_cuts = {node for node in late_inputs if node in cuts}
+for node in sorted(used_cuts):
+    stage_targets["early"][f"cut:{cuts[node][0]}"] = node << 1
+stages = []
+for stage in ("early", "late"):
+    if not stage_targets[stage]:
+        continue
+    stage_inputs, stage_nodes = extract(stage_targets[stage], cuts if stage == "late" else {})
+    path = os.path.join(work, f"patch_{stage}.aig")
+    input_nets, output_targets = write_patch_aig(path, stage_targets[stage], stage_inputs, stage_nodes)
+    stages.append((stage, path, input_nets, output_targets))
+    log(f"{stage} part: {len(stage_targets[stage])} points, {len(stage_nodes)} AIG nodes, {len(stage_inputs)} inputs")
+log(f"late nets: {len(late_nets)} at logic level {arguments.late_level} or more")
+log(f"cut nets: {len(used_cuts)} of {len(cuts)} read by the late part")
 
 # Types with one spare a cluster cost half again as much, so that the patch leans
 # on the types that every cluster holds several of and finds them nearer.
 fewest = min(spare_count.get(cell, 0) for cell in GENLIB)
 costs = {cell: 1.5 if spare_count.get(cell, 0) <= fewest else 1.0 for cell in GENLIB}
 for attempt in range(6):
-    mapped_inputs, mapped_outputs, gates, aliases = map_patch(patch_aig, costs, "patch")
-    gates = stand_in_inverters(gates)
-    cells = count(gates)
+    mapped = [map_patch(path, costs, f"patch_{stage}") for stage, path, input_nets, output_targets in stages]
+    joined = stand_in_inverters([gate for part in mapped for gate in part[2]])
+    position = 0
+    for part in mapped:
+        part[2][:] = joined[position:position + len(part[2])]
+        position += len(part[2])
+    cells = count(joined)
     short = [cell for cell in cells if cells[cell] > spare_count.get(cell, 0)]
     log(f"mapping {attempt}: " + ", ".join(f"{cell} {cells[cell]}" for cell in sorted(cells))
         + f" ({sum(cells.values())} cells)" + (f", short of {' '.join(short)}" if short else ""))
@@ -592,53 +685,83 @@ if short:
     raise SystemExit("the patch does not fit the spares")
 
 # PATCH NETS
-# Mapped inputs are revision A nets or new registers' QN nets (the spare flops'
-# QN nets, named once the flops are chosen). A re-driven net takes the output of the
-# gate that computes it; one that the mapping gives as another net or a constant
-# gets a buffer or a tie cell of its own, because its old driver is cut off.
-net_name = {f"i{position}": net for position, net in enumerate(input_nets)}
-gate_of = {pins["Y"]: index for index, (cell, pins) in enumerate(gates)}
-for position, target in enumerate(output_targets):
-    source = f"o{position}"
-    if target.startswith("net:") and source in gate_of and source not in aliases:
-        net_name[source] = target[4:]
+# Mapped inputs are revision A nets, cut nets or new registers' QN nets (the spare
+# flops' QN nets, named once the flops are chosen). A re-driven net or a cut net
+# takes the output of the gate that computes it; one that the mapping gives as
+# another net or a constant gets a buffer or a tie cell of its own, because its
+# old driver is cut off.
 internal = 0
-for cell, pins in gates:
-    if pins["Y"] not in net_name:
-        net_name[pins["Y"]] = f"eco_revb_{internal}"
-        internal += 1
-
-
-def resolve(net):
-    seen = 0
-    while net in aliases and aliases[net] not in ("ZERO", "ONE") and seen < 100:
-        net = aliases[net]
-        seen += 1
-    if aliases.get(net) in ("ZERO", "ONE"):
-        return aliases[net]
-    return net_name[net]
-
-
-patch_cells = [{"type": cell, "pins": {pin: resolve(net) for pin, net in pins.items()}} for cell, pins in gates]
+patch_cells = []
 register_inputs = {}
-for position, target in enumerate(output_targets):
-    source = f"o{position}"
-    value = resolve(source)
-    if target.startswith("net:"):
-        net = target[4:]
-        if value == net:
-            continue
-        if value in ("ZERO", "ONE"):
-            patch_cells.append({"type": "TIEHIx1" if value == "ONE" else "TIELOx1",
-                                "pins": {"H" if value == "ONE" else "L": net}})
+
+
+def stage_cells(input_nets, output_targets, gates, aliases):
+    global internal
+    net_name = {f"i{position}": net for position, net in enumerate(input_nets)}
+    gate_of = {pins["Y"]: index for index, (cell, pins) in enumerate(gates)}
+    for position, target in enumerate(output_targets):
+        source = f"o{position}"
+        if target.startswith(("net:", "cut:")) and source in gate_of and source not in aliases:
+            net_name[source] = target[4:]
+    for cell, pins in gates:
+        if pins["Y"] not in net_name:
+            net_name[pins["Y"]] = f"eco_revb_{internal}"
+            internal += 1
+
+    def resolve(net):
+        seen = 0
+        while net in aliases and aliases[net] not in ("ZERO", "ONE") and seen < 100:
+            net = aliases[net]
+            seen += 1
+        if aliases.get(net) in ("ZERO", "ONE"):
+            return aliases[net]
+        return net_name[net]
+
+    patch_cells.extend({"type": cell, "pins": {pin: resolve(net) for pin, net in pins.items()}} for cell, pins in gates)
+    for position, target in enumerate(output_targets):
+        value = resolve(f"o{position}")
+        if target.startswith(("net:", "cut:")):
+            net = target[4:]
+            if value == net:
+                continue
+            if value in ("ZERO", "ONE"):
+                patch_cells.append({"type": "TIEHIx1" if value == "ONE" else "TIELOx1",
+                                    "pins": {"H" if value == "ONE" else "L": net}})
+            else:
+                patch_cells.append({"type": "BUFx2", "pins": {"A": value, "Y": net}})
+        elif reva[0].get(value) == "input":
+            patch_cells.append({"type": "BUFx2", "pins": {"A": value, "Y": f"eco_revb_{internal}"}})
+            register_inputs[target[4:]] = f"eco_revb_{internal}"
+            internal += 1
         else:
-            patch_cells.append({"type": "BUFx2", "pins": {"A": value, "Y": net}})
-    elif reva[0].get(value) == "input":
-        patch_cells.append({"type": "BUFx2", "pins": {"A": value, "Y": f"eco_revb_{internal}"}})
-        register_inputs[target[4:]] = f"eco_revb_{internal}"
+            register_inputs[target[4:]] = value
+
+
+for (stage, path, input_nets, output_targets), (mapped_inputs, mapped_outputs, gates, aliases) in zip(stages, mapped):
+    stage_cells(input_nets, output_targets, gates, aliases)
+
+# CLONED INVERTERS
+# ABC shares one inverter of a late net among every point that needs the inverse,
+# and that x1 cell then drives them all over long wires. Each load of such an
+# inverter gets a clone of its own, from INVx1, NAND2x1 or NOR2x1 spares.
+inverter_loads = collections.defaultdict(list)
+for entry in patch_cells:
+    for pin, net in entry["pins"].items():
+        if pin not in ("Y", "H", "L"):
+            inverter_loads[net].append((entry, pin))
+clones = 0
+for entry in list(patch_cells):
+    pins = entry["pins"]
+    inverts = entry["type"] == "INVx1" or (entry["type"] in ("NAND2x1", "NOR2x1") and pins["A"] == pins["B"])
+    if not inverts or pins["A"] not in late_nets:
+        continue
+    for load, pin in inverter_loads[pins["Y"]][1:]:
+        load["pins"][pin] = f"eco_revb_{internal}"
+        patch_cells.append({"type": "INVx1", "pins": {"A": pins["A"], "Y": f"eco_revb_{internal}"}})
         internal += 1
-    else:
-        register_inputs[target[4:]] = value
+        clones += 1
+log(f"inverters of late nets cloned: {clones}")
+
 # A buffer that a port drives is its port buffer. Two more buffers follow it for
 # hold, because the port's minimum input delay is 0 and the register is near.
 for entry in list(patch_cells):
@@ -859,8 +982,10 @@ settle(30, frozen=set(assigned))
 # FANOUT BUFFERS
 # An x1 spare drives at most FANOUT pins, so a larger patch net is split into
 # groups by place, each behind a spare BUFx2. A revision A net that the patch reads
-# at more than two pins gives them one buffer, which keeps its own load near what
-# revision A timed. The largest nets come first while spare buffers last.
+# at more than three pins gives them one buffer, which keeps its own load near what
+# revision A timed. A late net gives each group a buffer of its own instead, so
+# that only one buffer follows it. The largest nets come first while spare
+# buffers last.
 FANOUT = 8
 REVISION_A_LOADS = 3
 output_pins = ("Y", "H", "L", "QN")
@@ -907,6 +1032,14 @@ candidates = [net for net in members if net not in ("ZERO", "ONE")]
 for net in sorted(candidates, key=lambda name: (-len(loads_of(name)), name)):
     loads = loads_of(net)
     revision_a = not net.startswith(("eco_revb_", "state:")) and net not in overrides_b
+    if revision_a and net in late_nets and len(loads) > REVISION_A_LOADS:
+        parts = groups_by_place(loads)
+        if len(parts) <= budget:
+            for part in parts:
+                add_buffer(net, part)
+                buffers += 1
+                budget -= 1
+            continue
     if revision_a and len(loads) > REVISION_A_LOADS and budget > 0:
         net = add_buffer(net, loads)
         buffers += 1

@@ -57,27 +57,34 @@ print(f"ECO netlist: {len(edits['cells'])} spare gates, {len(edits['flops'])} sp
 # On the routed block the router can stop on a pin of an untouched net that has
 # lost its access point (DRT-1231). That net loses its wires too, and the router
 # runs again.
+# The error can also end the router in a later pass without reaching Python, in
+# which case no wire is written back, so the log is read after every call.
 log_path = os.environ["ECO_LOG"]
 for attempt in range(4):
     seen = os.path.getsize(log_path) if os.path.exists(log_path) else 0
+    failure = None
     try:
         tcl(f"detailed_route -droute_end_iter {os.environ['ECO_ROUTE_PASSES']} "
             f"-output_drc {os.environ['ECO_WORK']}/route_drc.rpt -verbose 1")
-        break
     except Exception as error:
-        with open(log_path, errors="replace") as stream:
-            stream.seek(seen)
-            pins = re.findall(r"DRT-1231\] Pin (\S+) does not have access point", stream.read())
-        if "DRT-1231" not in str(error) or not pins:
-            raise
-        nets = set()
-        for pin in pins:
-            instance, term = pin.replace("\\", "").rsplit("/", 1)
-            net = edit.find_instance(block, instance).findITerm(term).getNet()
-            nets.add(net.getName())
-        print(f"attempt {attempt}: pins without access {' '.join(pins)}, rerouting {' '.join(sorted(nets))}", flush=True)
-        destroy_wires(nets)
-        changed |= nets
+        failure = error
+    sys.stdout.flush()
+    time.sleep(10)
+    with open(log_path, errors="replace") as stream:
+        stream.seek(seen)
+        pins = re.findall(r"DRT-1231\] Pin (\S+) does not have access point", stream.read())
+    if not pins:
+        if failure is not None:
+            raise failure
+        break
+    nets = set()
+    for pin in pins:
+        instance, term = pin.replace("\\", "").rsplit("/", 1)
+        net = edit.find_instance(block, instance).findITerm(term).getNet()
+        nets.add(net.getName())
+    print(f"attempt {attempt}: pins without access {' '.join(pins)}, rerouting {' '.join(sorted(nets))}", flush=True)
+    destroy_wires(nets)
+    changed |= nets
 print(f"detailed route done, {time.time() - started:.0f} s", flush=True)
 
 # A changed net without wires would only show as an open at LVS.
