@@ -47,7 +47,14 @@ Each timing model is written in an OpenROAD session of its own with only that
 corner loaded, from the level's ``func`` SDC without a driving cell on
 ``clk``, on the routed parasitics with the clock propagated, because with
 several corners in one session the fast model takes the slow corner's
-clock-to-output. The LEF
+clock-to-output. OpenSTA's model writer leaves out the 5% derate of the
+level's SDC, so every data input's setup and hold value is then raised to the
+constraint that the level's own timing gives with the derate (up to 28.5 ps
+of setup at SS and 16.7 ps of hold at FF, runs/top_partition_views.rst).
+The models carry no slew limit on their inputs, and their constraints are
+taken at the slew of a BUFx4 driver. An integrator should drive the inputs
+well under the kit's 320 ps, since many of them start on a delay cell whose
+delay grows with input slew. The LEF
 and the models are made by the same step that writes the partitions' views
 for the top's own flow (``make abstract-route-LEVEL``), and for both
 partitions they are identical to those. The chain list is traced on the final

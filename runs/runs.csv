@@ -43,3 +43,9 @@ revb-eco-2,topaz_slice,working tree with change 1 restructured (eco/revb patches
 top-final-12,topaz_auc,commit 3e0d0e8 (clock balance on global routes) from top-final-11's tree database with the RTL of 1ff8ee5 and the views of slice-final-2 and dist-final-6; the fast-corner session of the ECO of 13d62af in an earlier form,GDS; fast-corner hold ECO; whole sign-off (slack; electrical open),-0.5 (sign-off),-0.5 (sign-off; func),-2.2 (sign-off; SS),0,0,13443,1871,72 (with partitions),2.85,53 from the tree on 8 threads and 25 for the ECO on 6,top_clock_rebalance.rst
 top-final-12r,topaz_auc,top-final-12 with the slow-corner session of 13d62af's ECO (eco_repair.tcl) after it,ECO routed; not signed off,-3.1 (flow timer; one corner),not recorded,+25.6 at SS and +9.5 at FF (flow timer),0,not run,not recorded,not recorded,72 (with partitions),not recorded,about 30 on 6 threads,top_clock_rebalance.rst
 top-final-12d,topaz_auc,top-final-12r with buffers halfway along every input over 300 ps of extracted slew (trial script; not kept),ECO routed to 1 marker; not signed off,-123.9 (flow timer; one corner),not recorded,not recorded,0,1 router marker,not recorded,not recorded,72 (with partitions),not recorded,about 35 on 6 threads,top_clock_rebalance.rst
+top-final-13,topaz_auc,commit b62f471 (partition views with derated input constraints and an 80 ps input slew limit; slew margin 25%; test_mode free) from top-final-11's I/O placement,first global route of the clock rebalance: stopped at 50 passes still clearing overflow (55 minutes); then with ten passes and overflow allowed: 577 overflows and GRT-0232 in the rebalance's incremental passes,+3.2 after the tree (flow timer),not recorded,+4.0 after the tree (flow timer),577 after ten passes,not run,not recorded,not recorded,72 (with partitions),not recorded,about 120 on 8 threads in all,top_partition_views.rst
+top-final-13b,topaz_auc,as top-final-13 from top-final-11's global placement,tree; global-route probe of ten passes only,-11.9 after the tree (flow timer),not recorded,+7.2 after the tree (flow timer),682 after ten passes (probe),not run,not recorded,not recorded,72 (with partitions),not recorded,5 to the tree and 10 for the probe,top_partition_views.rst
+revb-eco-3,topaz_slice,working tree: change 1 with kept order terms (eco/revb patches),metal ECO routing with V1 held inside M1 pins: stopped by DRT-1231 on 47 untouched pins,not valid (not routed),not recorded,not valid,not run,not run,not recorded,not recorded,60.7,not recorded,short; 4 threads,revb_eco.rst
+revb-eco-4,topaz_slice,patch before the late-net fixes (estimate -212 ps at SS),metal ECO routing stopped after the first detailed pass (8231 markers),-212 (placement estimate),not recorded,not recorded,not run,8231 after pass 1,not recorded,not recorded,60.7,not recorded,about 30 on 4 threads,revb_eco.rst
+revb-eco-5,topaz_slice,patch with clones and group buffers (estimate -205 ps at SS; 982 spare gates and 93 spare flops on 1343 changed nets),metal ECO routing: 8888 then 1771 markers; DRT-1231 in pass 3 on an untouched pin; no wires written,-205 (placement estimate),-647 (placement estimate),+27.6 (placement estimate),not run,1771 after pass 2,not recorded,not recorded,60.7,not recorded,about 65 on 4 threads,revb_eco.rst
+revb-eco-6,topaz_slice,as revb-eco-5 with route.py reading the router log,metal ECO routing: same markers; DRT-1231 caught and the router restarted; stopped at the restart,-205 (placement estimate),-647 (placement estimate),+27.6 (placement estimate),not run,1771 after pass 2,not recorded,not recorded,60.7,not recorded,68 on 4 threads,revb_eco.rst

@@ -160,7 +160,11 @@ proc eco_route { before } {
   if { [dict size $touched] } {
     source $::env(FASTROUTE_TCL)
     pin_access
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    # Global routing only guides the changed nets here, among the wires that
+    # stand. With 171 new buffers in the channel under the distributor its
+    # passes went on for 50 rounds (run top-final-14), so the detailed router
+    # takes any overflow that is left after ten.
+    global_route -congestion_iterations 10 -allow_congestion -verbose
     set_thread_count $::env(NUM_CORES)
     detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -droute_end_iter 64 -verbose 1
   }
@@ -195,22 +199,20 @@ proc eco_write { } {
 # other driver (a partition pin, a port, a gate) gets a strong buffer beside
 # it for all the loads. Clock nets are left to the tree's own balance.
 proc eco_strongest { master } {
-  if { ![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_([LRS]+)$} $master -> kind vt] } {
+  if { ![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_([LRS]+)$} $master -> kind drive vt] } {
     return ""
   }
-  set sizes [expr { $kind == "BUF" ? {BUFx12f BUFx16f} : {INVx11 INVx13} }]
-  set current [lsearch -exact $sizes [lindex [split $master _] 0]]
-  set next [lindex $sizes [expr { $current + 1 }]]
-  return [expr { $next == "" ? "" : "${next}_ASAP7_75t_$vt" }]
+  set stronger [expr { $kind == "BUF" ? "BUFx12f" : "INVx11" }]
+  return [expr { $drive < 11 ? "${stronger}_ASAP7_75t_$vt" : "" }]
 }
 
 proc eco_is_clock_net { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [regexp {^(CLK|clk|GCLK)$} [[$iterm getMTerm] getName]] } {
-      return 1
-    }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return 0
   }
-  return 0
+  set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  return [expr { $pin != "" && [get_property $pin clocks] != "" }]
 }
 
 proc eco_mend_slew { fraction cell_limit block_limit } {

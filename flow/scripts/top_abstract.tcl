@@ -114,4 +114,5 @@ close $file
 if { $corner == [lindex $::env(VIEW_CORNERS) 0] } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
-utl::info FLW 981 "Abstract of $name from $::env(ABSTRACT_STAGE).odb at corner $corner in $::env(VIEW_DIR), $slew_limited input pins limited to [expr { $limit == "" ? "no" : $limit }] ps of slew."
+set slew_note [expr { $limit == "" ? "no input slew limit" : "$slew_limited input pins limited to $limit ps of slew" }]
+utl::info FLW 981 "Abstract of $name from $::env(ABSTRACT_STAGE).odb at corner $corner in $::env(VIEW_DIR), $slew_note."

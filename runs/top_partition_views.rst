@@ -1,0 +1,79 @@
+Partition views with the partitions' derates
+============================================
+
+The top is placed, repaired and signed off on timing models of the routed
+partitions (``flow/scripts/top_abstract.tcl``), while flat timing
+(``make flat-timing``) reads every level's netlist and parasitics. On
+top-final-12 the two disagreed: the top passed on the models and flat timing
+missed setup by 46.3 ps and hold by 4.3 ps, on paths that end inside a
+partition.
+
+Cause
+-----
+
+``write_timing_model`` leaves ``set_timing_derate`` out. Each input pin's
+setup and hold constraint in a model is taken from underated delays, while the
+partition's own sign-off derates its clock and data paths by 5% each way. For
+the slice's ``bk_rd_data[207]`` at FF (data 74.0 ps through two hold cells,
+capture clock 195.4 ps from the pin, library hold 5.2 ps):
+
+=============================== ==========
+hold constraint                 ps
+=============================== ==========
+model as written                113.3
+slice timed alone, derated      126.5
+the same without the derate     113.4
+=============================== ==========
+
+The derate is worth 28.5 ps of setup at SS and 16.7 ps of hold at FF on the
+worst input pin of the distributor, 27.3 and 15.8 ps on the slice.
+
+A second, smaller error comes from input slew. The models' constraints are
+scalars taken at the slew of the partition's own input driving cell (about
+15 ps), and many input paths start on an HB4xp67 delay cell, whose delay at SS
+grows from 102 ps at 20 ps of input slew to 122 ps at 80 and 196 ps at 320.
+On top-final-12, 283 partition input pins stood above 320 ps (up to 1,175 ps
+on the register bus into ``u_slice3``) and 639 above 80 ps, which sign-off does
+not see, since the models carry no slew limit.
+
+Fix
+---
+
+``flow/scripts/view_ocv.tcl`` times every data input pin of the partition in
+the session that writes its model, with the partition's own SDC and derates,
+the input arriving at 0 and no clock uncertainty, and raises the model's setup
+and hold values to the derated constraint (hold = -slack, setup = period -
+slack). All 1,676 values of the slice and 2,144 of the distributor were
+raised at every corner. A rewritten slice model at FF equals the one in use
+byte for byte.
+
+Slew limit trials
+-----------------
+
+An 80 ps limit on the models' data inputs was tried first, so that the top's
+repair would buffer the long nets between the partitions.
+
+================ ============================ ============================
+run              placement                    global routing
+================ ============================ ============================
+top-final-13     global placement redone on   577 overflows after ten
+                 the limited models; 342      passes, failed in the
+                 repeaters at placement, 232  incremental passes of the
+                 at the tree                  clock rebalance (GRT-0232)
+top-final-13b    top-final-11's global        682 overflows after ten
+                 placement; 1,344 repeaters   passes (probe), 9.9 minutes
+                 on 630 nets
+================ ============================ ============================
+
+The repeaters land in the 10 um channel between the slices and the
+distributor, where the buses between the partitions run along the die
+(``sl_data``, ``rb_rdata``). top-final-13's first global route was still
+clearing overflow after 50 passes and 55 minutes, where top-final-12's had
+finished in 6. The limit is therefore left out of the models
+(``VIEW_INPUT_SLEW`` is empty), and the top's slow-corner ECO buffers any
+routed partition pin over 320 ps at its driver instead (``ECO_BLOCK_SLEW``).
+
+Not done: the models' setup is not characterized at a larger input slew.
+``set_input_transition`` does not take effect over the SDC's driving cell in
+the view session, so the slew error stays in the models and only flat timing
+shows it.
