@@ -73,6 +73,36 @@ finished in 6. The limit is therefore left out of the models
 (``VIEW_INPUT_SLEW`` is empty), and the top's slow-corner ECO buffers any
 routed partition pin over 320 ps at its driver instead (``ECO_BLOCK_SLEW``).
 
+Run top-final-14
+----------------
+
+top-final-14 starts from top-final-11's global placement, on the derated
+views without a slew limit, with the flow of ``bd97293`` (slew margin 25%,
+``test_mode`` free after the tree). Repair at placement inserted 327 buffers
+on 139 nets and after the tree 207 on 18. The clock rebalance's first global
+route needed 12 extra passes and left no overflow. Repair at global route
+then found 917 slew violations at the 25% margin and inserted 1,464 buffers
+on 900 nets, and 863 hold buffers, in a 52-minute step. Detailed routing
+ended with no violation after 24 minutes.
+
+The flow's final report, with all corners in one session, reads:
+
+=============================== ===========
+figure                          value
+=============================== ===========
+setup WNS / TNS                 -24.0 / -30.0 ps
+hold WNS at FF                  -7.0 ps (``bk0_rd_data[192]`` into ``u_slice0``)
+slew violations                 7 (worst ``_2549_/A``, 485 ps at SS)
+clock insertion at SS           about 720 ps (top-final-12: 583)
+=============================== ===========
+
+The timing ECO's slow-corner session found 226 nets over 90% of their slew
+limit (54 drivers resized, 171 buffered at their driver, one clock net left)
+and put 49 delay cells on hold misses at SS. Its first try stopped in global
+routing (GRT-0116, 125 overflows after 50 passes), and the session now leaves
+any overflow after ten passes to the detailed router, which was down to two
+markers after 25 passes when this record was written.
+
 Not done: the models' setup is not characterized at a larger input slew.
 ``set_input_transition`` does not take effect over the SDC's driving cell in
 the view session, so the slew error stays in the models and only flat timing

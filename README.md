@@ -18,16 +18,20 @@ The slice and the distributor are signed off: `signoff run` ends in
 `SIGNOFF PASS` with 28 checks on run slice-final-2 (flow of commit `83a7ab6`)
 and on run dist-final-6 with its SLVT swap ECO (flow of commit `1bd3808`),
 signed off again on the sources of commit `1ff8ee5`. The top is not signed
-off. Its latest run, top-final-12 (flow of commit `3e0d0e8` from
-top-final-11's tree database, RTL of `1ff8ee5`, with the fast-corner hold ECO
-of `13d62af` in an earlier form), passes routing, DRC, LVS, IR drop, clocks
-(port skew 44.9 ps), power, equivalence, the bench, coverage and mutants, and
-misses setup by 0.5 ps and hold at SS by 2.2 ps on one endpoint each, and
-slew on 19 pins at SS (runs/top_clock_rebalance.rst). Revision B is not
-signed off at any level and its slice database is not routed
-(runs/revb_eco.rst). The RTL was frozen at `7f10d23`; the AXI4-Lite slave
-changed after it at `1ff8ee5` (design review S12). The runs are listed in
-`runs/runs.csv` and the sign-off figures in `runs/signoff.csv`.
+off. Its last whole sign-off is run top-final-12 (flow of commit `3e0d0e8`),
+which misses setup by 0.5 ps, hold at SS by 2.2 ps and slew on 19 pins
+(runs/top_clock_rebalance.rst); flat timing on it missed by 46.3 ps, which
+was traced mostly to the partitions' timing views leaving out the 5% derate,
+and partly to slow input slews (runs/top_partition_views.rst). The views now carry it. Run top-final-14
+(flow of commit `bd97293` from top-final-11's global placement, on those
+views) is routed with no router violation; its flow report reads setup
+-24.0 ps, hold at FF -7.0 ps and 7 slew violations before the timing ECO,
+which was still running when these figures were written and has no sign-off
+yet. Revision B is not signed off at any level and its slice database is
+not routed (runs/revb_eco.rst). The RTL was frozen at `7f10d23`; the
+AXI4-Lite slave changed after it at `1ff8ee5` (design review S12). The runs
+are listed in `runs/runs.csv` and the sign-off figures in
+`runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -49,7 +53,7 @@ changed after it at `1ff8ee5` (design review S12). The runs are listed in
 | top data slew | at most 320 ps | 430 ps on 19 pins at SS (register clock gate's test enable, pass-through repeaters) | top-final-12 |
 | top power, IR drop (partitions' own power as load, estimate) | IR drop at most 2.0% | 294.9 mW, 1.64% VDD, 1.88% VSS | top-final-12 |
 | top die | at most 81,930 um2 | 81,924.2 um2 | top-final-12 |
-| flat timing, three levels | 0 ps | setup -46.3 ps (func, slow), hold -4.3 ps (shift, fast) | `make flat-timing` on top-final-12, runs/flat_timing/ |
+| flat timing, three levels | 0 ps | setup -46.3 ps (func, slow), hold -4.3 ps (shift, fast), on views without the partitions' derate | `make flat-timing` on top-final-12, runs/flat_timing/ |
 | slice cells (synthesized) | estimate 24,000 | 29,768 (`FUSE_ENTRIES` = 8) | slice-final-2 |
 | distributor cells (synthesized) | estimate 20,000 | 14,183 | dist-final-6 |
 | cells placed, all levels | about 126,000 | 125,890 | sign-off, top-final-12 |
@@ -63,31 +67,32 @@ changed after it at `1ff8ee5` (design review S12). The runs are listed in
 | four-state outputs after reset | no unknown control output | none | `make fourstate` on `1ff8ee5` |
 | scan shift | every chain shifts | every chain of the three levels | `make scan-shift-LEVEL`, final databases (top-final-12 at the top) |
 | revision B bench | every revision A run and the new cases pass | change 2 alone 13 of 13, both changes 14 of 14 | `make -f eco/revb/revb.mk bench` |
-| revision B, slice | SIGNOFF PASS | not routed (the changed nets of run revb-eco-2 have no wires) | revb-eco-2, runs/revb_eco.rst |
+| revision B, slice | SIGNOFF PASS | not routed: setup -205 ps at SS in the placement estimate; the router stopped on DRT-1231 in its third pass at 1,771 markers | revb-eco-5 and revb-eco-6, runs/revb_eco.rst |
 | layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice and the top (new V1 cuts' pads stand past the pins), on the first revision B slice | `make xor-LEVEL`, runs/revb_top.rst |
 
 Open:
-- The top's last misses (run top-final-12): setup -0.5 ps on `pt_in[35]`,
-  whose input took three hold cells in the flow's repair for the fast
-  corner; hold -2.2 ps at SS on `scan_in[3]` into an SI pin, which the
-  fast-corner ECO session cannot see; and slew on 19 pins at SS, the
-  register clock gate's test enable (the flow's repair passes over the
-  `test_mode` net, which the functional SDC holds constant) and repeaters of
-  the pass-through bus. A slow-corner ECO session (`eco_repair.tcl`) fixed
-  the hold miss on its first run but no slew and not the setup path; the
-  top's slew margin (25%) and a free `test_mode` net are in the flow for
-  the next run, which has not been made (runs/top_clock_rebalance.rst).
-- Flat timing: the distributor's slice bank outputs cross the top on a
-  60.7 fF net with no repeater (setup -46.3 ps), which the top's timing on
-  the partitions' views does not show; bank read data into a slice misses
-  hold by 4 ps there.
-- Revision B: change 1 is restructured so that its logic stands a cycle
-  ahead of the grant (setup estimated at -337 ps before routing, from
-  -1.68 ns routed), but the last ECO run left the changed nets unrouted, and
-  the first routed one failed LVS and DRC. The layer XOR fails on M1, where
-  the new V1 cuts' pads stand past the spare pins. The top's revision B
-  target and sign-off configuration exist and pass the frozen table; they
-  wait for a routed slice. No revision is released.
+- The top is not signed off. top-final-12's misses (setup -0.5 ps on
+  `pt_in[35]`, hold -2.2 ps at SS on `scan_in[3]`, slew on 19 pins) were
+  signed off on views without the partitions' derate. top-final-14 is routed
+  on the derated views; its slow-corner ECO session (slew mended from the
+  extracted slews, 226 nets; hold at SS) and its fast-corner hold session
+  have not finished at the time of writing, so no sign-off of it is
+  recorded. Its flow report shows setup -24.0 ps, which no ECO session
+  repairs.
+- Flat timing: the views now carry the partitions' derate, which was most of
+  the 46.3 ps. The partitions' input pins have no slew limit in the views:
+  an 80 ps limit crowded the channel under the distributor with 1,344
+  repeaters until global routing failed (runs top-final-13 and 13b), so the
+  top's ECO buffers only routed pins over 320 ps, and the models' scalar
+  constraints still take a fast input slew. Flat timing has not been run on
+  top-final-14.
+- Revision B: the slice patch's setup estimate is -205 ps at SS (reset and
+  row-compare paths through up to 15 x1 spares), and its routing stopped on
+  a pin without access (DRT-1231) in the third pass with 1,771 markers, so
+  nothing is routed. The layer XOR fails on M1 on the unrouted database,
+  where vias removed with their nets' wires leave their enclosures missing.
+  The top's revision B target and sign-off configuration wait for a routed
+  slice. No revision is released.
 - The AXI4-Lite register reset now drops the transfers at two `clk_reg`
   edges (interface specification, section Resets), where the plan's first
   reading named one.
@@ -98,6 +103,8 @@ Open:
 - Power and IR figures rest on the SRAM's typical-only view and 2.5 mW a
   macro, so they are estimates.
 - `make signoff` from a clean checkout has not been run on these commits.
+  It would also redo the top's global placement on the derated views, which
+  top-final-14 took from top-final-11.
 - `signoff/pending` lists every sign-off check that does not pass yet.
 
 ## Layout
