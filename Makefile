@@ -135,12 +135,17 @@ HOLD_ECO_LEVELS = topaz_auc
 eco_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(2) \
   ECO_NAME=$(2) ECO_SETUP_SLACKS=$(call results,$(1))/eco_setup_slacks.txt $(3) >/dev/null \
   || (tail -n 20 $(call logs,$(1))/$(2).log; false)
+eco_reports = $(call work,$(1))/reports/asap7/$(1)/$(or $(FLOW_VARIANT),base)
 eco-hold-%: $(SRAM_FAST_LIB)
 	$(call eco_run,$*,eco_repair,CORNERS=slow ECO_HOLD_MARGIN=5 ECO_CELL_SLEW=320 ECO_BLOCK_SLEW=$(ECO_BLOCK_SLEW))
 	@grep -E 'FLW-094[24679]' $(call logs,$*)/eco_repair.log
 	$(call eco_run,$*,eco_slacks,CORNERS=slow)
 	$(call eco_run,$*,eco_hold,CORNERS=fast ECO_HOLD_MARGIN=10)
 	@grep -E 'FLW-094[1-5]' $(call logs,$*)/eco_hold.log
+	if [ -s $(call eco_reports,$*)/eco_hold_drc.rpt ]; then \
+	  $(call eco_run,$*,eco_reroute,CORNERS=slow ECO_DRC_REPORT=$(call eco_reports,$*)/eco_hold_drc.rpt); \
+	  grep -E 'FLW-094[58]' $(call logs,$*)/eco_reroute.log; \
+	fi
 	rm -f $(call results,$*)/6_1_merged.gds $(call results,$*)/6_final.gds
 	$(call orfs,$*) do-gds
 

@@ -96,12 +96,52 @@ slew violations                 7 (worst ``_2549_/A``, 485 ps at SS)
 clock insertion at SS           about 720 ps (top-final-12: 583)
 =============================== ===========
 
-The timing ECO's slow-corner session found 226 nets over 90% of their slew
-limit (54 drivers resized, 171 buffered at their driver, one clock net left)
-and put 49 delay cells on hold misses at SS. Its first try stopped in global
-routing (GRT-0116, 125 overflows after 50 passes), and the session now leaves
-any overflow after ten passes to the detailed router, which was down to two
-markers after 25 passes when this record was written.
+The timing ECO (``make eco-hold-topaz_auc``, scripts of ``37eb76f``) ran in
+three sessions:
+
+* Slow corner: 226 nets over 90% of their slew limit from the extracted
+  slews (54 drivers resized, 171 given a BUFx12f at their driver, one clock
+  net left), and 49 delay cells on hold misses at SS. Its first try stopped
+  in global routing (GRT-0116, 125 overflows after 50 passes); the session
+  now leaves any overflow after ten passes to the detailed router. The
+  router ended at two markers after 64 passes.
+* Slow corner: setup slack of every register input and output.
+* Fast corner: 34 hold misses, 51 delay cells, none left. The router again
+  ended at the same two markers.
+
+Whole sign-off of the result (``make signoff-topaz_auc``):
+
+=============================== ================= =================
+check                           top-final-12      top-final-14
+=============================== ================= =================
+slack: setup at SS              -0.5 ps           -35.0 ps (5 paths)
+slack: hold, worst corner       -2.2 ps (SS)      +2.4 ps (FF, shift)
+electrical: slew                430 ps, 19 pins   pass
+clocks: port skew at SS         44.9 ps           98.0 ps
+routing                         pass              2 M3 spacing markers
+LVS, IR, bench, mutants         pass              pass
+=============================== ================= =================
+
+The setup miss is inside the top, on the pass-through bus
+(``u_pt_stage1.data_out[304]`` into ``u_pt_stage2.data_out[304]``), and the
+port skew miss is on the same registers (``u_pt_stage2.data_out[3]`` at
+563.6 ps against a mean of 661.6 ps at SS). The capture leaf
+(``clkbuf_leaf_49_clk_regs``) hangs on a repair buffer of a long register
+tree net (``wire11237``, 54.4 fF, 272 ps of slew at the leaf's input) and
+arrives about 180 ps ahead of the launch leaf, which the clock rebalance had
+set on global routes. Repair at global route then inserted 1,464 buffers
+with the 25% slew margin, and the legalization that followed moved the
+tree's neighbours. That order (rebalance ahead of the flow's repair) is the
+next thing to change. The two router markers are spacing between a new
+buffer's net (``eco_slew_net_15317000``) and the distributor's M3 edge.
+
+Flat timing on top-final-14 (``make flat-timing``): setup -35.0 ps, the same
+top-level path, and hold -3.7 ps (func) and -4.2 ps (shift) at FF on bank
+read data into ``u_slice1``. The distributor-to-slice paths of top-final-12
+(-46.3 ps) no longer lead the list. At the slices' bank read inputs flat timing
+still reads about 13 ps less hold than the views do (sign-off's worst hold
+in func at FF is +9.3 ps), although the views now carry the derate, and the
+cause of that gap has not been found.
 
 Not done: the models' setup is not characterized at a larger input slew.
 ``set_input_transition`` does not take effect over the SDC's driving cell in

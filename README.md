@@ -18,16 +18,15 @@ The slice and the distributor are signed off: `signoff run` ends in
 `SIGNOFF PASS` with 28 checks on run slice-final-2 (flow of commit `83a7ab6`)
 and on run dist-final-6 with its SLVT swap ECO (flow of commit `1bd3808`),
 signed off again on the sources of commit `1ff8ee5`. The top is not signed
-off. Its last whole sign-off is run top-final-12 (flow of commit `3e0d0e8`),
-which misses setup by 0.5 ps, hold at SS by 2.2 ps and slew on 19 pins
-(runs/top_clock_rebalance.rst); flat timing on it missed by 46.3 ps, which
-was traced mostly to the partitions' timing views leaving out the 5% derate,
-and partly to slow input slews (runs/top_partition_views.rst). The views now carry it. Run top-final-14
-(flow of commit `bd97293` from top-final-11's global placement, on those
-views) is routed with no router violation; its flow report reads setup
--24.0 ps, hold at FF -7.0 ps and 7 slew violations before the timing ECO,
-which was still running when these figures were written and has no sign-off
-yet. Revision B is not signed off at any level and its slice database is
+off. Its latest run, top-final-14 (flow of commit `bd97293` from
+top-final-11's global placement, on partition views that now carry the
+partitions' 5% derate, with the timing ECO of `37eb76f`), passes hold at
+every corner (+2.4 ps worst), slew, LVS, IR drop, power, the bench and
+mutants, and misses setup by 35.0 ps on the pass-through bus, port skew
+(98.0 ps at SS) on the same registers, and routing by two M3 spacing
+markers (runs/top_partition_views.rst). Flat timing on it misses setup by
+the same 35.0 ps and hold by 4.2 ps at the slices' bank read inputs.
+Revision B is not signed off at any level and its slice database is
 not routed (runs/revb_eco.rst). The RTL was frozen at `7f10d23`; the
 AXI4-Lite slave changed after it at `1ff8ee5` (design review S12). The runs
 are listed in `runs/runs.csv` and the sign-off figures in
@@ -46,14 +45,14 @@ are listed in `runs/runs.csv` and the sign-off figures in
 | distributor clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps of the mean | 41.1 ps, 31.6 ps | dist-final-6 and its ECO |
 | distributor power, IR drop (estimate) | IR drop at most 1.0% | 75.2 mW, 0.79% | dist-final-6 and its ECO |
 | distributor die | at most 10,130 um2 | 10,123.8 um2 | dist-final-6 |
-| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels | slice-final-2, dist-final-6, top-final-12 |
-| top, whole sign-off | SIGNOFF PASS | FAIL: slack, electrical open | top-final-12 |
-| top setup / hold WNS | 0 ps | -0.5 ps (one input port path) / -2.2 ps at SS (one scan input); +9.3 ps at FF | top-final-12 |
-| top clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps | 38.3 ps, 44.9 ps (`clk`), 5.0 ps (`clk_reg`) | top-final-12 |
-| top data slew | at most 320 ps | 430 ps on 19 pins at SS (register clock gate's test enable, pass-through repeaters) | top-final-12 |
+| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels (top-final-14: LVS, equivalence and gate-level simulation pass, two router markers) | slice-final-2, dist-final-6, top-final-12, top-final-14 |
+| top, whole sign-off | SIGNOFF PASS | FAIL: slack, clocks, routing | top-final-14 |
+| top setup / hold WNS | 0 ps | -35.0 ps (pass-through bus, 5 paths) / +2.4 ps (FF, shift) | top-final-14 |
+| top clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps | port skew 98.0 ps at SS (`clk`, pass-through registers); 44.9 ps on top-final-12 | top-final-14 |
+| top data slew | at most 320 ps | pass | top-final-14 |
 | top power, IR drop (partitions' own power as load, estimate) | IR drop at most 2.0% | 294.9 mW, 1.64% VDD, 1.88% VSS | top-final-12 |
 | top die | at most 81,930 um2 | 81,924.2 um2 | top-final-12 |
-| flat timing, three levels | 0 ps | setup -46.3 ps (func, slow), hold -4.3 ps (shift, fast), on views without the partitions' derate | `make flat-timing` on top-final-12, runs/flat_timing/ |
+| flat timing, three levels | 0 ps | setup -35.0 ps (func, slow, inside the top), hold -4.2 ps (shift, fast, bank read data into a slice); top-final-12: -46.3 ps and -4.3 ps | `make flat-timing` on top-final-14, runs/flat_timing/ |
 | slice cells (synthesized) | estimate 24,000 | 29,768 (`FUSE_ENTRIES` = 8) | slice-final-2 |
 | distributor cells (synthesized) | estimate 20,000 | 14,183 | dist-final-6 |
 | cells placed, all levels | about 126,000 | 125,890 | sign-off, top-final-12 |
@@ -71,21 +70,24 @@ are listed in `runs/runs.csv` and the sign-off figures in
 | layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice and the top (new V1 cuts' pads stand past the pins), on the first revision B slice | `make xor-LEVEL`, runs/revb_top.rst |
 
 Open:
-- The top is not signed off. top-final-12's misses (setup -0.5 ps on
-  `pt_in[35]`, hold -2.2 ps at SS on `scan_in[3]`, slew on 19 pins) were
-  signed off on views without the partitions' derate. top-final-14 is routed
-  on the derated views; its slow-corner ECO session (slew mended from the
-  extracted slews, 226 nets; hold at SS) and its fast-corner hold session
-  have not finished at the time of writing, so no sign-off of it is
-  recorded. Its flow report shows setup -24.0 ps, which no ECO session
-  repairs.
+- The top is not signed off. On top-final-14 the pass-through bus misses
+  setup by 35.0 ps and port skew by 48 ps: a register tree leaf
+  (`clkbuf_leaf_49_clk_regs`) arrives about 180 ps ahead of its neighbours,
+  behind a repair buffer on a long tree net with 272 ps of slew. The clock
+  rebalance runs on the first global route, ahead of the flow's repair at
+  global route, which then inserted 1,464 buffers. Two M3 spacing markers
+  between an ECO buffer's net and the distributor's edge stood through 64
+  router passes; `eco_reroute.tcl` routes such nets again and runs when the
+  hold session leaves markers (a trial on a copy was still running when
+  these notes were written).
 - Flat timing: the views now carry the partitions' derate, which was most of
   the 46.3 ps. The partitions' input pins have no slew limit in the views:
   an 80 ps limit crowded the channel under the distributor with 1,344
   repeaters until global routing failed (runs top-final-13 and 13b), so the
   top's ECO buffers only routed pins over 320 ps, and the models' scalar
-  constraints still take a fast input slew. Flat timing has not been run on
-  top-final-14.
+  constraints still take a fast input slew. Flat timing on top-final-14 reads
+  about 13 ps less hold than the views at the slices' bank read inputs, for a
+  reason not yet found.
 - Revision B: the slice patch's setup estimate is -205 ps at SS (reset and
   row-compare paths through up to 15 x1 spares), and its routing stopped on
   a pin without access (DRT-1231) in the third pass with 1,771 markers, so
