@@ -109,17 +109,20 @@ three sessions:
 * Fast corner: 34 hold misses, 51 delay cells, none left. The router again
   ended at the same two markers.
 
-Whole sign-off of the result (``make signoff-topaz_auc``):
+Whole sign-off of the result (``make signoff-topaz_auc``) ended in
+``SIGNOFF FAIL`` with 25 checks passed; routing and clocks failed, slack is
+open, and electrical failed only because its pending row had no miss left
+under it (the row is removed):
 
 =============================== ================= =================
 check                           top-final-12      top-final-14
 =============================== ================= =================
-slack: setup at SS              -0.5 ps           -35.0 ps (5 paths)
+slack: setup at SS              -0.5 ps           -35.0 ps (165 ends)
 slack: hold, worst corner       -2.2 ps (SS)      +2.4 ps (FF, shift)
 electrical: slew                430 ps, 19 pins   pass
 clocks: port skew at SS         44.9 ps           98.0 ps
 routing                         pass              2 M3 spacing markers
-LVS, IR, bench, mutants         pass              pass
+DRC, LVS, IR, bench, mutants    pass              pass
 =============================== ================= =================
 
 The setup miss is inside the top, on the pass-through bus

@@ -45,9 +45,9 @@ are listed in `runs/runs.csv` and the sign-off figures in
 | distributor clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps of the mean | 41.1 ps, 31.6 ps | dist-final-6 and its ECO |
 | distributor power, IR drop (estimate) | IR drop at most 1.0% | 75.2 mW, 0.79% | dist-final-6 and its ECO |
 | distributor die | at most 10,130 um2 | 10,123.8 um2 | dist-final-6 |
-| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels (top-final-14: LVS, equivalence and gate-level simulation pass, two router markers) | slice-final-2, dist-final-6, top-final-12, top-final-14 |
+| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels (top-final-14: DRC, LVS, equivalence and gate-level simulation pass; two router markers) | slice-final-2, dist-final-6, top-final-12, top-final-14 |
 | top, whole sign-off | SIGNOFF PASS | FAIL: slack, clocks, routing | top-final-14 |
-| top setup / hold WNS | 0 ps | -35.0 ps (pass-through bus, 5 paths) / +2.4 ps (FF, shift) | top-final-14 |
+| top setup / hold WNS | 0 ps | -35.0 ps (165 of 5,119 endpoints, -857.4 ps in all, pass-through bus) / +2.4 ps (FF, shift) | top-final-14 |
 | top clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps | port skew 98.0 ps at SS (`clk`, pass-through registers); 44.9 ps on top-final-12 | top-final-14 |
 | top data slew | at most 320 ps | pass | top-final-14 |
 | top power, IR drop (partitions' own power as load, estimate) | IR drop at most 2.0% | 294.9 mW, 1.64% VDD, 1.88% VSS | top-final-12 |
