@@ -114,16 +114,16 @@ Whole sign-off of the result (``make signoff-topaz_auc``) ended in
 open, and electrical failed only because its pending row had no miss left
 under it (the row is removed):
 
-=============================== ================= =================
+=============================== ================= ========================
 check                           top-final-12      top-final-14
-=============================== ================= =================
-slack: setup at SS              -0.5 ps           -35.0 ps (165 ends)
+=============================== ================= ========================
+slack: setup at SS              -0.5 ps           -35.0 ps (165 endpoints)
 slack: hold, worst corner       -2.2 ps (SS)      +2.4 ps (FF, shift)
 electrical: slew                430 ps, 19 pins   pass
 clocks: port skew at SS         44.9 ps           98.0 ps
 routing                         pass              2 M3 spacing markers
 DRC, LVS, IR, bench, mutants    pass              pass
-=============================== ================= =================
+=============================== ================= ========================
 
 The setup miss is inside the top, on the pass-through bus
 (``u_pt_stage1.data_out[304]`` into ``u_pt_stage2.data_out[304]``), and the
