@@ -50,3 +50,4 @@ revb-eco-4,topaz_slice,patch before the late-net fixes (estimate -212 ps at SS),
 revb-eco-5,topaz_slice,patch with clones and group buffers (estimate -205 ps at SS; 982 spare gates and 93 spare flops on 1343 changed nets),metal ECO routing: 8888 then 1771 markers; DRT-1231 in pass 3 on an untouched pin; no wires written,-205 (placement estimate),-647 (placement estimate),+27.6 (placement estimate),not run,1771 after pass 2,not recorded,not recorded,60.7,not recorded,about 65 on 4 threads,revb_eco.rst
 revb-eco-6,topaz_slice,as revb-eco-5 with route.py reading the router log,metal ECO routing: same markers; DRT-1231 caught and the router restarted; stopped at the restart,-205 (placement estimate),-647 (placement estimate),+27.6 (placement estimate),not run,1771 after pass 2,not recorded,not recorded,60.7,not recorded,68 on 4 threads,revb_eco.rst
 top-final-14,topaz_auc,commit bd97293 (derated partition views without a slew limit; slew margin 25%; test_mode free) from top-final-11's global placement; timing ECO of 37eb76f (slew from extracted slews; hold at SS and FF),GDS; ECO; whole sign-off (slack; clocks; routing),-35.0 (sign-off),not recorded,+2.4 (sign-off; FF shift),0,2 router markers (M3 spacing),not recorded,not recorded,72 (with partitions),not recorded,83 to GDS on 8 threads (global route 52) and 115 for the ECO,top_partition_views.rst
+top-final-14r,topaz_auc,top-final-14 with eco_reroute.tcl (f42e4cc) on a copy,ECO routed to 0 router markers; signoff --only routing (no marker; fails only on the stale pending row); not signed off whole,-35.0 (flow timer; 165 endpoints),not recorded,not recorded,0,0 (router),not recorded,not recorded,72 (with partitions),not recorded,about 50 on 4 threads,top_partition_views.rst

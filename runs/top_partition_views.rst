@@ -138,6 +138,14 @@ tree's neighbours. That order (rebalance ahead of the flow's repair) is the
 next thing to change. The two router markers are spacing between a new
 buffer's net (``eco_slew_net_15317000``) and the distributor's M3 edge.
 
+``eco_reroute.tcl`` was then run on a copy of the result (top-final-14r):
+the one net named by the markers lost its wires, and the detailed router
+ended with no marker after six passes (50, 46, 22, 22 and 0 on the way) and
+the same 165 setup misses at SS in the session. ``signoff run --only routing``
+on that database found no marker and failed only on the pending row that
+still names them. top-final-14r has no GDS of its own and was not signed off
+whole.
+
 Flat timing on top-final-14 (``make flat-timing``): setup -35.0 ps, the same
 top-level path, and hold -3.7 ps (func) and -4.2 ps (shift) at FF on bank
 read data into ``u_slice1``. The distributor-to-slice paths of top-final-12

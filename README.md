@@ -78,8 +78,9 @@ Open:
   global route, which then inserted 1,464 buffers. Two M3 spacing markers
   between an ECO buffer's net and the distributor's edge stood through 64
   router passes; `eco_reroute.tcl` routes such nets again and runs when the
-  hold session leaves markers (a trial on a copy was still running when
-  these notes were written).
+  hold session leaves markers. On a copy (top-final-14r) it cleared both, and
+  sign-off's routing check found no marker there; that copy was not signed
+  off whole.
 - Flat timing: the views now carry the partitions' derate, which was most of
   the 46.3 ps. The partitions' input pins have no slew limit in the views:
   an 80 ps limit crowded the channel under the distributor with 1,344
