@@ -152,7 +152,13 @@ read data into ``u_slice1``. The distributor-to-slice paths of top-final-12
 (-46.3 ps) no longer lead the list. At the slices' bank read inputs flat timing
 still reads about 13 ps less hold than the views do (sign-off's worst hold
 in func at FF is +9.3 ps), although the views now carry the derate, and the
-cause of that gap has not been found.
+cause of that gap has not been found. One lead, read from the reports but
+not tried: for ``bk1_rd_data[86]`` the view's hold is 138.4 ps, while flat
+timing needs about 149 ps from the slice's clock buffer at the top. The view
+session drives ``clk`` with no slew (the slice's first clock buffer takes
+23.8 ps there, 33.8 ps in flat timing with the top's wire and 8 ps of slew)
+and the data inputs through a BUFx4 (about 15 ps of slew against 7 ps in
+flat timing), and both differences shorten the view's hold.
 
 Not done: the models' setup is not characterized at a larger input slew.
 ``set_input_transition`` does not take effect over the SDC's driving cell in
