@@ -51,10 +51,15 @@ clock-to-output. OpenSTA's model writer leaves out the 5% derate of the
 level's SDC, so every data input's setup and hold value is then raised to the
 constraint that the level's own timing gives with the derate (up to 28.5 ps
 of setup at SS and 16.7 ps of hold at FF, runs/top_partition_views.rst).
-The models carry no slew limit on their inputs, and their constraints are
-taken at the slew of a BUFx4 driver. An integrator should drive the inputs
-well under the kit's 320 ps, since many of them start on a delay cell whose
-delay grows with input slew. The LEF
+The models carry no slew limit on their inputs. Setup values are taken at the
+slew of a BUFx4 driver and hold values at that of a BUFx16f, since a faster
+input needs more hold. An integrator should drive the inputs well under the
+kit's 320 ps, since many of them start on a delay cell whose delay grows with
+input slew. Every value assumes a slew at ``clk`` of 30 ps at SS, 27 ps at TT
+and 25 ps at FF, a little above what the top's tree delivers to the slices
+(28.3 ps and 22.7 ps at SS and FF on run top-final-14). A faster clock edge
+there makes hold easier, and a slower one needs the models written again with
+that slew (``VIEW_CLOCK_SLEW``). The LEF
 and the models are made by the same step that writes the partitions' views
 for the top's own flow (``make abstract-route-LEVEL``), and for both
 partitions they are identical to those. The chain list is traced on the final

@@ -14,6 +14,16 @@ if { [llength $corner] != 1 } {
 # The SDC is the partition's own without a driving cell on clk, which
 # write_timing_model would add to every arc.
 read_sdc $::env(VIEW_SDC)
+# With clk ideal, the clock tree path and every setup and hold value would be
+# taken at 0 ps of slew, while the top's tree gave the slices' clk pins up to
+# 22.7 ps at FF and 28.3 ps at SS (top-final-14), and hold read better in the
+# model than flat. The views assume VIEW_CLOCK_SLEW (ps, by corner) there.
+set clock_slews [regexp -all -inline {\S+} $::env(VIEW_CLOCK_SLEW)]
+if { ![dict exists $clock_slews $corner] } {
+  utl::error FLW 979 "VIEW_CLOCK_SLEW gives no slew for corner $corner."
+}
+set clock_slew [dict get $clock_slews $corner]
+set_input_transition $clock_slew [get_ports [regexp -all -inline {\S+} $::env(VIEW_CLOCK_PINS)]]
 set routed [expr { $::env(ABSTRACT_STAGE) != "3_place" }]
 if { $::env(ABSTRACT_STAGE) == "6_final" } {
   read_spef $::env(RESULTS_DIR)/6_final.spef
@@ -115,4 +125,4 @@ if { $corner == [lindex $::env(VIEW_CORNERS) 0] } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
 set slew_note [expr { $limit == "" ? "no input slew limit" : "$slew_limited input pins limited to $limit ps of slew" }]
-utl::info FLW 981 "Abstract of $name from $::env(ABSTRACT_STAGE).odb at corner $corner in $::env(VIEW_DIR), $slew_note."
+utl::info FLW 981 "Abstract of $name from $::env(ABSTRACT_STAGE).odb at corner $corner in $::env(VIEW_DIR), $slew_note, $clock_slew ps of slew on the clock pins."

@@ -15,7 +15,8 @@
 # that end on a register or macro inside the partition on the first clock.
 # Paths to output ports are the model's combinational arcs, not constraints,
 # and paths to another clock keep the model's value.
-# A pin without such a path keeps the model's value.
+# A pin without such a path keeps the model's value. Hold is timed with
+# VIEW_HOLD_DRIVER on the inputs in place of the SDC's driving cell.
 
 proc view_ocv_endpoint_inside { path clock } {
   set pin [get_property $path endpoint]
@@ -50,9 +51,16 @@ proc view_ocv_constraints { clock_pins period } {
   set clock [get_full_name [lindex [all_clocks] 0]]
   set_input_delay 0 -clock $clock $inputs
   set result [dict create]
-  foreach port $inputs {
-    set values {}
-    foreach delay {max min} {
+  foreach delay {max min} {
+    # Hold is taken with a strong driver on the inputs: the top drives them
+    # with its own buffers at 7 to 10 ps of slew at FF (top-final-14), faster
+    # than the SDC's BUFx4, and a faster input gives the partition's input
+    # path less delay and so a larger hold constraint.
+    if { $delay == "min" } {
+      set_driving_cell -lib_cell $::env(VIEW_HOLD_DRIVER) -pin Y $inputs
+    }
+    foreach port $inputs {
+      set values [expr { [dict exists $result [get_full_name $port]] ? [dict get $result [get_full_name $port]] : {} }]
       foreach edge {rise fall} {
         set slack [view_ocv_slack $port $edge $delay $clock]
         if { $slack == "" } {
@@ -63,8 +71,8 @@ proc view_ocv_constraints { clock_pins period } {
           lappend values [expr { -$slack }]
         }
       }
+      dict set result [get_full_name $port] $values
     }
-    dict set result [get_full_name $port] $values
   }
   return $result
 }

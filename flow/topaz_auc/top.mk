@@ -13,8 +13,15 @@ VIEW_CORNERS = slow typ fast
 # in the top's ECO (ECO_BLOCK_SLEW) instead.
 VIEW_INPUT_SLEW =
 ECO_BLOCK_SLEW = 320
+# Slew at the partitions' clk pins that the views assume, by corner (ps): the
+# top's tree delivered at most 28.3 ps at SS and 22.7 ps at FF there (run
+# top-final-14, u_slice1), so the bound is a little above.
+VIEW_CLOCK_SLEW = slow 30 typ 27 fast 25
+# Driver of the data inputs when their hold constraints are timed (view_ocv.tcl).
+VIEW_HOLD_DRIVER = BUFx16f_ASAP7_75t_L
 view_args = ABSTRACT_STAGE=$(2) VIEW_DIR=$(VIEWS)/$(1) VIEW_SDC=$(VIEWS)/$(1)/func_view.sdc \
-  VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW) VIEW_CLOCK_PINS=clk \
+  VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW) VIEW_CLOCK_PINS=clk VIEW_CLOCK_SLEW='$(VIEW_CLOCK_SLEW)' \
+  VIEW_HOLD_DRIVER=$(VIEW_HOLD_DRIVER) \
   VIEW_CORNERS='$(VIEW_CORNERS)' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB)' LOG_DIR=$(VIEWS)/$(1)/logs
 
 .PHONY: abstract-place-topaz_slice abstract-place-topaz_dist abstract-cts-topaz_slice abstract-cts-topaz_dist \
