@@ -307,20 +307,173 @@ net's wires therefore leaves an M1 difference, unless the new route puts a via
 back at the same access point. Only a routed revision B database can show how
 many come back.
 
+Wires split on a pin (revb-eco-7)
+---------------------------------
+
+The router works the block in tiles whose edges lie on the global routing
+grid (0.57 um here), and it splits every wire that it writes at a tile edge.
+Revision A's wire of ``_00132_`` reaches ``g_queue[0].u_queue.head[44]`` on M2
+from the west and ends at the pin's access point (17.109, 21.717 um). It is
+split at x = 17.100 um, a tile edge that crosses the pin's M2 shape (17.078 to
+17.230 um). In a pass whose tile ends at that edge, the router finds the pin at
+the split, while the only access point lies 9 nm past the edge, outside the
+tile, and it stops with DRT-1231. The first two passes use other tile offsets,
+so every session on this database so far stopped in its third pass.
+
+``route.py`` now looks for such splits before the first pass: a wire end on a
+pin shape, on a tile edge inside that shape, with the pin's access points
+(revision A's preferred one, and the vias and wire tips on the pin) not found
+on both sides of the edge. On revision A's database this names 33 nets, 32 of
+them untouched by the ECO (12 D, 12 SI and 8 SE pins of flops). Their wires
+are taken off with those of the changed nets, and the router routes them again
+from revision A's guides::
+
+  split on a pin: _00132_ at g_queue\[0\].u_queue.head\[44\]$_DFFE_PP_/D
+  ECO netlist: 982 spare gates, 93 spare flops, 1 re-driven nets, 13 moved pins,
+    1343 changed nets, 361 wires removed, 32 nets split on a pin rerouted, 54 s
+
+The restart on DRT-1231 is kept in case the router's own wires leave such a
+split. It was not needed in either run below. Run revb-eco-7 (6 threads) went
+through its third pass past the point where revb-eco-5 and revb-eco-6 had
+stopped, with no DRT-1231 (``Completing 30% with 1729 violations``), and was
+then stopped by hand for the change below.
+
+Clock rules during the ECO route (revb-eco-8)
+---------------------------------------------
+
+With ``-drc_report_iter_step 1`` the router now writes its markers after each
+pass. Of the 1,788 markers after revb-eco-7's second pass, 705 involve no ECO
+net. Each lies between a net with a CTS non-default rule (``CTS_NDR_*``,
+spacing 36 nm on M1 to M3) and a power rail or another revision A net::
+
+  violation type: Metal Spacing
+        srcs: net:VSS net:clknet_0__27817_
+        bbox = (7.5780, 105.3090) - (7.6140, 105.3270) on Layer M1
+
+These are the 705 markers that revb-eco-2 never cleared. The clock nets reach
+their pins through tapered wire (``TAPER`` in the DEF), which needs only the
+LEF spacing, and the markers sit at those tapers. Revision A's own route ended
+with none on the same wires, so the router appears to hold a net that it reads
+back from the database to its rule over the whole length, and the markers come
+back in every session on the routed block. ``route.py`` therefore
+takes the rule off the 239 nets that carry one (117 clock tree nets and 122
+gated clock nets) for detailed routing, and puts it back before the database
+is written. It also reports which of those nets the router rewired::
+
+  non-default rules off on 239 nets
+  [INFO DRT-0199]   Number of violations = 0.
+  non-default rules back on 239 nets, 1 of them rewired by the router: clknet_0__27812_
+
+Sign-off's routing check holds these nets to the LEF spacing as well. Note
+that the ECO's wires near a clock net are held to the LEF spacing only, and
+that the rewired part of ``clknet_0__27812_`` is routed without its rule.
+
+Run revb-eco-8 (the patch of revb-eco-5, whose ``edits.json`` was made again
+and is identical, 6 threads) reached zero markers in its seventh pass. The
+passes also run about three times faster without the rules.
+
+=================== ================ ================ ================
+pass                revb-eco-6       revb-eco-7       revb-eco-8
+=================== ================ ================ ================
+threads             4                6                6
+1                   8,888 (29 min)   9,004 (17.5 min) 7,509 (5.2 min)
+2                   1,771 (29 min)   1,788 (19.3 min) 530 (5.0 min)
+3                   DRT-1231         1,729 at 30 %,   334 (1.8 min)
+                                     stopped
+4 to 7                                                33, 1, 1, 0
+                                                      (1.9 min in all)
+detailed routing                                      14.0 min
+end                 restart, then    stopped by hand  routed database,
+                    stopped                           0 markers
+=================== ================ ================ ================
+
+``make revb-topaz_slice`` took 18.6 minutes for the whole of revb-eco-8,
+``final.tcl`` and the GDS included. The database in ``results/asap7/topaz_slice/revb`` is
+now revb-eco-8's.
+
+Layer XOR and sign-off of revb-eco-8
+------------------------------------
+
+``make xor-topaz_slice`` compares revision A's GDS with revb-eco-8's and fails
+on M1::
+
+  19/0     M1 drawing               0.315353      1798  below V1
+  FAIL layer_xor topaz_slice: 1 layers below V1 differ (19/0)
+
+=========== ============ ============ ==============
+layer       area um2     polygons     level
+=========== ============ ============ ==============
+M1          0.315        1,798        below V1
+M2          77.320       71,878       V1 and above
+V1          1.761        5,435        V1 and above
+V2          6.563        20,255       V1 and above
+M3          166.118      124,803      V1 and above
+V3          6.122        14,172       V1 and above
+M4          314.433      62,755       V1 and above
+V4          4.283        7,435        V1 and above
+M5          312.042      11,172       V1 and above
+=========== ============ ============ ==============
+
+No other layer below V1 differs. Of the M1 polygons, 650 (0.107 um2) are in
+revision A only and 1,148 (0.208 um2) in revision B only. We matched each to
+the M1 pins within 5 nm: 1,707 lie at pins of changed nets, 71 at pins of
+other revision A nets, 17 at pins of clock nets and 3 at no pin. At 175 nm2
+on average, they match the part of a V1's M1 enclosure (18 by 22 nm) that
+stands past a pin's shape, taken off with a rerouted net or added by a new
+connection.
+
+The whole sign-off run (``signoff run signoff/topaz_slice_revb.toml -j 4
+--out build/signoff_revb_slice3``, 24 minutes) ended in ``SIGNOFF FAIL`` with
+26 checks passed::
+
+  FAIL  slack     setup/func/SS: -0.56782 ns (at least 0), g_queue[3].u_queue.head[50]$_DFFE_PP_/QN
+                  to u_arbiter.ahead[1][3]$_DFF_P_/D; 38 of 14121 endpoints miss, by 5.326 ns in all
+  FAIL  electrical  slew/func/SS: 49 pins over; worst spare_23_nand2_0/A 0.437 ns (at most 0.32)
+  FAIL  goals     cells_added: 106 (at most 105)
+  ERROR record    run: runs/signoff.csv has no row for topaz_slice-revb
+
+=========================== ========================== ==========================
+sign-off                    revb-eco-2                 revb-eco-8
+=========================== ========================== ==========================
+verdict                     FAIL, 24 passed            FAIL, 26 passed
+router markers, DRC         0, 0 (not valid)           0, pass (36 of 126 windows)
+LVS                         1,219 open nets            pass
+setup SS                    +0.007 ns (not valid)      -0.568 ns, 38 endpoints
+setup TT                    not recorded               -0.130 ns, 8 endpoints
+hold FF                     -0.005 ns (not valid)      +0.004 ns
+slew                        not recorded               49 spare pins at SS
+frozen                      pass                       pass
+goals                       pass                       cells_added 106 of 105
+bench, equivalence, mutants 12 runs, pass, fail (65 %) 15 runs, pass, pass
+=========================== ========================== ==========================
+
+The worst setup path runs from a queue head through the row compare and twelve
+x1 spares into the ``ahead`` registers. Its longest stages are x1 spares
+driving long wires::
+
+  place3668/Y (BUFx2, fanout 16)               0.4553
+  spare_61_nor2_0/Y (NOR2x1, 30.0 fF)          0.7572
+  spare_23_nand2_0/Y (NAND2x1, 20.2 fF)        1.0567
+  u_arbiter.ahead[1][3]$_DFF_P_/D              1.8157
+  slack (VIOLATED)                            -0.5678
+
+The placement estimate of the same patch was -205 ps at SS. The frozen
+comparison lists 105 new instance names (the renamed registers), while the
+goal counts 106 added cells. The difference was not looked into.
+
 Not done
 --------
 
-* A routed revision B database. The next ``make revb-topaz_slice`` reroutes
-  ``_00132_`` after the third pass and starts over, which on 4 threads takes
-  about 70 minutes before it gets back to where revb-eco-6 stopped. Whether
-  the markers then reach zero within 20 passes is not known. Taking
-  ``_00132_``'s wires off with the changed nets, before the first pass, would
-  save that restart.
-* The database in ``results/asap7/topaz_slice/revb`` is still revb-eco-2's,
-  with 1,219 open nets, and must not be used for views or at the top.
-* Setup with routed patch nets. The placement estimate of the patch is -205 ps
-  on 7 ``ahead`` registers and 4.5 ps on one revision A clock gate enable, so
-  it does not close at SS as it stands. The reset and the row compare are the
-  paths left.
-* The layer XOR of a routed revision B, revision B views, and a recorded
-  sign-off run.
+* Setup and slew. The routed patch misses setup by 568 ps at SS on the row
+  compare into the ``ahead`` registers, and 49 spare inputs are over the slew
+  limit. This is work on the patch (fewer x1 spares in series, stronger
+  spares on the long nets), and routing is no longer what holds it up.
+* M1 below V1. The layer XOR finds 1,798 M1 polygons, nearly all V1
+  enclosures at pins of changed nets. Holding V1 inside M1 pins for the whole
+  block failed pin access on untouched cells (revb-eco-3), so a route that
+  keeps the enclosures inside the pins only at the ECO's own pins has not
+  been tried.
+* The ``cells_added`` goal (106 against 105) is not explained.
+* The sign-off run was not recorded in ``runs/signoff.csv``.
+* Revision B views, the top's revision B and its GDS merge were not run on
+  revb-eco-8.
