@@ -130,22 +130,37 @@ eco-%: $(SRAM_FAST_LIB)
 # slow corner repairs slew and hold on the routed database first, then the
 # fast corner puts delay cells where hold still misses, within the slow
 # corner's setup slack, and the GDS is written again. Each session routes the
-# nets that it changed.
+# nets that it changed. Ahead of them, the register tree's early leaves are
+# brought later in two rounds on the extracted parasitics (eco_clock.tcl says
+# why), and after them delay cells that cost setup are taken down a size
+# within the fast corner's hold (eco_trim.tcl). A session whose router leaves
+# markers is followed by eco_reroute on the nets that they name.
 HOLD_ECO_LEVELS = topaz_auc
-eco_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(2) \
-  ECO_NAME=$(2) ECO_SETUP_SLACKS=$(call results,$(1))/eco_setup_slacks.txt $(3) >/dev/null \
-  || (tail -n 20 $(call logs,$(1))/$(2).log; false)
+eco_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(2)$(4) \
+  ECO_NAME=$(2)$(4) ECO_SETUP_SLACKS=$(call results,$(1))/eco_setup_slacks.txt $(3) >/dev/null \
+  || (tail -n 20 $(call logs,$(1))/$(2)$(4).log; false)
 eco_reports = $(call work,$(1))/reports/asap7/$(1)/$(or $(FLOW_VARIANT),base)
+eco_reroute_if = if [ -s $(call eco_reports,$(1))/$(2)_drc.rpt ]; then \
+	  $(call eco_run,$(1),eco_reroute,CORNERS=slow ECO_DRC_REPORT=$(call eco_reports,$(1))/$(2)_drc.rpt); \
+	  grep -E 'FLW-094[58]' $(call logs,$(1))/eco_reroute.log; \
+	fi
+ECO_CLOCK_ROUNDS = 1 2
 eco-hold-%: $(SRAM_FAST_LIB)
+	rm -f $(call results,$*)/eco_clock_target.txt
+	for round in $(ECO_CLOCK_ROUNDS); do \
+	  $(call eco_run,$*,eco_clock,CORNERS=slow ECO_CLOCK_TARGET_FILE=$(call results,$*)/eco_clock_target.txt,_$${round}) || exit 1; \
+	  grep -E 'FLW-09(4[45]|6[1-6])' $(call logs,$*)/eco_clock_$${round}.log; \
+	  $(call eco_reroute_if,$*,eco_clock_$${round}) || exit 1; \
+	done
 	$(call eco_run,$*,eco_repair,CORNERS=slow ECO_HOLD_MARGIN=5 ECO_CELL_SLEW=320 ECO_BLOCK_SLEW=$(ECO_BLOCK_SLEW))
 	@grep -E 'FLW-094[24679]' $(call logs,$*)/eco_repair.log
 	$(call eco_run,$*,eco_slacks,CORNERS=slow)
 	$(call eco_run,$*,eco_hold,CORNERS=fast ECO_HOLD_MARGIN=10)
 	@grep -E 'FLW-094[1-5]' $(call logs,$*)/eco_hold.log
-	if [ -s $(call eco_reports,$*)/eco_hold_drc.rpt ]; then \
-	  $(call eco_run,$*,eco_reroute,CORNERS=slow ECO_DRC_REPORT=$(call eco_reports,$*)/eco_hold_drc.rpt); \
-	  grep -E 'FLW-094[58]' $(call logs,$*)/eco_reroute.log; \
-	fi
+	$(call eco_reroute_if,$*,eco_hold)
+	$(call eco_run,$*,eco_trim,CORNERS='slow fast' ECO_HOLD_MARGIN=10)
+	@grep -E 'FLW-09(4[45]|6[89])' $(call logs,$*)/eco_trim.log
+	$(call eco_reroute_if,$*,eco_trim)
 	rm -f $(call results,$*)/6_1_merged.gds $(call results,$*)/6_final.gds
 	$(call orfs,$*) do-gds
 

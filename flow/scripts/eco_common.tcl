@@ -118,7 +118,9 @@ proc eco_mend_hold { margin setup factor } {
 # LEGALIZATION AND ROUTING
 # Only the new and resized cells may move. The nets whose pins changed or
 # moved lose their wires, and the router adds them to the routing that stands.
-proc eco_route { before } {
+# extra_nets names nets whose loads changed without any cell changing (a pin
+# moved to another net).
+proc eco_route { before { extra_nets {} } } {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -147,6 +149,12 @@ proc eco_route { before } {
       if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if { $net != "NULL" } {
+      dict set touched $name $net
     }
   }
   set unrouted 0

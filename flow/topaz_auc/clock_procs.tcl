@@ -68,6 +68,29 @@ proc registers_below { net } {
   return $registers
 }
 
+# The register tree's leaves that clock registers, each with its registers.
+proc register_tree_leaves { } {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match clkbuf_leaf_*_clk_regs [$inst getName]] } {
+      set registers [registers_below [[$inst getFirstOutput] getNet]]
+      if { [llength $registers] } {
+        lappend leaves [list $inst $registers]
+      }
+    }
+  }
+  return $leaves
+}
+
+proc input_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc mean_arrival { pins } {
   set sum 0.0
   foreach pin $pins {

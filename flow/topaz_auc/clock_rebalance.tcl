@@ -27,28 +27,6 @@ global_route -start_incremental
 # session that has not run the placer lacks (SIGFPE in pointOffMacro).
 detailed_placement
 
-proc register_tree_leaves { } {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match clkbuf_leaf_*_clk_regs [$inst getName]] } {
-      set registers [registers_below [[$inst getFirstOutput] getNet]]
-      if { [llength $registers] } {
-        lappend leaves [list $inst $registers]
-      }
-    }
-  }
-  return $leaves
-}
-
-proc input_iterm { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # A point outside every partition, moved to the nearest edge if it falls inside one.
 proc outside_partitions { x y partitions } {
   foreach inst $partitions {
