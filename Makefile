@@ -133,7 +133,11 @@ eco-%: $(SRAM_FAST_LIB)
 # nets that it changed. Ahead of them, the register tree's early leaves are
 # brought later in two rounds on the extracted parasitics (eco_clock.tcl says
 # why), and after them delay cells that cost setup are taken down a size
-# within the fast corner's hold (eco_trim.tcl). A session whose router leaves
+# within the fast corner's hold (eco_trim.tcl). A last hold session times the
+# shift mode, whose output budgets differ from the functional ones, with a
+# wider margin: sign-off takes the register nearest the mean over every corner
+# as the budgets' reference, this session the nearest at FF alone, and on
+# top-final-15c an output that had 5 ps here missed by 0.98 ps in sign-off. A session whose router leaves
 # markers is followed by eco_reroute on the nets that they name.
 HOLD_ECO_LEVELS = topaz_auc
 eco_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(2)$(4) \
@@ -158,9 +162,12 @@ eco-hold-%: $(SRAM_FAST_LIB)
 	$(call eco_run,$*,eco_hold,CORNERS=fast ECO_HOLD_MARGIN=10)
 	@grep -E 'FLW-094[1-5]' $(call logs,$*)/eco_hold.log
 	$(call eco_reroute_if,$*,eco_hold)
-	$(call eco_run,$*,eco_trim,CORNERS='slow fast' ECO_HOLD_MARGIN=10)
+	$(call eco_run,$*,eco_trim,CORNERS='slow fast' ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=5)
 	@grep -E 'FLW-09(4[45]|6[89])' $(call logs,$*)/eco_trim.log
 	$(call eco_reroute_if,$*,eco_trim)
+	$(call eco_run,$*,eco_hold,CORNERS=fast ECO_HOLD_MARGIN=12 ECO_SDC=$(CURDIR)/constraints/$*/shift.sdc,_shift)
+	@grep -E 'FLW-094[1-5]' $(call logs,$*)/eco_hold_shift.log
+	$(call eco_reroute_if,$*,eco_hold_shift)
 	rm -f $(call results,$*)/6_1_merged.gds $(call results,$*)/6_final.gds
 	$(call orfs,$*) do-gds
 

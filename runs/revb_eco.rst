@@ -162,7 +162,7 @@ not change); the record check fails because no run is recorded in
 ``runs/signoff.csv``.
 
 An earlier run with the edits inside the session, on the first restructured
-patch, had 5,988 markers by 80% of its first pass and was stopped by hand.
+patch, had 5,988 markers by 80% of its first pass and was stopped there.
 Every pass of the detailed router takes about 20 minutes here on 4 threads,
 so a clean route needs several passes more than this record covers.
 
@@ -336,7 +336,7 @@ The restart on DRT-1231 is kept in case the router's own wires leave such a
 split. It was not needed in either run below. Run revb-eco-7 (6 threads) went
 through its third pass past the point where revb-eco-5 and revb-eco-6 had
 stopped, with no DRT-1231 (``Completing 30% with 1729 violations``), and was
-then stopped by hand for the change below.
+then stopped for the change below.
 
 Clock rules during the ECO route (revb-eco-8)
 ---------------------------------------------
@@ -383,7 +383,7 @@ threads             4                6                6
 4 to 7                                                33, 1, 1, 0
                                                       (1.9 min in all)
 detailed routing                                      14.0 min
-end                 restart, then    stopped by hand  routed database,
+end                 restart, then    stopped          routed database,
                     stopped                           0 markers
 =================== ================ ================ ================
 

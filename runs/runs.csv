@@ -49,7 +49,9 @@ revb-eco-3,topaz_slice,working tree: change 1 with kept order terms (eco/revb pa
 revb-eco-4,topaz_slice,patch before the late-net fixes (estimate -212 ps at SS),metal ECO routing stopped after the first detailed pass (8231 markers),-212 (placement estimate),not recorded,not recorded,not run,8231 after pass 1,not recorded,not recorded,60.7,not recorded,about 30 on 4 threads,revb_eco.rst
 revb-eco-5,topaz_slice,patch with clones and group buffers (estimate -205 ps at SS; 982 spare gates and 93 spare flops on 1343 changed nets),metal ECO routing: 8888 then 1771 markers; DRT-1231 in pass 3 on an untouched pin; no wires written,-205 (placement estimate),-647 (placement estimate),+27.6 (placement estimate),not run,1771 after pass 2,not recorded,not recorded,60.7,not recorded,about 65 on 4 threads,revb_eco.rst
 revb-eco-6,topaz_slice,as revb-eco-5 with route.py reading the router log,metal ECO routing: same markers; DRT-1231 caught and the router restarted; stopped at the restart,-205 (placement estimate),-647 (placement estimate),+27.6 (placement estimate),not run,1771 after pass 2,not recorded,not recorded,60.7,not recorded,68 on 4 threads,revb_eco.rst
-revb-eco-7,topaz_slice,as revb-eco-6 with the nets split on a pin rerouted (32 nets; eco/revb patches),metal ECO routing: 9004 then 1788 markers; pass 3 went past the DRT-1231 point; stopped by hand for the clock rule change,-205 (placement estimate),-647 (placement estimate),+27.6 (placement estimate),not run,1788 after pass 2,not recorded,not recorded,60.7,not recorded,47 on 6 threads,revb_eco.rst
+revb-eco-7,topaz_slice,as revb-eco-6 with the nets split on a pin rerouted (32 nets; eco/revb patches),metal ECO routing: 9004 then 1788 markers; pass 3 went past the DRT-1231 point; stopped for the clock rule change,-205 (placement estimate),-647 (placement estimate),+27.6 (placement estimate),not run,1788 after pass 2,not recorded,not recorded,60.7,not recorded,47 on 6 threads,revb_eco.rst
 revb-eco-8,topaz_slice,as revb-eco-7 with the clock nets' non-default rules off for detailed routing (eco/revb patches),metal ECO routed to 0 router markers in 7 passes; layer XOR fails on M1 (1798 polygons); whole sign-off FAIL (slack; electrical; goals; record),-567.8,-5326,+4.1,not run,0,not recorded,5718,60.7,not recorded,19 routing and 24 sign-off on 6 and 4 threads,revb_eco.rst
 top-final-14,topaz_auc,commit bd97293 (derated partition views without a slew limit; slew margin 25%; test_mode free) from top-final-11's global placement; timing ECO of 37eb76f (slew from extracted slews; hold at SS and FF),GDS; ECO; whole sign-off (slack; clocks; routing),-35.0 (sign-off),not recorded,+2.4 (sign-off; FF shift),0,2 router markers (M3 spacing),not recorded,not recorded,72 (with partitions),not recorded,83 to GDS on 8 threads (global route 52) and 115 for the ECO,top_partition_views.rst
 top-final-14r,topaz_auc,top-final-14 with eco_reroute.tcl (f42e4cc) on a copy,ECO routed to 0 router markers; signoff --only routing (no marker; fails only on the stale pending row); not signed off whole,-35.0 (flow timer; 165 endpoints),not recorded,not recorded,0,0 (router),not recorded,not recorded,72 (with partitions),not recorded,about 50 on 4 threads,top_partition_views.rst
+top-final-15a,topaz_auc,top-final-14's routed database before its ECO; views of 579efcd; register tree balance to the mean both ways (trial of eco_clock.tcl),one balance round routed (0 markers); ECO stopped,-72.2 (flow timer; pt_in into u_pt_stage1),-12321.6 (flow timer),not recorded,0,0 (router),not recorded,not recorded,72 (with partitions),not recorded,25 for the round on 8 threads,top_clock_eco.rst
+top-final-15b,topaz_auc,top-final-14's routed database before its ECO; views of 579efcd; ECO of 5b44910 (two balance rounds; slew and hold at SS; hold at FF; hold-cell trim),GDS; ECO; whole sign-off (slack),-0.26 (sign-off),-0.4 (sign-off),-0.98 (sign-off; output hold in shift and capture at FF; +10.0 in func),0,0 (router and sign-off),15317 (top's own cells),2174.3,72.6 (with partitions),not recorded,about 190 for the ECO on 8 threads and 27 for sign-off on 10,top_clock_eco.rst

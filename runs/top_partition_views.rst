@@ -160,6 +160,12 @@ session drives ``clk`` with no slew (the slice's first clock buffer takes
 and the data inputs through a BUFx4 (about 15 ps of slew against 7 ps in
 flat timing), and both differences shorten the view's hold.
 
+The views now take both into account (commit ``579efcd``), which moved the
+slices' hold values by 5.9 ps at FF. Most of the gap, though, came from flat
+timing's own reference for the port budgets, the mean over every register of
+the flat design instead of the top's own registers (runs/top_clock_eco.rst,
+section Flat timing).
+
 Not done: the models' setup is not characterized at a larger input slew.
 ``set_input_transition`` does not take effect over the SDC's driving cell in
 the view session, so the slew error stays in the models and only flat timing

@@ -10,7 +10,7 @@ proc eco_load { } {
   }
   read_spef $::env(RESULTS_DIR)/6_final.spef
   set ::clock_tree_built 1
-  source $::env(TOPAZ_SDC)
+  source [expr { [env_var_exists_and_non_empty ECO_SDC] ? $::env(ECO_SDC) : $::env(TOPAZ_SDC) }]
   set_propagated_clock [all_clocks]
 }
 
@@ -173,8 +173,11 @@ proc eco_route { before { extra_nets {} } } {
     # passes went on for 50 rounds (run top-final-14), so the detailed router
     # takes any overflow that is left after ten.
     global_route -congestion_iterations 10 -allow_congestion -verbose
+    # Markers left after 20 passes stood through all 64 in runs top-final-14
+    # and 15b (two M3 spacings at the distributor's edge), and eco_reroute.tcl
+    # clears them, so the passes stop there.
     set_thread_count $::env(NUM_CORES)
-    detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -droute_end_iter 20 -verbose 1
   }
   filler_placement $::env(FILL_CELLS)
   global_connect

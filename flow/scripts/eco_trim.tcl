@@ -3,8 +3,8 @@
 # balance (eco_clock.tcl) moves later, so the pass-through inputs launch later.
 # Their hold cells, sized at global route for the old tree, then cost setup at
 # SS (262 endpoints down to -35.2 ps on top-final-15b after the balance) while
-# the same inputs gained hold at FF. Delay cells on a path that misses setup at
-# the slow corner are taken down a size at a time, each while every path
+# the same inputs gained hold at FF. Delay cells on a path under the setup
+# margin at the slow corner are taken down a size at a time, each while every path
 # through it keeps the hold margin at the fast corner. Both corners are loaded
 # in this session: the cells trimmed are on paths of clk alone, whose latency
 # is propagated and not generated, so the corners do not mix there.
@@ -23,7 +23,7 @@ source $::env(TOPAZ_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set margin $::env(ECO_HOLD_MARGIN)
-set clock [get_clocks clk]
+set setup_margin $::env(ECO_SETUP_MARGIN)
 
 proc worst_slack { args } {
   set slack 1e9
@@ -47,14 +47,14 @@ proc report_corners { when } {
 
 report_corners "Before the trim"
 set endpoints {}
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 5000 \
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 5000 \
                 -endpoint_path_count 1 -sort_by_slack] {
   set capture [get_property $path endpoint_clock]
   if { $capture != "" && [get_full_name $capture] == "clk" } {
     lappend endpoints [get_full_name [get_property $path endpoint]]
   }
 }
-utl::info FLW 968 "[llength $endpoints] endpoints on clk miss setup at the slow corner."
+utl::info FLW 968 "[llength $endpoints] endpoints on clk under $setup_margin ps of setup at the slow corner."
 
 # TRIM
 set before [eco_snapshot]
@@ -64,7 +64,7 @@ set mended 0
 foreach name $endpoints {
   set endpoint [get_pins $name]
   set setup [worst_slack -to $endpoint -path_delay max -corner slow]
-  while { $setup < 0 } {
+  while { $setup < $setup_margin } {
     set path [find_timing_paths -to $endpoint -path_delay max -corner slow]
     set best ""
     set best_delay 0.0
@@ -98,11 +98,11 @@ foreach name $endpoints {
     incr trimmed
     set setup [worst_slack -to $endpoint -path_delay max -corner slow]
   }
-  if { $setup >= 0 } {
+  if { $setup >= $setup_margin } {
     incr mended
   }
 }
-utl::info FLW 969 "$trimmed delay cells taken down a size, $mended of [llength $endpoints] endpoints meet setup at the slow corner."
+utl::info FLW 969 "$trimmed delay cells taken down a size, $mended of [llength $endpoints] endpoints have $setup_margin ps of setup at the slow corner."
 report_corners "After the trim"
 report_check_types -max_slew -violators
 

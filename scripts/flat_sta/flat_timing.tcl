@@ -74,10 +74,54 @@ if { $routed } {
 }
 
 # CONSTRAINTS
-# With a built tree the top's port budgets count from the mean arrival over every
-# register of the flat design, not over the top's own registers alone.
+# The top's port budgets count from the register nearest the mean clock arrival
+# of the top's own registers, as in the top's sign-off, where the partitions are
+# blocks and their registers are not seen. Over every register of the flat design
+# that reference sat 20 ps earlier at FF (top-final-15b), since the partitions'
+# registers arrive earlier there, and every input's hold read that much worse.
+# at_mean_arrival is therefore replaced in the SDC read here by a choice among
+# the top's registers, from the same latencies.
+proc at_top_mean_arrival { clock } {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if { ![dict size $means] } {
+    return [list -clock $name]
+  }
+  set top {}
+  dict for {pin corners} $pins {
+    if { ![string match {u_slice[0-3]/*} [get_full_name $pin]] && ![string match u_dist/* [get_full_name $pin]] } {
+      lappend top $pin [lindex [dict values $corners] 0]
+    }
+  }
+  if { [llength $top] == 0 } {
+    puts "FAIL: no register of the top is clocked by $name"
+    exit 2
+  }
+  set mean [expr { [tcl::mathop::+ {*}[dict values $top]] / [dict size $top] }]
+  set best ""
+  dict for {pin latency} $top {
+    if { $best == "" || abs($latency - $mean) < $distance } {
+      set best $pin
+      set distance [expr { abs($latency - $mean) }]
+    }
+  }
+  puts [format "flat reference: %s at %.1f ps, mean of %d top registers %.1f ps" [get_full_name $best] \
+    [sta::time_sta_ui [dict get $top $best]] [dict size $top] [sta::time_sta_ui $mean]]
+  return [list -clock $name -reference_pin $best]
+}
+
 set ::clock_tree_built $routed
-read_sdc $::env(FLAT_SDC)
+set stream [open $::env(FLAT_SDC)]
+set text [read $stream]
+close $stream
+if { $routed && [regsub -all {\[at_mean_arrival (\S+)\]} $text {[at_top_mean_arrival \1]} text] == 0 } {
+  puts "FAIL: $::env(FLAT_SDC) takes no reference from at_mean_arrival"
+  exit 2
+}
+set flat_sdc [file rootname $::env(FLAT_REPORT)].sdc
+set stream [open $flat_sdc w]
+puts -nonewline $stream $text
+close $stream
+read_sdc $flat_sdc
 # A false path to a partition's pin ends at the partition's timing view. In the
 # flat design that pin is hierarchical and ends no path, so the exception is
 # applied through it.

@@ -1,0 +1,135 @@
+Register tree balance on the routed top
+=======================================
+
+Run top-final-14 missed setup by 35.0 ps on the pass-through bus and port
+skew by 48 ps at SS. Both came from the register tree, whose leaves the clock
+rebalance (``flow/topaz_auc/clock_rebalance.tcl``) sets on the first global
+route. On the routed and extracted database the leaves spread from 602 to
+770 ps at SS around a mean of 705 ps, in four groups:
+
+================================ ========= ===========================
+leaves                           ps        registers
+================================ ========= ===========================
+48 to 52 and 62 (net11236)       602-616   pass-through outputs
+33 to 47 and 53 to 61            670-691   mixed
+11 to 29 and 34 to 36            718-736   mixed
+0 to 10, 63 and 64               755-770   pass-through inputs
+================================ ========= ===========================
+
+The first group hangs on one long tree net behind ``wire11237``, a repair
+buffer of the tree builder, where the global route had put them at the latest
+(703.7 ps), so the rebalance padded every other leaf up to them. Routed, the
+net's far leaf took 139 ps through its own buffer.
+
+Fix
+---
+
+``flow/scripts/eco_clock.tcl`` runs on the routed database at SS, ahead of the
+slew and hold ECOs. It measures each leaf's registers on the extracted
+parasitics and puts BUFx24 stages (25.0 ps each, the median of 228 chained
+buffers) at the input of every leaf earlier than the target, which is the
+register tree's mean before the first round. All leaves are measured before
+any change, because a change takes the parasitics off the nets it touches and
+the leaves share their input nets. The database is then routed, extracted and
+measured again. A second round corrects the first, and may take out the first
+round's buffers.
+
+The first trial (top-final-15a) also moved the late leaves to the mean, by
+taking out the rebalance's buffers ahead of them. The leaves then came to
+635-721 ps, but setup at SS fell to -72.2 ps with -12,321 ps in all, on the
+pass-through inputs into ``u_pt_stage1``. Those inputs carry hold cells that
+the flow's repair had sized for the late capture leaves (``pt_in[12]``: 350 ps
+of delay cells at SS behind its port). Late leaves therefore stay where they
+are.
+
+================================ ================ ================ ================
+top-final-15b (SS, extracted)    before           round 1          round 2
+================================ ================ ================ ================
+leaves                           602.2-770.2 ps   635.3-771.6 ps   691.6-771.7 ps
+register tree mean               704.8 ps         717.6 ps         724.6 ps
+pass-through registers           600.3-770.9 ps   635.0-772.4 ps   691.1-772.5 ps
+pass-through mean                705.3 ps         717.9 ps         726.2 ps
+buffers                                           46 added         17 added, 2 out
+setup WNS (flow timer)                            -14.8 ps         -26.4 ps
+================================ ================ ================ ================
+
+In round 1 the four buffers at each leaf behind ``wire11237`` gave 22 ps, not
+90: the net was routed again, and the first new buffer took the long wire in
+place of the leaf. Round 2 added three more to each.
+
+Hold cell trim
+--------------
+
+The port budgets refer to the register nearest the clock's mean arrival
+(``at_mean_arrival``), so raising the early leaves moved every input's launch
+20 ps later. After round 2 the pass-through inputs missed setup at SS on 262
+endpoints (-35.2 ps, -3,886 ps in all), while their hold at FF had gained the
+same. ``flow/scripts/eco_trim.tcl`` takes the delay cells on each such path
+down a size (HB4xp67 to HB3xp67 and so on), the one with the most delay
+first, while every path through the cell keeps 10 ps of hold at FF. It loads
+both corners, which is sound for these paths because they are on ``clk``
+alone, whose latency is propagated, not generated. A dry run on the database
+after round 2 took 264 cells down a size, after which all 262 endpoints met
+setup at SS.
+
+Runs
+----
+
+Both runs start from top-final-14's routed database before its ECO (its
+``6_1_fill.odb`` through the flow's final report again), on the partition
+views of commit ``579efcd``, which take the clock pins' slew into account.
+
+top-final-15b ran ``make eco-hold-topaz_auc`` of commit ``5b44910``: two
+balance rounds, the slew and hold ECO at SS, the hold ECO at FF (73 delay
+cells), then the trim without a setup margin (309 cells down a size, 271 of
+271 endpoints met setup in the flow's timer). Each router session ended
+without a marker. Its whole sign-off:
+
+==================== ===================================================
+check                top-final-15b
+==================== ===================================================
+verdict              SIGNOFF FAIL: slack; clocks and routing fail only on
+                     their pending rows, which are now removed
+setup, SS            -0.26 ps on 2 of 5,119 endpoints (``pt_in[147]``
+                     into ``u_pt_stage1``), -0.4 ps in all
+output hold, FF      -0.98 ps in shift and capture (``axil_rdata[7]``,
+                     2 endpoints); func passes
+port skew            passes at every corner and mode
+routing, DRC, LVS    pass
+IR, power, bench,    pass
+mutants, equivalence
+==================== ===================================================
+
+top-final-15c continues from 15b with the trim again at a 5 ps setup margin
+(59 cells) and a last hold ECO at FF in the shift mode, whose output budgets
+for the register interface differ from the functional ones.
+
+FILLED IN BELOW
+
+Flat timing
+-----------
+
+``make flat-timing`` on top-final-15b first missed hold by 4.7 ps at FF, on
+bank read data into ``u_slice0``. The input's launch counted from
+``u_slice2/u_inflight.order[18][23]``, which ``at_mean_arrival`` picks as
+nearest the mean over every register of the flat design, 20 ps earlier at FF
+than the top's own registers, whose mean the top's sign-off uses (the
+partitions are blocks there). ``scripts/flat_sta/flat_timing.tcl`` now
+replaces ``at_mean_arrival`` in the SDC that it reads by the register nearest
+the mean of the top's own registers, from the same latencies::
+
+  flat reference: u_pt_stage1.data_out[461]$_DFF_P_/CLK at 677.2 ps, mean of 1347 top registers 677.2 ps
+
+With it, flat timing gives setup -0.3 ps at SS in ``func`` (the top's own
+``pt_in[147]`` path, as sign-off) and hold +2.2 ps at FF in every mode. This accounts for
+the gap of about 13 ps between the views and flat timing that
+runs/top_partition_views.rst left open. The views' clock slew (commit
+``579efcd``) moved the slices' input hold by 5.9 ps at FF on average. An SDC
+without ``at_mean_arrival`` stops the script
+(``FAIL: ... takes no reference from at_mean_arrival``, tried once on such a
+copy of ``func.sdc``).
+
+Not done
+--------
+
+FILLED IN BELOW

@@ -18,16 +18,16 @@ The slice and the distributor are signed off: `signoff run` ends in
 `SIGNOFF PASS` with 28 checks on run slice-final-2 (flow of commit `83a7ab6`)
 and on run dist-final-6 with its SLVT swap ECO (flow of commit `1bd3808`),
 signed off again on the sources of commit `1ff8ee5`. The top is not signed
-off. Its latest run, top-final-14 (flow of commit `bd97293` from
-top-final-11's global placement, on partition views that now carry the
-partitions' 5% derate, with the timing ECO of `37eb76f`), passes hold at
-every corner (+2.4 ps worst), slew, LVS, IR drop, power, the bench and
-mutants, and misses setup by 35.0 ps on the pass-through bus, port skew
-(98.0 ps at SS) on the same registers, and routing by two M3 spacing
-markers (runs/top_partition_views.rst). Flat timing on it misses setup by
-the same 35.0 ps and hold by 4.2 ps at the slices' bank read inputs.
-Revision B is not signed off at any level and its slice database is
-not routed (runs/revb_eco.rst). The RTL was frozen at `7f10d23`; the
+off. Its latest whole sign-off, on run top-final-15b (top-final-14's routed
+database with the ECO of commit `5b44910` on the partition views of
+`579efcd`), passes port skew (37.2 ps at SS), routing, DRC, LVS, IR drop,
+power, the bench and mutants, and misses only setup by 0.26 ps on two
+pass-through inputs and output hold by 0.98 ps on `axil_rdata[7]` in the
+test modes at FF (runs/top_clock_eco.rst). Flat timing on it, with the port
+budgets counted from the top's own registers as sign-off counts them, gives
+the same setup miss and +2.2 ps of hold.
+Revision B's slice database is routed (revb-eco-8) but not signed off: its
+patch misses setup by 568 ps at SS (runs/revb_eco.rst). The RTL was frozen at `7f10d23`; the
 AXI4-Lite slave changed after it at `1ff8ee5` (design review S12). The runs
 are listed in `runs/runs.csv` and the sign-off figures in
 `runs/signoff.csv`.
@@ -45,14 +45,14 @@ are listed in `runs/runs.csv` and the sign-off figures in
 | distributor clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps of the mean | 41.1 ps, 31.6 ps | dist-final-6 and its ECO |
 | distributor power, IR drop (estimate) | IR drop at most 1.0% | 75.2 mW, 0.79% | dist-final-6 and its ECO |
 | distributor die | at most 10,130 um2 | 10,123.8 um2 | dist-final-6 |
-| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels (top-final-14: DRC, LVS, equivalence and gate-level simulation pass; two router markers) | slice-final-2, dist-final-6, top-final-12, top-final-14 |
-| top, whole sign-off | SIGNOFF PASS | FAIL: slack, clocks, routing | top-final-14 |
-| top setup / hold WNS | 0 ps | -35.0 ps (165 of 5,119 endpoints, -857.4 ps in all, pass-through bus) / +2.4 ps (FF, shift) | top-final-14 |
-| top clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps | port skew 98.0 ps at SS (`clk`, pass-through registers); 44.9 ps on top-final-12 | top-final-14 |
-| top data slew | at most 320 ps | pass | top-final-14 |
-| top power, IR drop (partitions' own power as load, estimate) | IR drop at most 2.0% | 294.9 mW, 1.64% VDD, 1.88% VSS | top-final-12 |
+| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels (top-final-15b: DRC, LVS, equivalence, gate-level simulation and routing pass) | slice-final-2, dist-final-6, top-final-15b |
+| top, whole sign-off | SIGNOFF PASS | FAIL: slack (setup -0.26 ps, output hold -0.98 ps) | top-final-15b |
+| top setup / hold WNS | 0 ps | -0.26 ps (2 of 5,119 endpoints, `pt_in[147]` into `u_pt_stage1`) / -0.98 ps (output hold, `axil_rdata[7]`, shift and capture at FF; +10.0 ps in func) | top-final-15b |
+| top clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps | 39.5 ps; port skew 37.2 ps (SS), 31.3 ps (TT), 27.1 ps (FF) | top-final-15b |
+| top data slew | at most 320 ps | 298.5 ps | top-final-15b |
+| top power, IR drop (partitions' own power as load, estimate) | IR drop at most 2.0% | 299.3 mW, 1.64% VDD, 1.88% VSS | top-final-15b |
 | top die | at most 81,930 um2 | 81,924.2 um2 | top-final-12 |
-| flat timing, three levels | 0 ps | setup -35.0 ps (func, slow, inside the top), hold -4.2 ps (shift, fast, bank read data into a slice); top-final-12: -46.3 ps and -4.3 ps | `make flat-timing` on top-final-14, runs/flat_timing/ |
+| flat timing, three levels | 0 ps | setup -0.3 ps (func, slow, `pt_in[147]`), hold +2.2 ps (fast, every mode) | `make flat-timing` on top-final-15b, runs/flat_timing/ |
 | slice cells (synthesized) | estimate 24,000 | 29,768 (`FUSE_ENTRIES` = 8) | slice-final-2 |
 | distributor cells (synthesized) | estimate 20,000 | 14,183 | dist-final-6 |
 | cells placed, all levels | about 126,000 | 125,890 | sign-off, top-final-12 |
@@ -66,36 +66,26 @@ are listed in `runs/runs.csv` and the sign-off figures in
 | four-state outputs after reset | no unknown control output | none | `make fourstate` on `1ff8ee5` |
 | scan shift | every chain shifts | every chain of the three levels | `make scan-shift-LEVEL`, final databases (top-final-12 at the top) |
 | revision B bench | every revision A run and the new cases pass | change 2 alone 13 of 13, both changes 14 of 14 | `make -f eco/revb/revb.mk bench` |
-| revision B, slice | SIGNOFF PASS | not routed: setup -205 ps at SS in the placement estimate; the router stopped on DRT-1231 in its third pass at 1,771 markers | revb-eco-5 and revb-eco-6, runs/revb_eco.rst |
-| layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice and the top (new V1 cuts' pads stand past the pins), on the first revision B slice | `make xor-LEVEL`, runs/revb_top.rst |
+| revision B, slice | SIGNOFF PASS | FAIL, 26 passed: routed with 0 router markers; setup -567.8 ps at SS (row compare through x1 spares), 49 spare inputs over the slew limit, 106 cells added against 105 | revb-eco-8, runs/revb_eco.rst |
+| layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice (1,798 polygons at the M1 enclosures of new and removed V1 cuts on changed pins) | `make xor-topaz_slice` on revb-eco-8, runs/revb_eco.rst |
 
 Open:
-- The top is not signed off. On top-final-14 the pass-through bus misses
-  setup by 35.0 ps and port skew by 48 ps: a register tree leaf
-  (`clkbuf_leaf_49_clk_regs`) arrives about 180 ps ahead of its neighbours,
-  behind a repair buffer on a long tree net with 272 ps of slew. The clock
-  rebalance runs on the first global route, ahead of the flow's repair at
-  global route, which then inserted 1,464 buffers. Two M3 spacing markers
-  between an ECO buffer's net and the distributor's edge stood through 64
-  router passes; `eco_reroute.tcl` routes such nets again and runs when the
-  hold session leaves markers. On a copy (top-final-14r) it cleared both, and
-  sign-off's routing check found no marker there; that copy was not signed
-  off whole.
-- Flat timing: the views now carry the partitions' derate, which was most of
-  the 46.3 ps. The partitions' input pins have no slew limit in the views:
-  an 80 ps limit crowded the channel under the distributor with 1,344
-  repeaters until global routing failed (runs top-final-13 and 13b), so the
-  top's ECO buffers only routed pins over 320 ps, and the models' scalar
-  constraints still take a fast input slew. Flat timing on top-final-14 reads
-  about 13 ps less hold than the views at the slices' bank read inputs, for a
-  reason not yet found.
-- Revision B: the slice patch's setup estimate is -205 ps at SS (reset and
-  row-compare paths through up to 15 x1 spares), and its routing stopped on
-  a pin without access (DRT-1231) in the third pass with 1,771 markers, so
-  nothing is routed. The layer XOR fails on M1 on the unrouted database,
-  where vias removed with their nets' wires leave their enclosures missing.
-  The top's revision B target and sign-off configuration wait for a routed
-  slice. No revision is released.
+- The top is not signed off. On top-final-15b, setup misses by 0.26 ps on
+  two pass-through inputs and output hold by 0.98 ps on `axil_rdata[7]` in
+  the shift and capture modes at FF, whose budgets differ from `func`. The
+  ECO now ends with the hold-cell trim at a 5 ps setup margin and a hold
+  session in the shift mode; that run (top-final-15c) is recorded in
+  runs/top_clock_eco.rst as far as it went.
+- The register tree is balanced on the routed database by
+  `eco_clock.tcl`, because the flow's rebalance on the first global route
+  misplaced one branch by about 90 ps. The flow itself still balances on
+  global routes.
+- Revision B: the slice is routed to zero router markers (revb-eco-8), but
+  the patch misses setup by 568 ps at SS through the row compare and a chain
+  of x1 spares, 49 spare inputs break the slew limit, and the layer XOR
+  fails on M1, where the M1 enclosure of a new or removed V1 cut stands past
+  a pin. The top's revision B waits for a slice that meets timing. No
+  revision is released.
 - The AXI4-Lite register reset now drops the transfers at two `clk_reg`
   edges (interface specification, section Resets), where the plan's first
   reading named one.
@@ -106,8 +96,9 @@ Open:
 - Power and IR figures rest on the SRAM's typical-only view and 2.5 mW a
   macro, so they are estimates.
 - `make signoff` from a clean checkout has not been run on these commits.
-  It would also redo the top's global placement on the derated views, which
-  top-final-14 took from top-final-11.
+  It would also redo the top's global placement on the current views, which
+  top-final-14 took from top-final-11, and its ECO would start from that
+  placement's own routes.
 - `signoff/pending` lists every sign-off check that does not pass yet.
 
 ## Layout
