@@ -165,7 +165,7 @@ eco-hold-%: $(SRAM_FAST_LIB)
 	$(call eco_run,$*,eco_trim,CORNERS='slow fast' ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=5)
 	@grep -E 'FLW-09(4[45]|6[89])' $(call logs,$*)/eco_trim.log
 	$(call eco_reroute_if,$*,eco_trim)
-	$(call eco_run,$*,eco_hold,CORNERS=fast ECO_HOLD_MARGIN=12 ECO_SDC=$(CURDIR)/constraints/$*/shift.sdc,_shift)
+	$(call eco_run,$*,eco_hold,CORNERS=fast ECO_HOLD_MARGIN=12 ECO_SDC=$(CURDIR)/constraints/$*/shift.sdc ECO_FREE_PORTS=test_mode,_shift)
 	@grep -E 'FLW-094[1-5]' $(call logs,$*)/eco_hold_shift.log
 	$(call eco_reroute_if,$*,eco_hold_shift)
 	rm -f $(call results,$*)/6_1_merged.gds $(call results,$*)/6_final.gds

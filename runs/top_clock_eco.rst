@@ -101,10 +101,31 @@ mutants, equivalence
 ==================== ===================================================
 
 top-final-15c continues from 15b with the trim again at a 5 ps setup margin
-(59 cells) and a last hold ECO at FF in the shift mode, whose output budgets
-for the register interface differ from the functional ones.
+(59 cells down a size) and a hold session at FF in the shift mode, whose
+output budgets for the register interface count against ``clk`` rather than
+``clk_reg``. At a 5 ps margin that session found nothing, and at 12 ps it put
+15 delay cells in, none of them on the failing outputs: with ``test_mode``
+held at 1, OpenSTA passes no clock edge through the register clock gate, so
+its flops and their outputs go untimed there, while sign-off times them. Its
+sign-off:
 
-FILLED IN BELOW
+==================== ===================================================
+check                top-final-15c
+==================== ===================================================
+verdict              SIGNOFF FAIL: slack only
+setup, SS            passes in every mode
+output hold, FF      -1.44 ps in shift and capture on ``axil_rdata[7]``,
+                     ``[5]`` and ``[9]`` (-2.6 ps in all); func passes
+port skew            passes
+routing, DRC, LVS    pass
+==================== ===================================================
+
+The shift-mode hold session now leaves ``test_mode`` free
+(``ECO_FREE_PORTS``), so that the gate passes the clock and those flops are
+timed. That session runs on top-final-15c as top-final-15d.
+
+``make flat-timing`` on top-final-15c passes in every mode: setup +5.8 ps at
+SS in ``func`` (452.0 ps in the test modes), hold +2.2 ps at FF.
 
 Flat timing
 -----------
@@ -132,4 +153,18 @@ copy of ``func.sdc``).
 Not done
 --------
 
-FILLED IN BELOW
+* The flow's own balance still runs on the first global route, so a clean
+  build depends on this ECO to close the tree. Balancing again after the
+  flow's repair at global route was not tried.
+* The two-corner trim session reports setup of about -44 ps at SS and hold
+  of about -180 ps at FF over the whole design. These come from paths of the
+  register clock, whose generated latency mixes the corners there, and do not
+  appear in sign-off, but the session cannot tell them apart.
+* Flat timing runs in OpenSTA, which leaves the register clock's flops
+  untimed in the test modes (above), so it did not see the output hold miss
+  of top-final-15c either.
+* The ECO is one scripted stage (``make eco-hold-topaz_auc``), but these
+  runs reached it piecewise: the trim ran twice (without a margin, then at
+  5 ps), and the shift-mode session three times (5 ps, 12 ps, 12 ps with
+  ``test_mode`` free). A clean build runs each once, at the last settings.
+* ``make signoff`` from a clean checkout was not run.

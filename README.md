@@ -18,14 +18,14 @@ The slice and the distributor are signed off: `signoff run` ends in
 `SIGNOFF PASS` with 28 checks on run slice-final-2 (flow of commit `83a7ab6`)
 and on run dist-final-6 with its SLVT swap ECO (flow of commit `1bd3808`),
 signed off again on the sources of commit `1ff8ee5`. The top is not signed
-off. Its latest whole sign-off, on run top-final-15b (top-final-14's routed
-database with the ECO of commit `5b44910` on the partition views of
-`579efcd`), passes port skew (37.2 ps at SS), routing, DRC, LVS, IR drop,
-power, the bench and mutants, and misses only setup by 0.26 ps on two
-pass-through inputs and output hold by 0.98 ps on `axil_rdata[7]` in the
-test modes at FF (runs/top_clock_eco.rst). Flat timing on it, with the port
-budgets counted from the top's own registers as sign-off counts them, gives
-the same setup miss and +2.2 ps of hold.
+off. Its latest whole sign-off, on run top-final-15c (top-final-14's routed
+database with the ECO of commit `5b44910` and its follow-ups, on the
+partition views of `579efcd`), passes setup (+5.8 ps at SS), port skew
+(37.2 ps at SS), routing, DRC, LVS, IR drop, power, the bench and mutants,
+and misses only output hold by 1.44 ps on `axil_rdata[7]`, `[5]` and `[9]`
+in the test modes at FF (runs/top_clock_eco.rst). Flat timing on it, with
+the port budgets counted from the top's own registers as sign-off counts
+them, passes: setup +5.8 ps, hold +2.2 ps.
 Revision B's slice database is routed (revb-eco-8) but not signed off: its
 patch misses setup by 568 ps at SS (runs/revb_eco.rst). The RTL was frozen at `7f10d23`; the
 AXI4-Lite slave changed after it at `1ff8ee5` (design review S12). The runs
@@ -45,14 +45,14 @@ are listed in `runs/runs.csv` and the sign-off figures in
 | distributor clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps of the mean | 41.1 ps, 31.6 ps | dist-final-6 and its ECO |
 | distributor power, IR drop (estimate) | IR drop at most 1.0% | 75.2 mW, 0.79% | dist-final-6 and its ECO |
 | distributor die | at most 10,130 um2 | 10,123.8 um2 | dist-final-6 |
-| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels (top-final-15b: DRC, LVS, equivalence, gate-level simulation and routing pass) | slice-final-2, dist-final-6, top-final-15b |
-| top, whole sign-off | SIGNOFF PASS | FAIL: slack (setup -0.26 ps, output hold -0.98 ps) | top-final-15b |
-| top setup / hold WNS | 0 ps | -0.26 ps (2 of 5,119 endpoints, `pt_in[147]` into `u_pt_stage1`) / -0.98 ps (output hold, `axil_rdata[7]`, shift and capture at FF; +10.0 ps in func) | top-final-15b |
-| top clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps | 39.5 ps; port skew 37.2 ps (SS), 31.3 ps (TT), 27.1 ps (FF) | top-final-15b |
-| top data slew | at most 320 ps | 298.5 ps | top-final-15b |
-| top power, IR drop (partitions' own power as load, estimate) | IR drop at most 2.0% | 299.3 mW, 1.64% VDD, 1.88% VSS | top-final-15b |
+| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels (top-final-15c: DRC, LVS, equivalence, gate-level simulation and routing pass) | slice-final-2, dist-final-6, top-final-15c |
+| top, whole sign-off | SIGNOFF PASS | OPEN, 28 passed: slack (output hold -1.44 ps in shift and capture) | top-final-15c |
+| top setup / hold WNS | 0 ps | +5.8 ps (SS, func) / +9.0 ps (FF, func); output hold -1.44 ps on `axil_rdata[7]` in shift and capture at FF | top-final-15c |
+| top clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps | 39.3 ps; port skew 37.2 ps (SS), 31.3 ps (TT), 27.1 ps (FF) | top-final-15c |
+| top data slew | at most 320 ps | 298.5 ps | top-final-15c |
+| top power, IR drop (partitions' own power as load, estimate) | IR drop at most 2.0% | 299.3 mW, 1.64% VDD, 1.88% VSS | top-final-15c |
 | top die | at most 81,930 um2 | 81,924.2 um2 | top-final-12 |
-| flat timing, three levels | 0 ps | setup -0.3 ps (func, slow, `pt_in[147]`), hold +2.2 ps (fast, every mode) | `make flat-timing` on top-final-15b, runs/flat_timing/ |
+| flat timing, three levels | 0 ps | setup +5.8 ps (func, slow), hold +2.2 ps (fast, every mode) | `make flat-timing` on top-final-15c, runs/flat_timing/ |
 | slice cells (synthesized) | estimate 24,000 | 29,768 (`FUSE_ENTRIES` = 8) | slice-final-2 |
 | distributor cells (synthesized) | estimate 20,000 | 14,183 | dist-final-6 |
 | cells placed, all levels | about 126,000 | 125,890 | sign-off, top-final-12 |
@@ -70,12 +70,12 @@ are listed in `runs/runs.csv` and the sign-off figures in
 | layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice (1,798 polygons at the M1 enclosures of new and removed V1 cuts on changed pins) | `make xor-topaz_slice` on revb-eco-8, runs/revb_eco.rst |
 
 Open:
-- The top is not signed off. On top-final-15b, setup misses by 0.26 ps on
-  two pass-through inputs and output hold by 0.98 ps on `axil_rdata[7]` in
-  the shift and capture modes at FF, whose budgets differ from `func`. The
-  ECO now ends with the hold-cell trim at a 5 ps setup margin and a hold
-  session in the shift mode; that run (top-final-15c) is recorded in
-  runs/top_clock_eco.rst as far as it went.
+- The top is not signed off. On top-final-15c, output hold misses by
+  1.44 ps on three `axil_rdata` bits in the shift and capture modes at FF,
+  whose budgets count against `clk`. The ECO's hold session in the shift
+  mode now leaves `test_mode` free, since OpenSTA passes no clock through the
+  register clock gate while its SE is held at 1; that session on top-final-15c
+  is top-final-15d (runs/top_clock_eco.rst).
 - The register tree is balanced on the routed database by
   `eco_clock.tcl`, because the flow's rebalance on the first global route
   misplaced one branch by about 90 ps. The flow itself still balances on
