@@ -127,6 +127,28 @@ timed. That session runs on top-final-15c as top-final-15d.
 ``make flat-timing`` on top-final-15c passes in every mode: setup +5.8 ps at
 SS in ``func`` (452.0 ps in the test modes), hold +2.2 ps at FF.
 
+top-final-15d put 9 delay cells in with ``test_mode`` free, again none on
+the three outputs, and sign-off still reads -1.50 ps there (-2.8 ps in all).
+Sign-off's path shows why: the budgets' reference is
+``u_pt_stage1.data_out[488]``, the register nearest the mean at every corner
+at once, which arrives at 415.5 ps at FF. The ECO's session loads FF alone
+and takes the register nearest the FF mean, so its reference and its output
+hold differ from sign-off's by more than the session's 12 ps margin. Setup
+(+5.8 ps), hold in ``func`` (+9.0 ps), port skew, routing, DRC and LVS stay
+as in 15c, and flat timing passes in every mode again.
+
+==================== ============ ============ ============ ============
+sign-off             15b          15c          15d          top-final-14
+==================== ============ ============ ============ ============
+setup, SS            -0.26 ps     +5.8 ps      +5.8 ps      -35.0 ps
+hold, FF (func)      +10.0 ps     +9.0 ps      +9.0 ps      +9.3 ps
+output hold, FF      -0.98 ps     -1.44 ps     -1.50 ps     pass
+(shift, capture)
+port skew, SS        37.2 ps      37.2 ps      37.2 ps      98.0 ps
+router markers       0            0            0            2
+verdict              FAIL         OPEN         OPEN         FAIL
+==================== ============ ============ ============ ============
+
 Flat timing
 -----------
 
@@ -166,5 +188,9 @@ Not done
 * The ECO is one scripted stage (``make eco-hold-topaz_auc``), but these
   runs reached it piecewise: the trim ran twice (without a margin, then at
   5 ps), and the shift-mode session three times (5 ps, 12 ps, 12 ps with
-  ``test_mode`` free). A clean build runs each once, at the last settings.
+  ``test_mode`` free, which is top-final-15d). A clean build runs each once,
+  at the last settings.
+* The test-mode output hold of ``axil_rdata[7]``, ``[5]`` and ``[9]`` is not
+  mended: the ECO needs sign-off's reference register (nearest the mean at
+  every corner), or a hold session with all corners loaded for these paths.
 * ``make signoff`` from a clean checkout was not run.
