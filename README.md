@@ -19,7 +19,7 @@ The slice and the distributor are signed off: `signoff run` ends in
 and on run dist-final-6 with its SLVT swap ECO (flow of commit `1bd3808`),
 signed off again on the sources of commit `1ff8ee5`. The top is not signed
 off. Its latest whole sign-off, on run top-final-15d (top-final-14's routed
-database with the ECO of commit `5b44910` and its follow-ups, on the
+database with the ECO of commits `5b44910` to `4fe7710`, on the
 partition views of `579efcd`), passes setup (+5.8 ps at SS), port skew
 (37.2 ps at SS), routing, DRC, LVS, IR drop, power, the bench and mutants,
 and misses only output hold by 1.50 ps on `axil_rdata[7]`, `[5]` and `[9]`
