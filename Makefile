@@ -135,9 +135,9 @@ eco-%: $(SRAM_FAST_LIB)
 # why), and after them delay cells that cost setup are taken down a size
 # within the fast corner's hold (eco_trim.tcl). A last hold session times the
 # shift mode, whose output budgets differ from the functional ones, with a
-# wider margin: sign-off takes the register nearest the mean over every corner
-# as the budgets' reference, this session the nearest at FF alone, and on
-# top-final-15c an output that had 5 ps here missed by 0.98 ps in sign-off. A session whose router leaves
+# wider margin. It reads the SDC with test_mode and scan_en free, so that the
+# flops behind the clock gates are timed and the budgets take sign-off's
+# reference register (eco_common.tcl says why). A session whose router leaves
 # markers is followed by eco_reroute on the nets that they name.
 HOLD_ECO_LEVELS = topaz_auc
 eco_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(2)$(4) \
@@ -165,7 +165,7 @@ eco-hold-%: $(SRAM_FAST_LIB)
 	$(call eco_run,$*,eco_trim,CORNERS='slow fast' ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=5)
 	@grep -E 'FLW-09(4[45]|6[89])' $(call logs,$*)/eco_trim.log
 	$(call eco_reroute_if,$*,eco_trim)
-	$(call eco_run,$*,eco_hold,CORNERS=fast ECO_HOLD_MARGIN=12 ECO_SDC=$(CURDIR)/constraints/$*/shift.sdc ECO_FREE_PORTS=test_mode,_shift)
+	$(call eco_run,$*,eco_hold,CORNERS=fast ECO_HOLD_MARGIN=12 ECO_SDC=$(CURDIR)/constraints/$*/shift.sdc ECO_FREE_PORTS='test_mode scan_en',_shift)
 	@grep -E 'FLW-094[1-5]' $(call logs,$*)/eco_hold_shift.log
 	$(call eco_reroute_if,$*,eco_hold_shift)
 	rm -f $(call results,$*)/6_1_merged.gds $(call results,$*)/6_final.gds

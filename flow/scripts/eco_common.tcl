@@ -10,8 +10,46 @@ proc eco_load { } {
   }
   read_spef $::env(RESULTS_DIR)/6_final.spef
   set ::clock_tree_built 1
-  source [expr { [env_var_exists_and_non_empty ECO_SDC] ? $::env(ECO_SDC) : $::env(TOPAZ_SDC) }]
+  set sdc [expr { [env_var_exists_and_non_empty ECO_SDC] ? $::env(ECO_SDC) : $::env(TOPAZ_SDC) }]
+  if { [env_var_exists_and_non_empty ECO_FREE_PORTS] } {
+    eco_source_free $sdc [get_ports $::env(ECO_FREE_PORTS)]
+  } else {
+    source $sdc
+  }
   set_propagated_clock [all_clocks]
+}
+
+# FREE PORTS
+# OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1, so
+# in the test modes the register clock's flops (test_mode on the register clock
+# gate) and the flops behind the enable gates (scan_en) go untimed here while
+# sign-off times them. The SDC is read with case analysis on these ports left
+# out, so that they are timed and the budgets take sign-off's reference
+# register, which is chosen while the SDC is read. On top-final-15d the mean
+# at FF was 449.0 ps with them untimed, and sign-off's reference register sat
+# at 415.5 ps. Paths that the case analysis would remove are timed as well,
+# which only adds endpoints.
+proc eco_source_free { sdc ports } {
+  set ::eco_free_ports $ports
+  rename ::set_case_analysis ::eco_set_case_analysis
+  proc ::set_case_analysis { value objects } {
+    set kept {}
+    foreach object $objects {
+      if { [lsearch -exact $::eco_free_ports $object] < 0 } {
+        lappend kept $object
+      }
+    }
+    if { [llength $kept] } {
+      ::eco_set_case_analysis $value $kept
+    }
+  }
+  set status [catch { uplevel #0 [list source $sdc] } result options]
+  rename ::set_case_analysis {}
+  rename ::eco_set_case_analysis ::set_case_analysis
+  if { $status } {
+    return -options $options $result
+  }
+  utl::info FLW 953 "$sdc read without case analysis on [llength $ports] ports."
 }
 
 proc eco_snapshot { } {
@@ -49,6 +87,7 @@ proc eco_mend_hold { margin setup factor } {
   }
   set spent [dict create]
   set refused [dict create]
+  set skipped [dict create]
   set total 0
   for { set round 0 } { $round < 6 } { incr round } {
     set inserted 0
@@ -60,6 +99,12 @@ proc eco_mend_hold { margin setup factor } {
     }
     foreach endpoint $endpoints {
       lassign $endpoint name hold
+      # Scan enables are held by case analysis in every mode of sign-off, and
+      # show only in a session that frees scan_en.
+      if { [string match */SE $name] } {
+        dict set skipped $name $hold
+        continue
+      }
       set need [expr { $margin - $hold }]
       set step [expr { min($need, 30.0) }]
       set used [expr { [dict exists $spent $name] ? [dict get $spent $name] : 0.0 }]
@@ -108,6 +153,9 @@ proc eco_mend_hold { margin setup factor } {
     if { $inserted == 0 } {
       break
     }
+  }
+  if { [dict size $skipped] } {
+    utl::info FLW 954 "[dict size $skipped] scan enable pins under the margin left alone."
   }
   dict for {name slack} $refused {
     utl::warn FLW 943 [format "%s: hold %.1f ps, without the setup slack for another delay cell." $name $slack]

@@ -6,12 +6,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 eco_load
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in the
-# test modes the register clock's flops would go untimed here while sign-off
-# times them. Their enable (ECO_FREE_PORTS) is left free instead.
-if { [env_var_exists_and_non_empty ECO_FREE_PORTS] } {
-  unset_case_analysis [get_ports $::env(ECO_FREE_PORTS)]
-}
 report_worst_slack -min
 utl::info FLW 941 "Before the ECO: [sta::endpoint_violation_count min] hold violations."
 
