@@ -12,7 +12,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 work = $(CURDIR)/build/flow/$(1)
 results = $(call work,$(1))/results/asap7/$(1)/$(or $(FLOW_VARIANT),base)
 logs = $(call work,$(1))/logs/asap7/$(1)/$(or $(FLOW_VARIANT),base)
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call work,$(1)) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
 
@@ -149,7 +149,18 @@ eco_reroute_if = if [ -s $(call eco_reports,$(1))/$(2)_drc.rpt ]; then \
 	  grep -E 'FLW-094[58]' $(call logs,$(1))/eco_reroute.log; \
 	fi
 ECO_CLOCK_ROUNDS = 1 2
+# The ECO always starts from the routed database before it, kept in pre_eco/,
+# so that a second run, or one after a stop, does not stack on the first.
+PRE_ECO_FILES = 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc
 eco-hold-%: $(SRAM_FAST_LIB)
+	@results=$(call results,$*); \
+	if [ -f $$results/pre_eco/6_final.odb ] && [ $$results/pre_eco/6_final.odb -nt $$results/6_1_fill.odb ]; then \
+	  echo "eco-hold-$*: from the database before the ECO in $$results/pre_eco"; \
+	  for file in $(PRE_ECO_FILES); do cp -p $$results/pre_eco/$$file $$results/ || exit 1; done; \
+	else \
+	  mkdir -p $$results/pre_eco; \
+	  for file in $(PRE_ECO_FILES); do cp -p $$results/$$file $$results/pre_eco/ || exit 1; done; \
+	fi
 	rm -f $(call results,$*)/eco_clock_target.txt
 	for round in $(ECO_CLOCK_ROUNDS); do \
 	  $(call eco_run,$*,eco_clock,CORNERS=slow ECO_CLOCK_TARGET_FILE=$(call results,$*)/eco_clock_target.txt,_$${round}) || exit 1; \
@@ -177,30 +188,57 @@ abstract-%: final-%
 	for corner in slow fast; do $(call orfs,$*) do-generate_abstract CORNERS=$$corner || exit 1; done
 
 # SIGN-OFF
-# make signoff rebuilds every level from the RTL to GDS, the partitions first
-# (their routed views feed the top), runs the sign-off command whole on each
-# level, then the own checks on the final databases. Every step runs even when
-# an earlier sign-off fails, and the target fails at the end if any did.
+# make signoff rebuilds every level from the RTL to GDS, runs the sign-off
+# command whole on each level, then the own checks on the final databases.
+# Steps run side by side where their inputs allow, each with its own serial
+# make: a partition's sign-off and views follow its own flow, and the top
+# starts once both partitions' views are written. Every step runs even when
+# another fails (make -k), and the target fails at the end if any did. A step
+# that ends well leaves a stamp in build/signoff_steps, and a second make
+# signoff in the same checkout goes on with the steps that are left. The stamps
+# do not follow the sources, so the folder is removed after a change.
 signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --record
 
 SIGNOFF_CORES ?= 6
+STEPS = build/signoff_steps
+SIGNOFF_STEPS = $(addprefix $(STEPS)/,signoff-topaz_slice signoff-topaz_dist signoff-topaz_auc own-checks fourstate)
 signoff:
-	@mkdir -p build; failed=""; \
-	{ $(MAKE) --no-print-directory final-topaz_dist NUM_CORES=6 > build/signoff_dist_flow.log 2>&1 || echo dist >> build/signoff_failed; } & \
-	$(MAKE) --no-print-directory final-topaz_slice NUM_CORES=8 || failed="$$failed slice-flow"; wait; \
-	test ! -s build/signoff_failed || failed="$$failed dist-flow"; rm -f build/signoff_failed; \
-	for level in topaz_slice topaz_dist; do \
-	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
-	  $(MAKE) --no-print-directory abstract-route-$$level NUM_CORES=2 || failed="$$failed $$level-views"; \
-	done; \
-	$(MAKE) --no-print-directory synth-topaz_auc place-topaz_auc final-topaz_auc NUM_CORES=8 \
-	  || failed="$$failed top-flow"; \
-	$(MAKE) --no-print-directory signoff-topaz_auc || failed="$$failed topaz_auc"; \
-	$(MAKE) --no-print-directory targets scan-shift flat-timing \
-	  || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory fourstate || failed="$$failed fourstate"; \
-	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+	@mkdir -p $(STEPS)
+	@$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_STEPS); status=$$?; \
+	missing=""; for step in $(SIGNOFF_STEPS); do test -f $$step || missing="$$missing $$(basename $$step)"; done; \
+	test $$status -eq 0 -a -z "$$missing" || { echo "signoff: failed or not run:$$missing"; exit 1; }
+
+$(STEPS)/flow-topaz_slice: $(SRAM_FAST_LIB)
+	$(MAKE) -j1 --no-print-directory final-topaz_slice NUM_CORES=8 > build/signoff_slice_flow.log 2>&1 \
+	  || { tail -n 20 build/signoff_slice_flow.log; exit 1; }
+	touch $@
+
+$(STEPS)/flow-topaz_dist: $(SRAM_FAST_LIB)
+	$(MAKE) -j1 --no-print-directory final-topaz_dist NUM_CORES=6 > build/signoff_dist_flow.log 2>&1 \
+	  || { tail -n 20 build/signoff_dist_flow.log; exit 1; }
+	touch $@
+
+$(STEPS)/views-%: $(STEPS)/flow-%
+	$(MAKE) -j1 --no-print-directory abstract-route-$* NUM_CORES=2
+	touch $@
+
+$(STEPS)/flow-topaz_auc: $(STEPS)/views-topaz_slice $(STEPS)/views-topaz_dist
+	$(MAKE) -j1 --no-print-directory synth-topaz_auc place-topaz_auc final-topaz_auc NUM_CORES=8 \
+	  > build/signoff_top_flow.log 2>&1 || { tail -n 20 build/signoff_top_flow.log; exit 1; }
+	touch $@
+
+$(STEPS)/signoff-%: $(STEPS)/flow-%
+	$(MAKE) -j1 --no-print-directory signoff-$*
+	touch $@
+
+$(STEPS)/own-checks: $(STEPS)/flow-topaz_auc
+	$(MAKE) -j1 --no-print-directory -k targets scan-shift flat-timing
+	touch $@
+
+$(STEPS)/fourstate:
+	$(MAKE) -j1 --no-print-directory fourstate
+	touch $@
 
 # LAYOUT PICTURES
 picture-routed-%:

@@ -137,7 +137,8 @@ checks their floorplan and scan targets, synthesizes the top on the placed
 partitions' views, runs `signoff run --early` on every level, and then the
 four-state simulation and the shift through every placed partition chain.
 
-The full build, which CI does not run (about three hours on 15 cores):
+The full build, which CI does not run (about six hours on 15 cores, by the
+step times in runs/runs.csv):
 
     make signoff
 
@@ -145,7 +146,11 @@ It takes both partitions to GDS (with the SLVT swap ECO where a level lists
 cells for it), runs the sign-off command whole on each, writes their routed
 views, takes the top to GDS with its timing ECO and signs it off, and then
 runs the own checks (`make targets`, `make scan-shift`, `make flat-timing`,
-`make fourstate`). Other targets: `make final-LEVEL` (flow to GDS),
+`make fourstate`). Steps run side by side where their inputs allow. Each
+step that ends well leaves a stamp in `build/signoff_steps/`, so a second
+`make signoff` in the same checkout goes on from the steps left; remove that
+folder after any change to the sources. The top's timing ECO always starts
+from the routed database before it (`pre_eco/`). Other targets: `make final-LEVEL` (flow to GDS),
 `make eco-LEVEL` (the SLVT swap on the routed database, run by
 `final-LEVEL`), `make eco-hold-topaz_auc` (the top's timing ECO on the routed
 database, one corner a session, run by `final-topaz_auc`), `make signoff-LEVEL`, `make targets-LEVEL`, `make scan-shift-LEVEL`,
