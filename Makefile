@@ -204,17 +204,19 @@ SIGNOFF_CORES ?= 6
 STEPS = build/signoff_steps
 SIGNOFF_STEPS = $(addprefix $(STEPS)/,signoff-topaz_slice signoff-topaz_dist signoff-topaz_auc own-checks fourstate)
 signoff:
-	@mkdir -p $(STEPS)
 	@$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_STEPS); status=$$?; \
 	missing=""; for step in $(SIGNOFF_STEPS); do test -f $$step || missing="$$missing $$(basename $$step)"; done; \
 	test $$status -eq 0 -a -z "$$missing" || { echo "signoff: failed or not run:$$missing"; exit 1; }
 
-$(STEPS)/flow-topaz_slice: $(SRAM_FAST_LIB)
+$(STEPS):
+	mkdir -p $@
+
+$(STEPS)/flow-topaz_slice: $(SRAM_FAST_LIB) | $(STEPS)
 	$(MAKE) -j1 --no-print-directory final-topaz_slice NUM_CORES=8 > build/signoff_slice_flow.log 2>&1 \
 	  || { tail -n 20 build/signoff_slice_flow.log; exit 1; }
 	touch $@
 
-$(STEPS)/flow-topaz_dist: $(SRAM_FAST_LIB)
+$(STEPS)/flow-topaz_dist: $(SRAM_FAST_LIB) | $(STEPS)
 	$(MAKE) -j1 --no-print-directory final-topaz_dist NUM_CORES=6 > build/signoff_dist_flow.log 2>&1 \
 	  || { tail -n 20 build/signoff_dist_flow.log; exit 1; }
 	touch $@
@@ -236,7 +238,7 @@ $(STEPS)/own-checks: $(STEPS)/flow-topaz_auc
 	$(MAKE) -j1 --no-print-directory -k targets scan-shift flat-timing
 	touch $@
 
-$(STEPS)/fourstate:
+$(STEPS)/fourstate: | $(STEPS)
 	$(MAKE) -j1 --no-print-directory fourstate
 	touch $@
 
