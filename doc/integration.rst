@@ -223,13 +223,13 @@ The mean arrival that these budgets assume, at the port registers:
 =============================== ========= ========= ========= ===============
 registers                       SS ps     TT ps     FF ps     run
 =============================== ========= ========= ========= ===============
-top, ``clk``                    677       531       448       top-final-15d
-top, ``clk_reg``                647       488       398       top-final-15d
+top, ``clk``                    677       531       448       top-final-15e
+top, ``clk_reg``                647       488       398       top-final-15e
 slice, ``clk``                  295       224       185       slice-final-2
 distributor, ``clk``            286       221       186       dist-final-6
 =============================== ========= ========= ========= ===============
 
-The top's figures are from the sign-off run of top-final-15d, over 1,162
+The top's figures are from the sign-off run of top-final-15e, over 1,162
 ``clk`` and 102 ``clk_reg`` port registers, which all arrive within 38 ps of
 their mean at every corner. The partitions' figures matter only to the top.
 

@@ -57,3 +57,4 @@ top-final-15a,topaz_auc,top-final-14's routed database before its ECO; views of 
 top-final-15b,topaz_auc,top-final-14's routed database before its ECO; views of 579efcd; ECO of 5b44910 (two balance rounds; slew and hold at SS; hold at FF; hold-cell trim),GDS; ECO; whole sign-off (slack),-0.26 (sign-off),-0.4 (sign-off),-0.98 (sign-off; output hold in shift and capture at FF; +10.0 in func),0,0 (router and sign-off),15317 (top's own cells),2174.3,72.6 (with partitions),not recorded,about 190 for the ECO on 8 threads and 27 for sign-off on 10,top_clock_eco.rst
 top-final-15c,topaz_auc,top-final-15b with the trim at a 5 ps setup margin and the shift-mode hold session (5 ps then 12 ps),GDS; ECO; whole sign-off (slack: output hold in test modes),+5.8 (sign-off),0,-1.44 (sign-off; output hold in shift and capture at FF; +9.0 in func),0,0 (router and sign-off),15332 (top's own cells),2174.3,72.6 (with partitions),not recorded,about 60 for the ECO on 8 threads and 25 for sign-off on 13,top_clock_eco.rst
 top-final-15d,topaz_auc,top-final-15c with the shift-mode hold session at 12 ps and test_mode free (ECO_FREE_PORTS),GDS; ECO; whole sign-off (slack: output hold in test modes),+5.8 (sign-off),0,-1.50 (sign-off; output hold in shift and capture at FF; +9.0 in func),0,0 (router and sign-off),not recorded,not recorded,72.6 (with partitions),not recorded,22 for the ECO on 8 threads and about 25 for sign-off on 12,top_clock_eco.rst
+top-final-15e,topaz_auc,top-final-15d with the shift-mode hold session of 6505145 (SDC read with test_mode and scan_en free),GDS; ECO; whole sign-off (SIGNOFF PASS; 29 checks),+5.8 (sign-off),0,+11.7 (sign-off; FF),0,0 (router and sign-off),15435 (top's own cells),2180.7,72.6 (with partitions),2.61,26 for the ECO on 8 threads and 42 for sign-off on 6,top_clock_eco.rst

@@ -149,6 +149,75 @@ router markers       0            0            0            2
 verdict              FAIL         OPEN         OPEN         FAIL
 ==================== ============ ============ ============ ============
 
+Sign-off's reference register
+-----------------------------
+
+The cause given for 15d above does not hold. A session at FF alone, with the
+SDC read as the ECO read it (``test_mode`` and ``scan_en`` held, then
+``test_mode`` freed), took ``u_pt_stage2.data_out[353]`` as the reference
+from a mean of 449.0 ps and found no path at all to ``axil_rdata[7]``. The
+flops of the register interface sit behind two clock gates: the register
+clock gate, whose SE is ``test_mode``, and Yosys's enable gate ``_4112_``,
+whose ENA the case analysis on ``scan_en`` holds at 1 in the shift mode.
+OpenSTA passes no clock edge through either, so these flops were untimed
+while the SDC chose its reference, and freeing ``test_mode`` afterwards
+changed neither. The same session with the SDC read while neither port was
+held took sign-off's register (``u_pt_stage1.data_out[488]`` at 415.5 ps)
+and gave sign-off's figures exactly::
+
+  axil_rdata[7] (output)   423.48  421.99   -1.50 (VIOLATED)
+  axil_rdata[5] (output)   423.48  422.64   -0.84 (VIOLATED)
+  axil_rdata[9] (output)   423.48  423.04   -0.44 (VIOLATED)
+
+``eco_load`` now reads the SDC with the case analysis on ``ECO_FREE_PORTS``
+left out (commit ``6505145``), and the shift-mode session frees both ports.
+The session then also times the functional paths that the case analysis
+would remove, which only adds endpoints (99 under the 12 ps margin, 31 of
+them ``axil_rdata`` outputs and 23 bank read data inputs of ``u_slice0``).
+Scan enable pins under the margin are left alone, since every sign-off mode
+holds them.
+
+top-final-15e is this session on top-final-15d (``eco_slacks`` at SS first,
+then the shift-mode hold session, GDS): 94 delay cells in one round, 188 nets
+changed, routed with no router marker, and 7.1 ps of hold in the session
+afterwards. It is signed off:
+
+==================== ============ ============
+sign-off             15d          15e
+==================== ============ ============
+setup, SS            +5.8 ps      +5.8 ps
+hold, FF             -1.50 ps     +11.7 ps
+port skew, SS        37.2 ps      37.2 ps
+router markers       0            0
+cell area            2,174.9 um2  2,180.7 um2
+power                299.3 mW     299.3 mW
+verdict              OPEN         PASS, 29 checks
+==================== ============ ============
+
+Its sign-off (``signoff run signoff/topaz_auc.toml -j 6 --record``, 42
+minutes) ends in ``SIGNOFF PASS topaz_auc: 29 passed``, once the pending row
+for slack was removed (the run before it failed only on that row)::
+
+  setup/func/SS         0.005768 ns, pt_in[52] to u_pt_stage1.data_out[52]$_DFF_P_/D
+  hold/func/FF          0.011733 ns, u_axil_slave.bridge_wdata[26]$_DFFE_PP_/QN to u_rb_bridge.rb_wdata[26]$_DFFE_PP_/D
+  output_hold/shift/FF  0.015568 ns, u_axil_slave.axil_rdata[31]$_SDFFCE_PN0P_/QN to axil_rdata[31]
+  port_skew/func/SS/clk 0.037175 ns (at most 0.05), 0 of 1162 port registers over
+  drop/VSS              1.8771 % (at most 2)
+
+Flat timing read the test modes' SDC with the same case analysis, so it
+missed these outputs too. ``scripts/flat_sta/flat_timing.tcl`` now leaves out
+the case analysis on ``FLAT_FREE_PORTS`` (``test_mode`` and ``scan_en`` in
+shift and capture). On top-final-15d's database it then fails as sign-off
+did (``flat hold, mode shift, fast corner: worst -1.5 ps, ... 3 endpoints
+failing``, with sign-off's reference register), and on an SDC without the
+case analysis on ``scan_en`` it stops (``FAIL: ... has no single case
+analysis on scan_en to leave out``).
+
+On 15e, ``make flat-timing`` passes in every mode (setup +5.8 ps at SS in
+``func``, hold +2.2 ps at FF), and ``make targets-topaz_auc`` (SLVT 2.61%,
+spares 2.27% with 50 flops on 17 leaves, no spare pin with M1 beyond it) and
+``make scan-shift-topaz_auc`` (435 shift edges) pass.
+
 Flat timing
 -----------
 
@@ -182,15 +251,14 @@ Not done
   of about -180 ps at FF over the whole design. These come from paths of the
   register clock, whose generated latency mixes the corners there, and do not
   appear in sign-off, but the session cannot tell them apart.
-* Flat timing runs in OpenSTA, which leaves the register clock's flops
-  untimed in the test modes (above), so it did not see the output hold miss
-  of top-final-15c either.
+* With ``test_mode`` and ``scan_en`` free, flat timing and the ECO time a
+  superset of each test mode's paths. A path that only the case analysis
+  removes can then hold back the ECO or fail flat timing, which has not
+  happened on 15e.
 * The ECO is one scripted stage (``make eco-hold-topaz_auc``), but these
   runs reached it piecewise: the trim ran twice (without a margin, then at
-  5 ps), and the shift-mode session three times (5 ps, 12 ps, 12 ps with
-  ``test_mode`` free, which is top-final-15d). A clean build runs each once,
-  at the last settings.
-* The test-mode output hold of ``axil_rdata[7]``, ``[5]`` and ``[9]`` is not
-  mended: the ECO needs sign-off's reference register (nearest the mean at
-  every corner), or a hold session with all corners loaded for these paths.
-* ``make signoff`` from a clean checkout was not run.
+  5 ps), and the shift-mode session four times (5 ps, 12 ps, 12 ps with
+  ``test_mode`` freed afterwards, and 12 ps with both ports free while the SDC
+  is read, which is top-final-15e). A clean build runs each once, at the
+  last settings, and that has not been run through to sign-off.
+* ``make signoff`` from a clean checkout was not run to its end.

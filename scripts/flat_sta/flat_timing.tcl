@@ -117,6 +117,22 @@ if { $routed && [regsub -all {\[at_mean_arrival (\S+)\]} $text {[at_top_mean_arr
   puts "FAIL: $::env(FLAT_SDC) takes no reference from at_mean_arrival"
   exit 2
 }
+# OpenSTA passes no clock edge through a clock gate whose ENA or SE is held at
+# 1, so in the test modes the register clock's flops, and those behind enable
+# gates that scan_en holds open, would be untimed here while sign-off times
+# them. The case analysis on FLAT_FREE_PORTS is left out: their paths are timed
+# and the reference register is chosen among them, and the paths that the
+# case analysis would remove are timed as well.
+if { [info exists ::env(FLAT_FREE_PORTS)] } {
+  foreach port $::env(FLAT_FREE_PORTS) {
+    set pattern "\nset_case_analysis \[01\] \\\[get_ports $port\\\]\n"
+    if { [regsub -all $pattern $text "\n" text] != 1 } {
+      puts "FAIL: $::env(FLAT_SDC) has no single case analysis on $port to leave out"
+      exit 2
+    }
+    puts "flat free port: $port"
+  }
+}
 set flat_sdc [file rootname $::env(FLAT_REPORT)].sdc
 set stream [open $flat_sdc w]
 puts -nonewline $stream $text

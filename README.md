@@ -17,15 +17,16 @@ a slice partition (`topaz_slice`, four 64x64 SRAMs) placed four times.
 The slice and the distributor are signed off: `signoff run` ends in
 `SIGNOFF PASS` with 28 checks on run slice-final-2 (flow of commit `83a7ab6`)
 and on run dist-final-6 with its SLVT swap ECO (flow of commit `1bd3808`),
-signed off again on the sources of commit `1ff8ee5`. The top is not signed
-off. Its latest whole sign-off, on run top-final-15d (top-final-14's routed
-database with the ECO of commits `5b44910` to `4fe7710`, on the
-partition views of `579efcd`), passes setup (+5.8 ps at SS), port skew
-(37.2 ps at SS), routing, DRC, LVS, IR drop, power, the bench and mutants,
-and misses only output hold by 1.50 ps on `axil_rdata[7]`, `[5]` and `[9]`
-in the test modes at FF (runs/top_clock_eco.rst). Flat timing on it, with
-the port budgets counted from the top's own registers as sign-off counts
-them, passes: setup +5.8 ps, hold +2.2 ps.
+signed off again on the sources of commit `1ff8ee5`. The top is signed off:
+`signoff run` ends in `SIGNOFF PASS` with 29 checks on run top-final-15e
+(top-final-14's routed database with the ECO of commits `5b44910` to
+`6505145`, on the partition views of `579efcd`), with setup +5.8 ps at SS,
+hold +11.7 ps at FF and port skew 37.2 ps at SS (runs/top_clock_eco.rst).
+Flat timing on it, with the port budgets counted from the top's own
+registers as sign-off counts them and the test modes' clock gates timed,
+passes in every mode: setup +5.8 ps, hold +2.2 ps. The top's database was
+reached through the ECO stages piecewise, and `make signoff` from a clean
+checkout has not yet run to its end, so the release run is still open.
 Revision B's slice database is routed (revb-eco-8) but not signed off: its
 patch misses setup by 568 ps at SS (runs/revb_eco.rst). The RTL was frozen at `7f10d23`; the
 AXI4-Lite slave changed after it at `1ff8ee5` (design review S12). The runs
@@ -45,38 +46,31 @@ are listed in `runs/runs.csv` and the sign-off figures in
 | distributor clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps of the mean | 41.1 ps, 31.6 ps | dist-final-6 and its ECO |
 | distributor power, IR drop (estimate) | IR drop at most 1.0% | 75.2 mW, 0.79% | dist-final-6 and its ECO |
 | distributor die | at most 10,130 um2 | 10,123.8 um2 | dist-final-6 |
-| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels (top-final-15d: DRC, LVS, equivalence, gate-level simulation and routing pass) | slice-final-2, dist-final-6, top-final-15d |
-| top, whole sign-off | SIGNOFF PASS | OPEN, 28 passed: slack (output hold -1.50 ps in shift and capture) | top-final-15d |
-| top setup / hold WNS | 0 ps | +5.8 ps (SS, func) / +9.0 ps (FF, func); output hold -1.50 ps on `axil_rdata[7]` in shift and capture at FF | top-final-15d |
-| top clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps | 39.3 ps; port skew 37.2 ps (SS), 31.3 ps (TT), 27.1 ps (FF) | top-final-15d |
-| top data slew | at most 320 ps | 298.5 ps | top-final-15d |
-| top power, IR drop (partitions' own power as load, estimate) | IR drop at most 2.0% | 299.3 mW, 1.64% VDD, 1.88% VSS | top-final-15d |
+| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels | slice-final-2, dist-final-6, top-final-15e |
+| top, whole sign-off | SIGNOFF PASS | PASS, 29 checks | top-final-15e |
+| top setup / hold WNS | 0 ps | +5.8 ps (SS, func) / +11.7 ps (FF, every mode); output hold +15.3 ps (FF) | top-final-15e |
+| top clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps | 39.3 ps; port skew 37.2 ps (SS), 31.2 ps (TT), 27.1 ps (FF) | top-final-15e |
+| top data slew | at most 320 ps | 306.4 ps | top-final-15e |
+| top power, IR drop (partitions' own power as load, estimate) | IR drop at most 2.0% | 299.3 mW, 1.64% VDD, 1.88% VSS | top-final-15e |
 | top die | at most 81,930 um2 | 81,924.2 um2 | top-final-12 |
-| flat timing, three levels | 0 ps | setup +5.8 ps (func, slow), hold +2.2 ps (fast, every mode) | `make flat-timing` on top-final-15d, runs/flat_timing/ |
+| flat timing, three levels | 0 ps | setup +5.8 ps (func, slow), hold +2.2 ps (fast, every mode) | `make flat-timing` on top-final-15e, runs/flat_timing/ |
 | slice cells (synthesized) | estimate 24,000 | 29,768 (`FUSE_ENTRIES` = 8) | slice-final-2 |
 | distributor cells (synthesized) | estimate 20,000 | 14,183 | dist-final-6 |
 | cells placed, all levels | about 126,000 | 125,890 | sign-off, top-final-12 |
-| SLVT share | at most 32% per level | slice 7.14%, distributor 5.64%, top 2.63% | `make targets`, final databases (top-final-15d at the top) |
-| spares | at least 2% per level, each kind within 15 um of fuse buffer, arbiter and ALU, on existing clock leaves | slice 5.66% (farthest kind 11.9 um), distributor 2.16%, top 2.28% with 50 spare flops on 17 functional leaves (top-final-15d) | `make targets`, final databases |
-| spare pins free of M1 wiring | none | none at all three levels | `make targets`, final databases (top-final-15d at the top) |
+| SLVT share | at most 32% per level | slice 7.14%, distributor 5.64%, top 2.61% | `make targets`, final databases (top-final-15e at the top) |
+| spares | at least 2% per level, each kind within 15 um of fuse buffer, arbiter and ALU, on existing clock leaves | slice 5.66% (farthest kind 11.9 um), distributor 2.16%, top 2.27% with 50 spare flops on 17 functional leaves (top-final-15e) | `make targets`, final databases |
+| spare pins free of M1 wiring | none | none at all three levels | `make targets`, final databases (top-final-15e at the top) |
 | starting utilization | slice 52%, distributor 46% | 52.03%, 46.08% | `make targets` |
 | outline | about 2:1 | 403.5 by 203.0 um (1.99:1), widest channel 10.37 um | `make targets` |
 | coverage | 90% lines and branches | 100%, 100% | sign-off coverage, top-final-12 |
 | mutants (top bench) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, top-final-12 |
 | four-state outputs after reset | no unknown control output | none | `make fourstate` on `1ff8ee5` |
-| scan shift | every chain shifts | every chain of the three levels | `make scan-shift-LEVEL`, final databases (top-final-15d at the top) |
+| scan shift | every chain shifts | every chain of the three levels | `make scan-shift-LEVEL`, final databases (top-final-15e at the top) |
 | revision B bench | every revision A run and the new cases pass | change 2 alone 13 of 13, both changes 14 of 14 | `make -f eco/revb/revb.mk bench` |
 | revision B, slice | SIGNOFF PASS | FAIL, 26 passed: routed with 0 router markers; setup -567.8 ps at SS (row compare through x1 spares), 49 spare inputs over the slew limit, 106 cells added against 105 | revb-eco-8, runs/revb_eco.rst |
 | layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice (1,798 polygons at the M1 enclosures of new and removed V1 cuts on changed pins) | `make xor-topaz_slice` on revb-eco-8, runs/revb_eco.rst |
 
 Open:
-- The top is not signed off. On top-final-15d, output hold misses by
-  1.50 ps on three `axil_rdata` bits in the shift and capture modes at FF,
-  whose budgets count against `clk`. The budgets' reference register is
-  sign-off's choice nearest the mean at every corner at once, while the
-  ECO's hold session loads FF alone and picks another, so it reads these
-  outputs with more than its 12 ps margin and leaves them
-  (runs/top_clock_eco.rst).
 - The register tree is balanced on the routed database by
   `eco_clock.tcl`, because the flow's rebalance on the first global route
   misplaced one branch by about 90 ps. The flow itself still balances on
@@ -96,10 +90,10 @@ Open:
   smallest `FUSE_ENTRIES`, so its outline is 86 by 134 um, not 70 by 110 um.
 - Power and IR figures rest on the SRAM's typical-only view and 2.5 mW a
   macro, so they are estimates.
-- `make signoff` from a clean checkout has not been run on these commits.
-  It would also redo the top's global placement on the current views, which
-  top-final-14 took from top-final-11, and its ECO would start from that
-  placement's own routes.
+- `make signoff` from a clean checkout has not run to its end on these
+  commits. It redoes the top's global placement on the current views, which
+  top-final-14 took from top-final-11, and its ECO starts from that
+  placement's own routes, so the top's sign-off there is not yet shown.
 - `signoff/pending` lists every sign-off check that does not pass yet.
 
 ## Layout
