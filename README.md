@@ -10,7 +10,7 @@ a slice partition (`topaz_slice`, four 64x64 SRAMs) placed four times.
 
 ![topaz_slice routed](runs/topaz_slice_routed.png)
 
-![topaz_auc routed, run top-final-14](runs/topaz_auc_routed.png)
+![topaz_auc routed, run top-final-15e](runs/topaz_auc_routed.png)
 
 ## Status
 
