@@ -112,6 +112,11 @@ final-%: $(SRAM_FAST_LIB)
 	test ! -f flow/$*/eco_slvt.txt || $(MAKE) --no-print-directory eco-$*
 	test -z "$(filter $*,$(HOLD_ECO_LEVELS))" || $(MAKE) --no-print-directory eco-hold-$*
 
+# Ports whose case analysis in the test modes is left out where OpenSTA would
+# leave the flops behind clock gates untimed (eco_common.tcl says why): flat
+# timing and the hand-off SDCs.
+TEST_FREE_PORTS = test_mode scan_en
+
 # ECO ON THE ROUTED DATABASE
 # Cells listed in flow/LEVEL/eco_slvt.txt take their SLVT flavor, and the GDS is
 # written again.
@@ -324,8 +329,6 @@ spare-m1-%:
 # settings, because the top's also name the partitions' timing views.
 FLAT_STAGE ?= 6_final
 FLAT_MODES = func shift capture
-# Ports whose case analysis the test modes leave out (flat_timing.tcl says why)
-FLAT_TEST_FREE_PORTS = test_mode scan_en
 FLAT = build/targets/flat_sta
 flat_dir = $(or $(FLAT_DIR_$(1)),$(call results,$(1)))
 flat_level = $(if $(filter 6_final,$(FLAT_STAGE)),$(call flat_dir,$(1))/6_final.v $(call flat_dir,$(1))/6_final.spef,$(FLAT)/$(1)_$(FLAT_STAGE).v)
@@ -349,7 +352,7 @@ flat-timing: $(SRAM_FAST_LIB) $(if $(filter-out 6_final,$(FLAT_STAGE)),flat-netl
 	for mode in $(FLAT_MODES); do for corner in slow fast; do \
 	  run=$${mode}_$${corner}; \
 	  if [ $$corner = slow ]; then libs=$$slow; else libs=$$fast; fi; \
-	  if [ $$mode = func ]; then free=""; else free="$(FLAT_TEST_FREE_PORTS)"; fi; \
+	  if [ $$mode = func ]; then free=""; else free="$(TEST_FREE_PORTS)"; fi; \
 	  FLAT_MODE=$$mode FLAT_FREE_PORTS="$$free" FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/topaz_auc/$$mode.sdc \
 	    FLAT_TOP="$(call flat_level,topaz_auc)" FLAT_DIST="$(call flat_level,topaz_dist)" \
 	    FLAT_SLICE="$(call flat_level,topaz_slice)" \

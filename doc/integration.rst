@@ -76,10 +76,15 @@ final database with its parasitics and written again by ``write_sdc``. The
 level's SDC places its port delays at the mean clock arrival through a
 sign-off helper that integration does not have. The written file instead names
 the register nearest that mean, over the slow and fast corners, as
-``-reference_pin``, so it stands alone. Comments and reasons are lost in the
-rewrite, and the Topaz-AUC timing constraints keep them.
+``-reference_pin``, so it stands alone. Sign-off takes its register over SS,
+TT and FF, so the two can name different registers. In the test modes the
+SDC is read with the case analysis on ``test_mode`` and ``scan_en`` left out
+while the register is chosen, and set again before writing, since OpenSTA
+leaves the flops behind a clock gate with its enable held at 1 unclocked.
+Comments and reasons are lost in the rewrite, and the Topaz-AUC timing
+constraints keep them.
 
-``make views`` took about 4 minutes on 2 threads for both partitions. The
+``make views`` took about 16 minutes on 2 threads for all three levels. The
 views in the build folder come from these databases:
 
 =============== ================================= ====================== =======================
@@ -88,13 +93,13 @@ level           run                               flow                   state
 ``topaz_slice`` slice-final-2                     commit ``83a7ab6``     signed off
 ``topaz_dist``  dist-final-6 and its SLVT swap    commit ``a1a6e52``,    signed off
                 ECO                               ECO of ``1bd3808``
-``topaz_auc``   top-final-12                      commit ``3e0d0e8``     not signed off
+``topaz_auc``   top-final-15e                     ECO of ``6505145`` on  signed off
+                                                  top-final-14
 =============== ================================= ====================== =======================
 
 The partitions' GDS and databases have the same SHA-256 as the files of their
-passing sign-off runs. The top's revision A views have not been written from
-top-final-12 yet. Its revision B views, which differ only in the slice's
-layout and timing models, were written from top-final-11's database.
+passing sign-off runs. The top's revision B views, which differ only in the
+slice's layout and timing models, were written from top-final-11's database.
 
 Pins
 ----

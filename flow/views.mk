@@ -36,8 +36,9 @@ $(addprefix views-,$(VIEW_LEVELS)): views-%: $(SRAM_FAST_LIB)
 	mv $(HANDOFF)/$*/func_view.sdc $(HANDOFF)/$*/logs/
 
 	for mode in $(VIEW_MODES); do \
+	  if [ $$mode = func ]; then free=""; else free="$(TEST_FREE_PORTS)"; fi; \
 	  $(call orfs,$*) FLOW_VARIANT=$(call view_variant,$*) run RUN_SCRIPT=$(CURDIR)/scripts/views/mode_sdc.tcl \
-	    RUN_LOG_NAME_STEM=sdc_$$mode VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF)/$* LOG_DIR=$(HANDOFF)/$*/logs >/dev/null \
+	    RUN_LOG_NAME_STEM=sdc_$$mode VIEW_MODE=$$mode VIEW_FREE_PORTS="$$free" VIEW_DIR=$(HANDOFF)/$* LOG_DIR=$(HANDOFF)/$*/logs >/dev/null \
 	    || { tail -n 20 $(HANDOFF)/$*/logs/sdc_$$mode.log; exit 1; }; \
 	  grep FLW-0986 $(HANDOFF)/$*/logs/sdc_$$mode.log || exit 1; \
 	done

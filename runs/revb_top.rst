@@ -182,5 +182,3 @@ Not run
   simulation, coverage and mutants on the revision B top. They wait for a
   revision B slice that passes its own sign-off.
 * The scan shift simulation of the revision B slice.
-* The top's revision A views (``make views`` with ``REVISION=base`` for the
-  top).

@@ -29,18 +29,26 @@ proc eco_load { } {
 # at FF was 449.0 ps with them untimed, and sign-off's reference register sat
 # at 415.5 ps. Paths that the case analysis would remove are timed as well,
 # which only adds endpoints.
+# The case analysis left out is kept in ::eco_free_cases (value and ports).
 proc eco_source_free { sdc ports } {
   set ::eco_free_ports $ports
+  set ::eco_free_cases {}
   rename ::set_case_analysis ::eco_set_case_analysis
   proc ::set_case_analysis { value objects } {
     set kept {}
+    set freed {}
     foreach object $objects {
       if { [lsearch -exact $::eco_free_ports $object] < 0 } {
         lappend kept $object
+      } else {
+        lappend freed $object
       }
     }
     if { [llength $kept] } {
       ::eco_set_case_analysis $value $kept
+    }
+    if { [llength $freed] } {
+      lappend ::eco_free_cases $value $freed
     }
   }
   set status [catch { uplevel #0 [list source $sdc] } result options]

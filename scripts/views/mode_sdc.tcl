@@ -10,7 +10,21 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # written file stands alone without the helper.
 set ::clock_tree_built 1
 set mode $::env(VIEW_MODE)
-read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/$mode.sdc
+set level_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/$mode.sdc
+# OpenSTA passes no clock edge through a clock gate whose enable the test
+# modes hold at 1, and the helper would then choose its register among the
+# other flops only. The SDC is read with that case analysis left out, as the
+# top's ECO reads it, and the case analysis is set again before writing.
+set free [get_ports -quiet [expr { [info exists ::env(VIEW_FREE_PORTS)] ? $::env(VIEW_FREE_PORTS) : "" }]]
+if { [llength $free] } {
+  source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
+  eco_source_free $level_sdc $free
+  foreach {value ports} $::eco_free_cases {
+    set_case_analysis $value $ports
+  }
+} else {
+  read_sdc $level_sdc
+}
 
 set sdc $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$mode.sdc
 write_sdc -no_timestamp $sdc
