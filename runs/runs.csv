@@ -58,3 +58,7 @@ top-final-15b,topaz_auc,top-final-14's routed database before its ECO; views of 
 top-final-15c,topaz_auc,top-final-15b with the trim at a 5 ps setup margin and the shift-mode hold session (5 ps then 12 ps),GDS; ECO; whole sign-off (slack: output hold in test modes),+5.8 (sign-off),0,-1.44 (sign-off; output hold in shift and capture at FF; +9.0 in func),0,0 (router and sign-off),15332 (top's own cells),2174.3,72.6 (with partitions),not recorded,about 60 for the ECO on 8 threads and 25 for sign-off on 13,top_clock_eco.rst
 top-final-15d,topaz_auc,top-final-15c with the shift-mode hold session at 12 ps and test_mode free (ECO_FREE_PORTS),GDS; ECO; whole sign-off (slack: output hold in test modes),+5.8 (sign-off),0,-1.50 (sign-off; output hold in shift and capture at FF; +9.0 in func),0,0 (router and sign-off),not recorded,not recorded,72.6 (with partitions),not recorded,22 for the ECO on 8 threads and about 25 for sign-off on 12,top_clock_eco.rst
 top-final-15e,topaz_auc,top-final-15d with the shift-mode hold session of 6505145 (SDC read with test_mode and scan_en free),GDS; ECO; whole sign-off (SIGNOFF PASS; 29 checks),+5.8 (sign-off),0,+11.7 (sign-off; FF),0,0 (router and sign-off),15435 (top's own cells),2180.7,72.6 (with partitions),2.61,26 for the ECO on 8 threads and 42 for sign-off on 6,top_clock_eco.rst
+revb-eco-9,topaz_slice,patch of revb-eco-5 on spares chosen by timing (place.py) with the global route at full track count (eco/revb patches),metal ECO routed to 0 router markers in 8 passes; layer XOR fails on M1 (1949 polygons); whole sign-off FAIL (slack; electrical; record),-49.0 (estimate on global routes +10.9),-110,+2.6,not run,0,not recorded,5718,60.7,not recorded,about 60 for the ECO and 30 for sign-off on 4 threads,revb_eco.rst
+clean-1-slice,topaz_slice,commit b0a972a in a clean clone (make signoff),GDS and whole sign-off (SIGNOFF PASS; 27 checks; lock not applicable in the clone),+6.8 (sign-off),0,+3.9 (sign-off),0,0,29768 (synthesized),5718.3,52 (starting),7.14,124.5 on 8 threads to GDS and about 19 for sign-off on 6,clean_build.rst
+clean-1-dist,topaz_dist,commit b0a972a in a clean clone (make signoff),GDS and whole sign-off (SIGNOFF PASS; 27 checks; lock not applicable in the clone),+21.0 (sign-off),0,+1.2 (sign-off),0,0,14183 (synthesized),3086.5,46 (starting),5.64,45.9 on 6 threads to GDS and about 13 for sign-off on 6,clean_build.rst
+clean-1-top,topaz_auc,commit b0a972a in a clean clone (make signoff) with the views of clean-1-slice and clean-1-dist,first global route (clock rebalance) stopped by GRT-0116 after 50 passes,not recorded,not recorded,not recorded,21542 (21442 on M6),not run,not recorded,not recorded,72 (with partitions),not recorded,about 70 on 8 threads to the stop,clean_build.rst

@@ -1,0 +1,61 @@
+Full build from a clean checkout
+================================
+
+Run clean-1 is ``make signoff`` on a fresh clone of commit ``b0a972a`` in a
+folder of its own, with no build folder and no locked limits beside it. The
+two partition flows were started first, at 22:44, as the same
+``make final-topaz_slice NUM_CORES=8`` and ``make final-topaz_dist
+NUM_CORES=6`` that the sign-off target runs, and ``make signoff`` followed at
+00:54 once the slice was routed. Its steps then found both partition
+databases up to date and went on from there.
+
+================================ ================ ===============================
+step                             wall time        result
+================================ ================ ===============================
+slice flow to GDS (8 threads)    124.5 min        netlist and DEF equal to
+                                                  slice-final-2's
+distributor flow and SLVT swap   45.9 min         views byte for byte equal to
+(6 threads)                                       those of dist-final-6
+slice sign-off (6 threads)       about 19 min     SIGNOFF PASS, 27 passed
+distributor sign-off (6 threads) about 13 min     SIGNOFF PASS, 27 passed
+four-state simulation            under 1 min      PASS
+top: synthesis to the tree       about 25 min     done
+top: global route                about 45 min     GRT-0116, stopped
+================================ ================ ===============================
+
+The lock check is not applicable in a clone without the locked limits, so
+each partition reports 27 checks where the build folder's runs report 28.
+Other runs shared the machine, so the wall times are upper bounds.
+
+The top did not route. The clock rebalance runs the first global route
+(``clock_rebalance.tcl``), and after 50 passes it stopped with 21,542
+overflows, 21,442 of them on M6::
+
+  M6   1080039   300695   27.84%   13 /  0 / 21442
+  Total 5247037  955059   18.20%   31 /  2 / 21542
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+top-final-14, which took its global placement from top-final-11, converged in
+28 passes with 275,851 of demand on M6. This is the first global placement of
+the current flow that has been routed: top-final-13 and 13b, which placed
+again from top-final-11's pin or global placement, also overflowed.
+
+A probe of ten passes with congestion allowed (``global_route
+-allow_congestion``) on the clean run's tree database put the 57 gcells of
+two-dimensional overflow between the slices' north edge (y = 139 um) and the
+distributor's south edge (y = 150 um), at x = 140 to 175 um, where the
+completion adder sits and the distributor's ``sl_data`` pins come down. In
+the band y = 140 to 160 um its M6 guides are 28 to 38% longer than
+top-final-14's over x = 80 to 320 um, and the ``sl_data`` nets from the
+distributor to slices 0 and 1 have several times top-final-14's M6 guide
+length (``sl_data[29]``: 232 um against 16 um). The cells in that channel are about as many as in top-final-14
+(1,034 against 1,087 starting between y = 139 and 150 um).
+
+Not done
+--------
+
+* The top's sign-off, flat timing and own checks of the clean build, which
+  wait for a top that routes from its own placement.
+* The cause of the M6 overflow is not settled. A run of the same steps with
+  top-final-14's partition views (a one-variable test of timing-driven
+  placement) is in the record below when it ended.

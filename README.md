@@ -25,8 +25,12 @@ hold +11.7 ps at FF and port skew 37.2 ps at SS (runs/top_clock_eco.rst).
 Flat timing on it, with the port budgets counted from the top's own
 registers as sign-off counts them and the test modes' clock gates timed,
 passes in every mode: setup +5.8 ps, hold +2.2 ps. The top's database was
-reached through the ECO stages piecewise, and `make signoff` from a clean
-checkout has not yet run to its end, so the release run is still open.
+reached through the ECO stages piecewise from top-final-11's global
+placement. `make signoff` from a clean checkout of `b0a972a` (run clean-1,
+runs/clean_build.rst) rebuilt both partitions exactly and signed them off,
+but the top's own global placement did not route (21,542 overflows, nearly
+all on M6), so the top is not yet reproducible from the sources and the
+release run is still open.
 Revision B's slice database is routed (revb-eco-8) but not signed off: its
 patch misses setup by 568 ps at SS (runs/revb_eco.rst). The RTL was frozen at `7f10d23`; the
 AXI4-Lite slave changed after it at `1ff8ee5` (design review S12). The runs
@@ -90,10 +94,11 @@ Open:
   smallest `FUSE_ENTRIES`, so its outline is 86 by 134 um, not 70 by 110 um.
 - Power and IR figures rest on the SRAM's typical-only view and 2.5 mW a
   macro, so they are estimates.
-- `make signoff` from a clean checkout has not run to its end on these
-  commits. It redoes the top's global placement on the current views, which
-  top-final-14 took from top-final-11, and its ECO starts from that
-  placement's own routes, so the top's sign-off there is not yet shown.
+- The top does not route from its own global placement (clean-1: GRT-0116
+  after 50 passes, 21,442 overflows on M6, hot spot in the channel between
+  the slices and the distributor). The signed-off top-final-15e rests on
+  top-final-11's global placement, which is not in the repository, so a
+  clean `make signoff` fails at the top (runs/clean_build.rst).
 - `signoff/pending` lists every sign-off check that does not pass yet.
 
 ## Layout
