@@ -461,19 +461,238 @@ The placement estimate of the same patch was -205 ps at SS. The frozen
 comparison lists 105 new instance names (the renamed registers), while the
 goal counts 106 added cells. The difference was not looked into.
 
+Why the estimate was optimistic
+-------------------------------
+
+Two things kept the placement estimate of revb-eco-5 (-205 ps) far from
+revb-eco-8's routed -568 ps.
+
+* The global router detoured the changed nets. ``route.py`` ran the
+  incremental global route at the flow's layer adjustment of 25%, with every
+  revision A wire in place, and reported congestion (``GRT-0115``). The
+  detailed router then followed the guides. The changed nets of revb-eco-8
+  have 34,879 um of wire against 25,985 um of half-perimeter, and 31 of them
+  are more than twice as long as their box (``eco_revb_201``, the NOR2x1 on
+  the worst path: 25 um apart, 156 um of wire, 29 fF). The guides alone add
+  up to 34,723 um at 25% and 29,129 um at 0%.
+* The placement estimate spreads a net over its pins' Steiner tree at M3's
+  resistance and capacitance, so it cannot see a detour.
+
+We also found that OpenSTA does not time the twelve ``ahead`` registers once
+the enable of their clock gate ``_50934_`` is tied high, because the ICG's
+clock arc in the kit's Liberty carries ``when : "(ENA) + (!ENA * SE)"``
+(``report_checks -to`` finds no path). Sign-off times them from a copy of the
+Liberty without that condition, and the estimate now does the same.
+
+The ECO now runs in two sessions. ``global_route.py`` wires the spares in,
+routes the changed nets globally and writes ``eco_global.odb`` with the
+parasitics of the global routes (``estimate_parasitics -global_routing
+-spef_file``, which must run in the routing session). ``estimate.tcl`` reads
+those for the changed nets and revision A's extraction for every other net,
+at SS in the functional mode. ``route.py`` then routes the saved database.
+
+=========================================== ================= =============
+revb-eco-8's patch                          worst setup, SS   TNS
+=========================================== ================= =============
+placement estimate (revb-eco-5)             -205 ps           -647 ps
+global routes at 25%, revision A extracted  -592 ps           -5,217 ps
+sign-off of the routed database             -568 ps           -5,326 ps
+global routes at 0%, revision A extracted   -291 ps           -1,736 ps
+=========================================== ================= =============
+
+The global route now takes the full track count (``REVB_LAYER_ADJUSTMENT =
+0.0``). On this patch the estimate on the 25% routes came within 24 ps of
+sign-off.
+
+Timing-driven spare choice
+--------------------------
+
+``place.py`` runs after ``patch.py`` and moves the patch among the spares
+again, with the timing of each path in view. Revision A's arrivals and slacks
+at SS come from ``reva_timing.tcl`` on the signed-off database with its own
+parasitics. The patch is timed with the kit's NLDM tables for the spares (LVT,
+SS, rise and fall apart, 5% derate), a spanning tree per net with Elmore delay
+at the average routed wire of revb-eco-8 (0.186 fF and 36 ohm per um), and the
+delay that its load adds to each revision A driver, read from that driver's
+own tables. Its endpoints are the spare flops, the moved D pins, the loads of
+the re-driven net and every revision A pin on a net that the patch reads.
+
+Critical items first, each item tries the free spares of its kind (and the
+places of other items of its kind) nearest to the mean of what it connects to
+and nearest to the middle of its latest input's driver and its most critical
+load, and keeps the best move. An inverter may take an INVx1, NAND2x1 or
+NOR2x1. An item may also read another revision A net that carries exactly the
+same value (``taps.json`` from ``patch.py``, 87 nets with 107 copies), such as
+a nearer leaf of a buffer tree. Input slews over 280 ps are charged against the
+320 ps limit. A move is kept when it lowers the cost, and only the touched nets
+and the items after them are timed again.
+
+Five revision A nets with an x1 driver and under 60 ps of their own slack feed
+the patch (the bank credit logic, whose paths end at clock gate enables). Each
+is read through a spare BUFx2 within 10 um of its driver, or else through a
+copy of its driver built from spares (an AO21x1 as AOI21x1 and an inverter).
+The copies are checked against the Liberty functions.
+
+``check.py`` then applies the edit list to revision A's netlist and proves
+every compare point against revision B's synthesis with ABC. It fails on an
+edit list with the A1 and B inputs of one OAI21x1 swapped (6 of 7,679 points
+differ).
+
+The constant for the ``ahead`` registers' clock gate enable is now taken from
+an unused INVx1, NAND2x1 or NOR2x1 spare whose inputs stay on its cluster's
+tie-low net. The frozen comparison counts only cells that have a connected
+pin, and the TIEHIx1 spare of revb-eco-8 (``spare_30_tiehi_0``) had none in
+revision A, so it counted as the 106th added cell beside the 105 renamed
+registers.
+
+Run revb-eco-9
+--------------
+
+``make revb-topaz_slice`` ran the whole chain on 4 threads: ``patch.py`` (the
+patch of revb-eco-5, whose mapping is unchanged), ``reva_timing.tcl``,
+``place.py`` (7 minutes), ``check.py``, the global route with the estimate,
+and ``route.py`` (0 markers after 8 passes, 34 minutes). ``place.py`` took the
+worst slack of its own model from -417 ps to +9.7 ps, and the estimate on the
+global routes gave +10.9 ps with no slew over the limit::
+
+  _08621_ (AO21x1 _27959_, slack 25 ps, 2 patch pins): copy of its driver on spare_36_aoi21_0 spare_69_nand2_3
+  before: worst slack -416.7 ps at u_arbiter.ahead[1][0]$_SDFFCE_PN0P_/D, 12 of 1932 endpoints below 0
+  after: worst slack 9.7 ps at _28354_/A2, 0 of 2449 endpoints below 0
+  worst slack max 10.87
+
+The whole sign-off run (``build/signoff_revb_slice4``, 30 minutes) ended in
+``SIGNOFF FAIL`` with 27 checks passed. The goals now pass (105 cells added),
+and setup misses by 49 ps at SS on six endpoints::
+
+  FAIL  slack     setup/func/SS: -0.048977 ns (at least 0), g_queue[1].u_queue.head[58]$_DFFE_PP_/QN
+                  to u_arbiter.ahead[1][2]$_DFF_P_/D; 6 of 14121 endpoints miss, by 0.1099 ns in all
+  FAIL  electrical  slew/func/SS: 16 pins over; worst spare_53_buf_0/A 0.3442 ns (at most 0.32)
+
+The worst path starts at a queue head, ``g_queue[1].u_queue.head[58]``, whose
+QN net ``_02250_`` the spare choice read as a copy of its buffer's net
+``net3751`` (``place3752``) at two pins. With their wire, the SDFHx1 took 139
+ps to its QN with a slew of 221 ps, and the buffer after it 99 ps. The model
+charged the added load to the flop alone and not to the buffer after it,
+which other pins of the patch still read.
+
+The slew misses are on two nets. Five of them are the patch's group buffers
+on ``net3391`` (``place3392``, BUFx6f, now 47 pins), and eleven are on
+``_02734_``, a revision A net that already had 317 ps in revision A's
+sign-off and went over in revb-eco-8 as well, once the router had moved wires
+beside it.
+
+Run revb-eco-10
+---------------
+
+Four changes to ``place.py`` followed from revb-eco-9:
+
+* A copy is read only where a combinational cell of x2 or more drives it, so
+  the patch no longer loads a flop's QN.
+* The delay that the patch's load adds to a revision A net is also added to
+  the revision A nets one cell after it, so a buffer behind a loaded net is
+  seen to be later too.
+* Input slews are charged from 240 ps.
+* A revision A net whose slew at SS was within 20 ps of the limit in revision
+  A moves its loads with 100 ps of slack or more behind a free spare BUFx2 near
+  its driver. This took 9 of the 10 loads of ``_02734_`` (``spare_25_buf_0``)
+  and moved 9 revision A pins.
+
+The model now ended at -21.8 ps, on ``u_arbiter.ahead[0][2]``, while the
+estimate on the global routes gave +11.0 ps (+34.3 ps at that endpoint). The
+route took 8 passes again (7,671 markers after the first, 0 after the last)
+and 32 minutes.
+
+The whole sign-off run (``build/signoff_revb_slice5``) ended in ``SIGNOFF
+FAIL`` with 28 checks passed. Slew now passes at every corner (worst 319.6 ps
+at SS, ``spare_4_buf_0/A``), and setup at SS misses by 26 ps on five
+endpoints::
+
+  FAIL  slack     setup/func/SS: -0.026076 ns (at least 0), reset_n$_DFF_P_/QN to
+                  u_arbiter.ahead[0][2]$_DFF_P_/D; 5 of 14121 endpoints miss, by 0.05973 ns in all
+
+The model's -21.8 ps at the same endpoint came within 5 ps of sign-off, and
+the estimate on the global routes was 60 ps optimistic there. The worst path
+takes the reset at ``_45185_`` (INVx4, 0.61 ns) and then goes through four
+spare stages that only spread it (two BUFx2, an INVx1 and a BUFx2, 0.27 ns)
+before six stages of logic::
+
+  _45185_/Y (INVx4, fanout 18)          0.6128
+  spare_17_buf_0/Y (BUFx2)              0.6869
+  spare_23_buf_0/Y (BUFx2)              0.7542
+  spare_9_inv_2/Y (INVx1)               0.8198
+  spare_7_buf_0/Y (BUFx2)               0.8872
+  ...
+  u_arbiter.ahead[0][2]$_DFF_P_/D       1.2581
+  slack (VIOLATED)                     -0.0261
+
+The other misses are ``u_arbiter.wait_count[3][0]`` (-20 ps), the enables of
+the clock gates ``_50969_`` and ``_50968_`` (-6.7 and -6.4 ps, revision A
+paths through the bank credit logic that the patch loads) and
+``u_arbiter.ahead[0][3]`` (-0.5 ps).
+
+========================== ================ ================ ================
+sign-off                   revb-eco-8       revb-eco-9       revb-eco-10
+========================== ================ ================ ================
+verdict                    FAIL, 26 passed  FAIL, 27 passed  FAIL, 28 passed
+setup SS                   -567.8 ps, 38    -49.0 ps, 6      -26.1 ps, 5
+setup TNS SS               -5,326 ps        -110 ps          -60 ps
+setup TT                   -130.1 ps        +114.9 ps        +114.8 ps
+hold FF                    +4.1 ps          +2.6 ps          +3.2 ps
+slew at SS                 49 pins over     16 pins over     0 (319.6 ps)
+cells added (goal 105)     106              105              105
+router markers, DRC        0, pass          0, pass          0, pass
+nets rerouted              1,850            2,084            2,159
+layer XOR, M1 polygons     1,798            1,949            1,974
+========================== ================ ================ ================
+
+Layer XOR of revb-eco-9 and revb-eco-10
+---------------------------------------
+
+``scripts/layer_xor.py`` on revb-eco-9's GDS still fails on M1 alone, with
+1,949 polygons (737 in revision A only, 1,212 in revision B only), and on
+revb-eco-10's with 1,974. We matched revb-eco-9's to the cells' outlines:
+
+=========================================== ============ ============
+M1 polygons in                              revision A   revision B
+=========================================== ============ ============
+spares that the patch uses                  298          830
+unused spares (their tie nets are rerouted) 102          89
+revision A cells                            337          293
+=========================================== ============ ============
+
+The VIA12 of the kit's LEF has an M1 enclosure 22 nm tall, and M1 pins are
+vertical strips, so a V1 within 11 nm of a pin's end puts M1 past the pin.
+Keeping M1 unchanged needs two things that the router does not offer. New
+vias must stay inside the pins on the ECO's own pins only (the option for the
+whole block failed in revb-eco-3), and the nets that only gain or lose a load
+(the tie nets and the revision A nets that the patch reads) must keep
+revision A's wires, where ``route.py`` now reroutes them whole. Neither was
+tried in this record.
+
 Not done
 --------
 
-* Setup and slew. The routed patch misses setup by 568 ps at SS on the row
-  compare into the ``ahead`` registers, and 49 spare inputs are over the slew
-  limit. This is work on the patch (fewer x1 spares in series, stronger
-  spares on the long nets), and routing is no longer what holds it up.
-* M1 below V1. The layer XOR finds 1,798 M1 polygons, nearly all V1
-  enclosures at pins of changed nets. Holding V1 inside M1 pins for the whole
-  block failed pin access on untouched cells (revb-eco-3), so a route that
-  keeps the enclosures inside the pins only at the ECO's own pins has not
-  been tried.
-* The ``cells_added`` goal (106 against 105) is not explained.
-* The sign-off run was not recorded in ``runs/signoff.csv``.
+* Setup at SS. revb-eco-10 misses by 26 ps on five endpoints, most of it the
+  reset's four spreading stages on spares. Reading the reset's copies in
+  revision A's tree (``net3844`` to ``net3852``) at the loads of those
+  buffers was tried in ``place.py`` and broke its timing within one round
+  (worst -49 ns), so it was taken out again, and no route followed.
+* Slew at SS passes by 0.4 ps (``spare_4_buf_0/A`` on ``net3391``).
+* M1 below V1. The layer XOR finds 1,974 M1 polygons on revb-eco-10. The
+  router cannot hold V1 inside the pins at the ECO's own pins only, nor keep
+  revision A's wires on a net that only gains or loses a load.
+* The estimate on the global routes was 60 ps optimistic on revb-eco-10's
+  worst path, where ``place.py``'s own model was within 5 ps. Which of the two
+  holds in general was not looked into.
+* The clock nets that the router rewired without their rule (9 in
+  revb-eco-9, 8 in revb-eco-10) were not looked at one by one.
+* No sign-off run was recorded in ``runs/signoff.csv`` (``--record``), so the
+  record check fails.
 * Revision B views, the top's revision B and its GDS merge were not run on
-  revb-eco-8.
+  revb-eco-10.
+* ``place.py`` stopped on a time budget of 900 s in these runs. It ended by
+  convergence each time (revb-eco-10: no move in round 8, after 431 s), and
+  now stops after at most 50 rounds with a fixed hash seed instead, so that it
+  repeats on another machine. The chain was not run again after that change,
+  and no run was repeated to show that it reproduces revb-eco-10.
+

@@ -57,14 +57,42 @@ $(REVB)/patch/edits.json: $(REVB_SYNTH) $(REVB_BASE)/6_final.v $(REVB_BASE)/6_fi
 	PYTHONHASHSEED=0 python3 $(REVB_SCRIPTS)/patch.py --reva $(REVB_BASE)/6_final.v --revb $(REVB_SYNTH) \
 	  --def $(REVB_BASE)/6_final.def --liberty $(REVB_LIBERTY) --cut '$(REVB_CUT_NETS)' --out $(REVB)/patch
 
+# TIMING-DRIVEN SPARE CHOICE
+# Revision A's arrivals and slacks at SS, with its own parasitics, give the patch
+# its start and end times. The critical items then move among the spares of their
+# kind, and may read copies of the revision A nets (build/revb_eco/place/place_report.txt).
+REVB_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+REVB_DRIVERS = $(sort $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,RVT LVT SLVT,\
+  $(wildcard $(REVB_NLDM)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))))
+REVB_TABLES = $(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz %_LVT_SS_nldm_220123.lib,$(REVB_DRIVERS))
+REVB_PLACE_ROUNDS ?= 50
+$(REVB)/patch/reva_timing.txt: $(REVB_BASE)/6_final.odb $(REVB_BASE)/6_final.spef $(REVB_SCRIPTS)/reva_timing.tcl
+	mkdir -p $(REVB)/patch $(REVB_LOGS)
+	$(call revb_step,reva_timing.tcl)
+
+$(REVB)/place/edits.json: $(REVB)/patch/edits.json $(REVB)/patch/reva_timing.txt \
+  $(addprefix $(REVB_SCRIPTS)/,place.py timing.py netlist.py check.py)
+	PYTHONHASHSEED=0 python3 $(REVB_SCRIPTS)/place.py --edits $(REVB)/patch/edits.json --names $(REVB)/patch/register_names.txt \
+	  --taps $(REVB)/patch/taps.json --reva $(REVB_BASE)/6_final.v --def $(REVB_BASE)/6_final.def \
+	  --liberty $(REVB_LIBERTY) --tables $(REVB_TABLES) --drivers $(REVB_DRIVERS) \
+	  --timing $(REVB)/patch/reva_timing.txt --rounds $(REVB_PLACE_ROUNDS) --out $(REVB)/place
+	python3 $(REVB_SCRIPTS)/check.py --edits $(REVB)/place/edits.json --names $(REVB)/place/register_names.txt \
+	  --reva $(REVB_BASE)/6_final.v --revb $(REVB_SYNTH) --liberty $(REVB_LIBERTY) --work $(REVB)/place/check
+
 # ECO ON THE ROUTED DATABASE
 # The spares are wired into a copy of the signed-off database under incremental
 # global routing, and the router then routes the changed nets among the wires of
 # every other net. The database, netlist, DEF, parasitics and GDS are written from
 # the result as FLOW_VARIANT revb.
-revb_orfs = ECO_BASE_DB=$(REVB_BASE)/6_final.odb ECO_EDITS=$(REVB)/patch/edits.json \
-  ECO_CHANGED_NETS=$(REVB)/eco/changed_nets.txt ECO_ROUTED_DB=$(REVB)/eco/eco_routed.odb \
-  ECO_REGISTER_NAMES=$(REVB)/patch/register_names.txt ECO_LOG=$(REVB_LOGS)/eco_revb_route.log \
+# The global router takes the full track count (layer adjustment 0). With the
+# flow's 25% it detoured the changed nets around revision A's wires, up to six
+# times their length (revb-eco-8).
+REVB_LAYER_ADJUSTMENT ?= 0.0
+revb_orfs = ECO_BASE_DB=$(REVB_BASE)/6_final.odb ECO_BASE_SPEF=$(REVB_BASE)/6_final.spef \
+  ECO_REVA_TIMING=$(REVB)/patch/reva_timing.txt ECO_EDITS=$(REVB)/place/edits.json \
+  ECO_CHANGED_NETS=$(REVB)/eco/changed_nets.txt ECO_GLOBAL_DB=$(REVB)/eco/eco_global.odb \
+  ECO_ROUTED_DB=$(REVB)/eco/eco_routed.odb ECO_LAYER_ADJUSTMENT=$(REVB_LAYER_ADJUSTMENT) \
+  ECO_REGISTER_NAMES=$(REVB)/place/register_names.txt ECO_LOG=$(REVB_LOGS)/eco_revb_route.log \
   ECO_ROUTE_PASSES=$(REVB_ROUTE_PASSES) ECO_WORK=$(REVB)/eco \
   $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/topaz_slice/config.mk WORK_HOME=$(CURDIR)/build/flow/topaz_slice \
@@ -73,9 +101,18 @@ revb_orfs = ECO_BASE_DB=$(REVB_BASE)/6_final.odb ECO_EDITS=$(REVB)/patch/edits.j
 revb_step = $(revb_orfs) run RUN_SCRIPT=$(REVB_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=eco_revb_$(basename $(1)) >/dev/null \
   || (tail -n 20 $(REVB_LOGS)/eco_revb_$(basename $(1)).log; false)
 
-$(REVB)/eco/eco_routed.odb: $(REVB)/patch/edits.json $(addprefix $(REVB_SCRIPTS)/,route.py edit.py)
+# The timing estimate reads the global routes of the changed nets and revision A's
+# extraction for every other net (build/revb_eco/eco/estimate_setup.rpt).
+$(REVB)/eco/eco_global.odb: $(REVB)/place/edits.json $(addprefix $(REVB_SCRIPTS)/,global_route.py edit.py estimate.tcl spef_nets.py)
 	rm -rf $(REVB)/eco
 	mkdir -p $(REVB)/eco $(REVB_RESULTS) $(REVB_LOGS)
+	$(call revb_step,global_route.py)
+	python3 $(REVB_SCRIPTS)/spef_nets.py drop $(REVB_BASE)/6_final.spef $(REVB)/eco/changed_nets.txt $(REVB)/eco/reva_kept.spef
+	python3 $(REVB_SCRIPTS)/spef_nets.py keep $(REVB)/eco/eco_global.spef $(REVB)/eco/changed_nets.txt $(REVB)/eco/eco_changed.spef
+	$(call revb_step,estimate.tcl)
+	@grep -h -E "^worst slack|^tns" $(REVB_LOGS)/eco_revb_estimate.log
+
+$(REVB)/eco/eco_routed.odb: $(REVB)/eco/eco_global.odb $(addprefix $(REVB_SCRIPTS)/,route.py edit.py)
 	$(call revb_step,route.py)
 
 $(REVB_RESULTS)/6_final.odb: $(REVB)/eco/eco_routed.odb $(REVB_SCRIPTS)/final.tcl $(SRAM_FAST_LIB)
@@ -88,13 +125,14 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb
 	$(revb_orfs) do-gds
 
 revb-topaz_slice: $(REVB_RESULTS)/6_final.gds
-	@grep -h -E "^ECO netlist|^attempt|Number of violations|FLW-0993" \
+	@grep -h -E "^ECO netlist|^attempt|Number of violations|FLW-0993" $(REVB_LOGS)/eco_revb_global_route.log \
 	  $(REVB_LOGS)/eco_revb_route.log $(REVB_LOGS)/eco_revb_final.log | tail -n 6
 
 # SIGN-OFF OF REVISION B
 revb-signoff: $(REVB)/topaz_slice_revb.json $(REVB_RESULTS)/6_final.gds
 	signoff run signoff/topaz_slice_revb.toml --out build/signoff_revb_slice -j $(REVB_CORES)
 
-.PHONY: revb-synth revb-patch revb-topaz_slice revb-signoff
+.PHONY: revb-synth revb-patch revb-estimate revb-topaz_slice revb-signoff
 revb-synth: $(REVB_SYNTH)
-revb-patch: $(REVB)/patch/edits.json
+revb-patch: $(REVB)/place/edits.json
+revb-estimate: $(REVB)/eco/eco_global.odb

@@ -1,6 +1,44 @@
 import odb
 
 
+def destroy_wires(block, names):
+    count = 0
+    for name in sorted(names):
+        net = block.findNet(name)
+        if net is not None and net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+            count += 1
+    return count
+
+
+def wire_geometry(wire):
+    segments = []
+    vias = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    last = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            layer = decoder.getLayer().getName()
+            last = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = tuple(decoder.getPoint()[:2])
+            if last is not None and point != last:
+                segments.append((layer, last, point))
+            last = point
+        elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            if last is not None:
+                vias.append((via.getBottomLayer().getName(), last))
+                vias.append((via.getTopLayer().getName(), last))
+            layer = via.getTopLayer().getName()
+    return segments, vias
+
+
 def find_instance(block, name):
     # the database keeps the brackets of a name escaped
     return block.findInst(name) or block.findInst(name.replace("[", "\\[").replace("]", "\\]"))

@@ -1,3 +1,4 @@
+import collections
 import gzip
 import re
 import struct
@@ -332,3 +333,34 @@ def read_verilog(path):
             position += 2
             cells.append((master, instance, pins))
     return ports, cells, assigns
+
+
+# PLACES IN THE DATABASE
+def read_def(path):
+    places = {}
+    spares = collections.defaultdict(list)
+    ports = {}
+    section = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS"):
+                section = "components"
+            elif line.startswith("PINS"):
+                section = "pins"
+            elif line.startswith("END"):
+                section = None
+            elif section == "components":
+                match = re.match(r"\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    name = match.group(1).replace("\\", "")
+                    places[name] = (int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0)
+                    if name.startswith("spare_"):
+                        spares[base_name(match.group(2))].append(name)
+            elif section == "pins":
+                match = re.match(r"\s*- (\S+) \+ NET", line)
+                if match:
+                    pin = match.group(1).replace("\\", "")
+                match = re.search(r"PLACED \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    ports[pin] = (int(match.group(1)) / 1000.0, int(match.group(2)) / 1000.0)
+    return places, spares, ports

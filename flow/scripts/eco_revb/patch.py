@@ -10,7 +10,7 @@ import time
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from model import Model, fraig, register_name  # noqa: E402
-from netlist import Aig, base_name, read_liberty, read_verilog  # noqa: E402
+from netlist import Aig, base_name, read_def, read_liberty, read_verilog  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--reva", required=True, help="netlist of the routed revision A database")
@@ -565,36 +565,6 @@ def count(gates):
 
 
 # SPARES IN THE DATABASE
-def read_def(path):
-    places = {}
-    spares = collections.defaultdict(list)
-    ports = {}
-    section = None
-    with open(path) as stream:
-        for line in stream:
-            if line.startswith("COMPONENTS"):
-                section = "components"
-            elif line.startswith("PINS"):
-                section = "pins"
-            elif line.startswith("END"):
-                section = None
-            elif section == "components":
-                match = re.match(r"\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \)", line)
-                if match:
-                    name = match.group(1).replace("\\", "")
-                    places[name] = (int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0)
-                    if name.startswith("spare_"):
-                        spares[base_name(match.group(2))].append(name)
-            elif section == "pins":
-                match = re.match(r"\s*- (\S+) \+ NET", line)
-                if match:
-                    pin = match.group(1).replace("\\", "")
-                match = re.search(r"PLACED \( (-?\d+) (-?\d+) \)", line)
-                if match:
-                    ports[pin] = (int(match.group(1)) / 1000.0, int(match.group(2)) / 1000.0)
-    return places, spares, ports
-
-
 places, spares, port_places = read_def(arguments.def_file)
 spare_count = {kind: len(names) for kind, names in spares.items()}
 log("spares in the database: " + ", ".join(f"{kind} {spare_count[kind]}" for kind in sorted(spare_count)))
@@ -1144,6 +1114,27 @@ for net in sorted(overrides_b):
         continue
     index, pin = model_a.driver[net]
     redriven.append({"net": net, "instance": model_a.cells[index][1], "pin": pin})
+
+# CONSTANT ONE
+# A tie-high spare has no pin connected in revision A, so sign-off counts it as a
+# cell added. An unused INVx1, NAND2x1 or NOR2x1 spare, whose inputs stay on its
+# cluster's tie-low net, gives the same 1 and is already counted.
+tie_low = {net for master, instance, pins in reva[1] if base_name(master) == "TIELOx1" for net in pins.values()}
+spare_inputs = {instance: pins for master, instance, pins in reva[1] if instance.startswith("spare_")}
+for position, entry in enumerate(patch_cells):
+    if entry["type"] != "TIEHIx1":
+        continue
+    name = f"cell:{position}"
+    x, y = anchor[name]
+    free[kind_of(assigned[name])].add(assigned[name])
+    options = [spare for kind in INVERTER_KINDS for spare in free[kind]
+               if all(net in tie_low for pin, net in spare_inputs[spare].items() if pin in ("A", "B"))]
+    spare = min(options, key=lambda spare: abs(places[spare][0] - x) + abs(places[spare][1] - y))
+    free[kind_of(spare)].remove(spare)
+    assigned[name] = spare
+    entry["type"] = kind_of(spare)
+    entry["pins"] = {"Y": entry["pins"]["H"]}
+
 edits = {
     "cells": [{"instance": assigned[f"cell:{position}"], "type": entry["type"], "pins": entry["pins"]}
               for position, entry in enumerate(patch_cells)],
@@ -1154,6 +1145,25 @@ edits = {
 }
 with open(os.path.join(arguments.out, "edits.json"), "w") as stream:
     json.dump(edits, stream, indent=1)
+
+# TAPS
+# Revision A nets that carry exactly the value of a net that the patch reads, so
+# that the spare choice can read a copy nearer to its gate or earlier in the
+# cycle. Ports and the fan-out of re-driven nets are left out, as in the boundary.
+copies = collections.defaultdict(list)
+for net, literal in result["net_a"].items():
+    if net in excluded or net.startswith("clknet") or literal >> 1 == 0 or model_a.ports.get(net) == "input":
+        continue
+    copies[literal].append(net)
+taps = {}
+for entry in edits["cells"]:
+    for pin, net in entry["pins"].items():
+        literal = result["net_a"].get(net)
+        if literal is not None and net not in overrides_b and len(copies.get(literal, [])) > 1:
+            taps[net] = sorted(copies[literal])
+with open(os.path.join(arguments.out, "taps.json"), "w") as stream:
+    json.dump(taps, stream, indent=1)
+log(f"taps: {len(taps)} nets read by the patch have {sum(len(value) - 1 for value in taps.values())} copies")
 
 # REGISTER NAMES
 # The equivalence proofs pair registers by name, so every register of revision B
