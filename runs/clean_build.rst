@@ -51,11 +51,27 @@ distributor to slices 0 and 1 have several times top-final-14's M6 guide
 length (``sl_data[29]``: 232 um against 16 um). The cells in that channel are about as many as in top-final-14
 (1,034 against 1,087 starting between y = 139 and 150 um).
 
+Global placement diverges early. The clean run's log equals top-final-11's
+line for line up to the first Nesterov iterations, and the half-perimeter
+wire length first differs at iteration 10 (360,518.9 um against
+360,508.3 um), after which the two placements part. The partition views'
+timing arrives in the timing-driven passes, so the views are one input that
+moves it.
+
+A run of the same steps from the clean run's pin placement with the
+partition views of top-final-14 (``VIEWS_DIR`` on the older views, 8
+threads, run clean-1v) overflowed as much at ten passes (22,290, of which
+22,061 on M6). Its two-dimensional overflow lies over the slices, at
+y = 50 to 60 um, with a capacity of 2 to 4 horizontal tracks a gcell, and
+over the distributor. Neither view set gives a placement that routes, so the
+views are not the cause. The margin on M6 over the partitions, where the
+global router offers about three tracks a gcell against the 8.9 of the
+layer's pitch, is too small for any placement but a lucky one.
+
 Not done
 --------
 
 * The top's sign-off, flat timing and own checks of the clean build, which
   wait for a top that routes from its own placement.
-* The cause of the M6 overflow is not settled. A run of the same steps with
-  top-final-14's partition views (a one-variable test of timing-driven
-  placement) is in the record below when it ended.
+* The M6 capacity over the partitions (power straps, the partitions'
+  blocked layers) was not measured gcell by gcell, and no fix was tried.

@@ -63,3 +63,4 @@ clean-1-slice,topaz_slice,commit b0a972a in a clean clone (make signoff),GDS and
 clean-1-dist,topaz_dist,commit b0a972a in a clean clone (make signoff),GDS and whole sign-off (SIGNOFF PASS; 27 checks; lock not applicable in the clone),+21.0 (sign-off),0,+1.2 (sign-off),0,0,14183 (synthesized),3086.5,46 (starting),5.64,45.9 on 6 threads to GDS and about 13 for sign-off on 6,clean_build.rst
 clean-1-top,topaz_auc,commit b0a972a in a clean clone (make signoff) with the views of clean-1-slice and clean-1-dist,first global route (clock rebalance) stopped by GRT-0116 after 50 passes,not recorded,not recorded,not recorded,21542 (21442 on M6),not run,not recorded,not recorded,72 (with partitions),not recorded,about 70 on 8 threads to the stop,clean_build.rst
 revb-eco-10,topaz_slice,revb-eco-9 with copies read only from x2 combinational drivers; added load carried one cell on; slews charged from 240 ps; _02734_ split behind a spare buffer (place.py; eco/revb patches),metal ECO routed to 0 router markers in 8 passes; layer XOR fails on M1 (1974 polygons); whole sign-off FAIL (slack; record),-26.1 (estimate on global routes +11.0; place.py model -21.8),-60,+3.2,not run,0,not recorded,5718,60.7,not recorded,about 60 for the ECO and 30 for sign-off on 4 threads,revb_eco.rst
+clean-1v,topaz_auc,clean-1 from its pin placement with top-final-14's partition views (VIEWS_DIR),global placement to the tree; ten-pass global route probe with congestion allowed,not recorded,not recorded,not recorded,22290 after ten passes (22061 on M6),not run,not recorded,not recorded,72 (with partitions),not recorded,about 35 on 8 threads,clean_build.rst
