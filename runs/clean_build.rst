@@ -73,5 +73,8 @@ Not done
 
 * The top's sign-off, flat timing and own checks of the clean build, which
   wait for a top that routes from its own placement.
-* The M6 capacity over the partitions (power straps, the partitions'
-  blocked layers) was not measured gcell by gcell, and no fix was tried.
+* The M6 capacity over the partitions was not explained. In clean-1v's
+  probe, 79 of the overflowing gcells over the slices start 0.3 um above an
+  M6 strap's lower edge and have a capacity of 4, which is under half of the
+  8.9 tracks of a 0.57 um gcell even with the 0.288 um straps at 2.16 um
+  taken off. No fix was tried.
