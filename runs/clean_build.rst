@@ -73,6 +73,11 @@ Not done
 
 * The top's sign-off, flat timing and own checks of the clean build, which
   wait for a top that routes from its own placement.
+* A ten-pass probe on clean-1's tree database with M8 as a further
+  horizontal signal layer ended with no overflow (M6 at 37.6% and M8 at
+  3.4% of their resources), which confirms that horizontal capacity over the
+  partitions is the limit. The specification keeps the top to M7 (section
+  Requirements, layers), so M8 is no fix.
 * The M6 capacity over the partitions was not explained. In clean-1v's
   probe, 79 of the overflowing gcells over the slices start 0.3 um above an
   M6 strap's lower edge and have a capacity of 4, which is under half of the
