@@ -669,30 +669,130 @@ whole block failed in revb-eco-3), and the nets that only gain or lose a load
 revision A's wires, where ``route.py`` now reroutes them whole. Neither was
 tried in this record.
 
+Run revb-eco-11
+---------------
+
+In revb-eco-10 the patch took the reset from ``_23147_`` (``_45185_``,
+INVx4), spread it through two spare buffers, inverted it on
+``spare_9_inv_2`` and spread it again. The inverted reset is already in
+revision A's own tree, as ``_01311_`` (the QN of ``reset_n$_DFF_P_``) and its
+buffered copies ``net4239``, ``net4240``, ``net4241``, ``net4243`` and
+``net4244``. ``place.py`` now drops a patch inverter whose input comes through
+buffers from a revision A inverter, and its loads read that inverter's input
+or one of its buffered copies instead. A copy must have a combinational driver
+of x2 or more and 100 ps of slack, and each load takes the one with the
+earliest arrival plus 1 ps per um. On this patch the rule applies only to the
+reset::
+
+  spare_9_inv_2 (inverse of _23147_): 4 loads read net4239
+
+The two clock gate misses came from the copy of ``_27954_``, whose AOI21x1
+hangs on the QN of ``u_credits.nonzero[2]``. In revb-eco-10 that QN switched
+24 ps later than in revision A and ``_27954_`` 33 ps later, where the model
+charged 20 ps. The load that the patch adds to a revision A driver now costs
+its table delay plus 0.4 ps per ps of added slew, and 1.6 times that behind a
+flop's QN. A first chain with the 0.4 ps per ps alone left the copy where it
+was (model -1.8 ps, ``_50968_/ENA`` +11.6 ps in the estimate, as in
+revb-eco-10), and it was stopped in the route. With the factor the copy moved
+from ``spare_29_aoi21_0`` (16.5 um from the flop) to ``spare_40_aoi21_0``
+(12.9 um), and the estimate at ``_50968_/ENA`` rose to +14.7 ps.
+
+``make revb-topaz_slice`` also ran ``patch.py`` again, since its file was
+newer than the edit list. Its edit list was not compared with revb-eco-10's.
+
+``place.py`` ended after 11 rounds (531 s), with the kept and the recomputed
+cost equal. Its own model ended at -11.0 ps on ``_27965_/B``, a revision A pin
+that it gave +2.3 ps in revb-eco-10 and that sign-off passes in both runs. The
+estimate on the global routes gave +10.7 ps, ``check.py`` proved 7,679
+compare points, and the route took 8 passes (7,775 markers after the first, 0
+after the last) and 29 minutes::
+
+  before: worst slack -436.0 ps at u_arbiter.ahead[1][0]$_SDFFCE_PN0P_/D, 17 of 1953 endpoints below 0
+  after: worst slack -11.0 ps at _27965_/B, 1 of 2299 endpoints below 0
+  worst slack max 10.66
+
+The whole sign-off run (``signoff run signoff/topaz_slice_revb.toml -j 4
+--out build/signoff_revb_slice6``, 27 minutes) ended in ``SIGNOFF FAIL`` with
+28 checks passed, failing only on slack and on the missing record row::
+
+  FAIL  slack     setup/func/SS: -0.016972 ns (at least 0), u_arbiter.wait_count[3][0]$_SDFFE_PP0P_/QN
+                  to u_arbiter.ahead[0][3]$_DFF_P_/D; 2 of 14121 endpoints miss, by 0.01908 ns in all
+
+The reset paths and the clock gates now pass (``ahead[0][2]`` +21.4 ps,
+the worst reset path +7.7 ps at ``ahead[1][3]``, ``_50968_`` +6.6 ps,
+``_50969_`` +6.9 ps). Setup at SS misses by 17 ps on two endpoints, both from
+the spare flop that holds ``u_arbiter.wait_count[3][0]``::
+
+  u_arbiter.wait_count[3][0]$_SDFFE_PP0P_/QN       0.4160
+  spare_14_nor2_3/Y (NOR2x1, 14.7 fF)              0.5187
+  spare_15_nand2_0/Y (NAND2x1, 18.2 fF)            0.6936
+  spare_62_oai21_1/Y (OAI21x1, 12.3 fF)            0.8262
+  spare_24_nor2_0/Y (NOR2x1, 10.9 fF)              0.9394
+  ...
+  u_arbiter.ahead[0][3]$_DFF_P_/D                  1.2397
+  slack (VIOLATED)                                -0.0170
+
+The model gave this endpoint +64.8 ps. Its spanning trees gave the x1 spares
+on the path less wire than the router built: ``eco_revb_243``
+(``spare_15_nand2_0``) has 8.9 fF of wire in the model and 15.6 fF in the
+final parasitics, and ``eco_revb_239`` has 8.7 fF against 10.9 fF.
+
+========================== ================ ================
+sign-off                   revb-eco-10      revb-eco-11
+========================== ================ ================
+verdict                    FAIL, 28 passed  FAIL, 28 passed
+setup SS                   -26.1 ps, 5      -17.0 ps, 2
+setup TNS SS               -60 ps           -19 ps
+setup TT                   +114.8 ps        +115.9 ps
+hold FF                    +3.2 ps          +3.1 ps
+slew at SS                 319.6 ps         293.6 ps
+cells added (goal 105)     105              105
+router markers, DRC        0, pass          0, pass
+place.py model             -21.8 ps         -11.0 ps
+estimate on global routes  +11.0 ps         +10.7 ps
+========================== ================ ================
+
+Reading the reset's copies
+--------------------------
+
+The earlier try to read ``net3844`` to ``net3852`` at the second level of the
+reset's buffers was not repeated, and its cause was not found by a run. Two
+things in ``place.py`` can explain it. First, a tapped pin on a revision A
+net is timed by Elmore delay over a spanning tree of all of that net's pins,
+and ``net3847`` to ``net3849`` have 29 to 73 pins spread over the slice. A
+tree of several hundred um gives a pin far from the driver a delay and a slew
+of the order of a nanosecond, and the NLDM lookup extrapolates beyond the
+tables' last slew, so every later stage grows it further. Second, a move
+invalidates the cached arrival of the nets one cell after a loaded net only,
+where the reset's tree is three buffers deep, which fits the gap between the
+kept cost and the cost from scratch in that try (11,366 against 11,102). The
+complement read above also gains more than those copies could, because they
+carry the reset before the inversion and still need the spare inverter
+(``net4239`` switches at 573 ps, ``net3849`` to ``net3852`` at 692 to 706 ps).
+
 Not done
 --------
 
-* Setup at SS. revb-eco-10 misses by 26 ps on five endpoints, most of it the
-  reset's four spreading stages on spares. Reading the reset's copies in
-  revision A's tree (``net3844`` to ``net3852``) at the loads of those
-  buffers was tried in ``place.py`` and broke its timing within one round
-  (worst -49 ns), so it was taken out again, and no route followed.
-* Slew at SS passes by 0.4 ps (``spare_4_buf_0/A`` on ``net3391``).
-* M1 below V1. The layer XOR finds 1,974 M1 polygons on revb-eco-10. The
-  router cannot hold V1 inside the pins at the ECO's own pins only, nor keep
-  revision A's wires on a net that only gains or loses a load.
+* Setup at SS. revb-eco-11 misses by 17 ps on two ``ahead`` registers behind
+  the spare flop of ``u_arbiter.wait_count[3][0]``, where the router gave the
+  x1 spares up to 1.75 times the wire of ``place.py``'s spanning trees. No
+  further run was made.
+* The cause of the -49 ns in the try that read ``net3844`` to ``net3852`` was
+  not confirmed by a run (see above).
+* M1 below V1. The layer XOR finds 1,974 M1 polygons on revb-eco-10 and was
+  not run on revb-eco-11. The router cannot hold V1 inside the pins at the
+  ECO's own pins only, nor keep revision A's wires on a net that only gains or
+  loses a load.
 * The estimate on the global routes was 60 ps optimistic on revb-eco-10's
-  worst path, where ``place.py``'s own model was within 5 ps. Which of the two
-  holds in general was not looked into.
+  worst path and about 18 ps on the clock gate enables. Which of it and
+  ``place.py``'s model holds in general was not looked into.
 * The clock nets that the router rewired without their rule (9 in
-  revb-eco-9, 8 in revb-eco-10) were not looked at one by one.
+  revb-eco-9, 8 in revb-eco-10, 7 in revb-eco-11) were not looked at one by
+  one.
 * No sign-off run was recorded in ``runs/signoff.csv`` (``--record``), so the
   record check fails.
 * Revision B views, the top's revision B and its GDS merge were not run on
-  revb-eco-10.
-* ``place.py`` stopped on a time budget of 900 s in these runs. It ended by
-  convergence each time (revb-eco-10: no move in round 8, after 431 s), and
-  now stops after at most 50 rounds with a fixed hash seed instead, so that it
-  repeats on another machine. The chain was not run again after that change,
-  and no run was repeated to show that it reproduces revb-eco-10.
-
+  revb-eco-10 or revb-eco-11.
+* ``place.py`` now stops after at most 50 rounds with a fixed hash seed.
+  revb-eco-11 was its first chain with that setting (11 rounds). No run was
+  repeated to show that the chain reproduces itself.

@@ -262,6 +262,73 @@ for net in sorted({net for master, instance, pins in cells for net in pins.value
     log(f"{net} ({max(slews_here):.0f} ps at SS in revision A): {len(movable)} of "
         f"{len(pins_of[net]) - 1} loads behind {spare}")
 
+# INVERTERS ON AN INVERTED REVISION A NET
+# A patch inverter whose input comes, through buffers only, from the output of a
+# revision A inverter is dropped, and its loads read that inverter's input or a
+# buffered copy of it. The reset reached the patch through two buffers, a spare
+# INVx1 and a third buffer (revb-eco-10, 0.27 ns), where revision A's own tree
+# already holds its complement. Only copies with a combinational driver of x2 or
+# more and 100 ps of slack are read, each load taking the earliest by arrival plus
+# 1 ps per um.
+def revision_a_driver(net):
+    return next(((instance, pin) for instance, pin in pins_of[net]
+                 if pin in set(liberty.get(master_of[instance], {"outputs": {}})["outputs"]) | {"QN"}), None)
+
+
+def buffer_copies(net):
+    found = [net]
+    for each in found:
+        for instance, pin in pins_of[each]:
+            if master_of[instance].startswith("BUF") and pin == "A" and not instance.startswith("spare_"):
+                output = cell_pins[instance].get("Y")
+                if output and output not in found:
+                    found.append(output)
+    return found
+
+
+patch_driver = {net: cell for cell in edits["cells"] for pin, net in cell["pins"].items() if pin == "Y"}
+for cell in list(edits["cells"]):
+    pins = cell["pins"]
+    if "A" not in pins or not (cell["type"] == "INVx1" or cell["type"] in ("NAND2x1", "NOR2x1")
+                               and pins["A"] == pins.get("B")):
+        continue
+    source = pins["A"]
+    while source in patch_driver and patch_driver[source]["type"] == "BUFx2":
+        source = patch_driver[source]["pins"]["A"]
+    if source.startswith(("eco_revb_", "state:")) or source not in pins_of:
+        continue
+    driver = revision_a_driver(source)
+    while driver is not None and master_of[driver[0]].startswith("BUF") and not driver[0].startswith("spare_"):
+        driver = revision_a_driver(cell_pins[driver[0]]["A"])
+    if driver is None or not master_of[driver[0]].startswith("INV") or driver[0].startswith("spare_"):
+        continue
+    copies = []
+    for net in buffer_copies(cell_pins[driver[0]]["A"]):
+        owner = revision_a_driver(net)
+        values = reva.get(f"{owner[0]}/{owner[1]}") if owner else None
+        if owner is None or owner[1] != "Y" or strength(master_of[owner[0]]) < 2.0 or values is None \
+                or values[0] is None or None in values[2:4] or min(values[2:4]) < 100.0:
+            continue
+        copies.append((max(value for value in values[:2] if value is not None), places[owner[0]], net))
+    loads = [(entry, pin) for entry in edits["cells"] for pin, net in entry["pins"].items()
+             if net == pins["Y"] and pin != "Y"]
+    loads += [(flop, "D") for flop in edits["flops"] if flop["D"] == pins["Y"]]
+    if not copies or not loads or any(entry["net"] == pins["Y"] for entry in edits["moved"]):
+        continue
+    chosen = set()
+    for entry, pin in loads:
+        where = places.get(entry["instance"], places[cell["instance"]])
+        net = min(copies, key=lambda option: option[0] + abs(option[1][0] - where[0])
+                  + abs(option[1][1] - where[1]))[2]
+        if pin == "D":
+            entry["D"] = net
+        else:
+            entry["pins"][pin] = net
+        chosen.add(net)
+    edits["cells"].remove(cell)
+    used_spares.discard(cell["instance"])
+    log(f"{cell['instance']} (inverse of {source}): {len(loads)} loads read {' '.join(sorted(chosen))}")
+
 state_net = {}
 for flop in edits["flops"]:
     state_net[f"state:{flop['register']}"] = cell_pins[flop["instance"]]["QN"]
@@ -334,7 +401,7 @@ def capacitance(instance, pin):
 
 
 # Revision A drivers of the nets that the patch reads. The delay that the patch's
-# load adds is taken from their tables, a third more for the slower slew after it.
+# load adds is taken from their tables.
 full_master = {instance: master for master, instance, pins in cells}
 driver_tables = timing.read_tables(arguments.drivers, set(full_master.values()), full=True)
 
@@ -383,7 +450,11 @@ for master, instance, pins in cells:
 
 # NET MODEL
 # A revision A net that the patch reads keeps revision A's arrival at its driver,
-# later by the load that the patch adds (5 ps per fF at x1).
+# later by the load that the patch adds (5 ps per fF at x1). The slower slew costs
+# the next stage 0.4 ps per ps. Behind a flop's QN this still fell short: the copy
+# of _27954_ made u_credits.nonzero[2] 24 ps later at its QN and 33 ps later at the
+# cell after it in revb-eco-10, where the tables gave 20, so a QN counts 1.6 times.
+FLOP_LOAD_FACTOR = 1.6
 geometry = {}
 
 
@@ -410,7 +481,9 @@ def net_geometry(net):
         if added > 0.0 and full_master.get(driver[0]) in driver_tables:
             before = total - added
             delay, transition = timing.load_delay(driver_tables[full_master[driver[0]]], before, total)
-            extra = 1.3 * delay
+            extra = delay + 0.4 * transition
+            if driver[1] == "QN":
+                extra *= FLOP_LOAD_FACTOR
             slew += transition
         elif added > 0.0:
             extra = added * 5.0 / strength(master_of.get(driver[0]))

@@ -31,8 +31,8 @@ runs/clean_build.rst) rebuilt both partitions exactly and signed them off,
 but the top's own global placement did not route (21,542 overflows, nearly
 all on M6), so the top is not yet reproducible from the sources and the
 release run is still open.
-Revision B's slice database is routed (revb-eco-10) but not signed off: its
-patch, now placed on the spares by timing, misses setup by 26 ps at SS
+Revision B's slice database is routed (revb-eco-11) but not signed off: its
+patch, now placed on the spares by timing, misses setup by 17 ps at SS
 (runs/revb_eco.rst). The RTL was frozen at `7f10d23`; the
 AXI4-Lite slave changed after it at `1ff8ee5` (design review S12). The runs
 are listed in `runs/runs.csv` and the sign-off figures in
@@ -72,7 +72,7 @@ are listed in `runs/runs.csv` and the sign-off figures in
 | four-state outputs after reset | no unknown control output | none | `make fourstate` on `1ff8ee5` |
 | scan shift | every chain shifts | every chain of the three levels | `make scan-shift-LEVEL`, final databases (top-final-15e at the top) |
 | revision B bench | every revision A run and the new cases pass | change 2 alone 13 of 13, both changes 14 of 14 | `make -f eco/revb/revb.mk bench` |
-| revision B, slice | SIGNOFF PASS | FAIL, 28 passed: routed with 0 router markers, slew and cells added (105) pass; setup -26.1 ps at SS on 5 endpoints (the reset spread over spare buffers into the `ahead` registers); record not written | revb-eco-10, runs/revb_eco.rst |
+| revision B, slice | SIGNOFF PASS | FAIL, 28 passed: routed with 0 router markers, slew (293.6 ps) and cells added (105) pass; setup -17.0 ps at SS on 2 endpoints (`ahead[0][3]`, `ahead[3][0]`, from a spare flop through x1 spares on long nets); record not written | revb-eco-11, runs/revb_eco.rst |
 | layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice (1,974 polygons at the M1 enclosures of new and removed V1 cuts on changed pins) | `make xor-topaz_slice` on revb-eco-10, runs/revb_eco.rst |
 
 Open:
@@ -80,10 +80,10 @@ Open:
   `eco_clock.tcl`, because the flow's rebalance on the first global route
   misplaced one branch by about 90 ps. The flow itself still balances on
   global routes.
-- Revision B: the slice is routed to zero router markers (revb-eco-10) with
+- Revision B: the slice is routed to zero router markers (revb-eco-11) with
   the spares chosen by timing, and slew and the added cell count pass, but
-  setup misses by 26 ps at SS on five endpoints, and the layer XOR fails on
-  M1, where the M1 enclosure of a new or removed V1 cut stands past a pin.
+  setup misses by 17 ps at SS on two endpoints, and the layer XOR fails on
+  M1 (revb-eco-10), where the M1 enclosure of a new or removed V1 cut stands past a pin.
   The top's revision B waits for a slice that meets timing. No revision is
   released.
 - The AXI4-Lite register reset now drops the transfers at two `clk_reg`
