@@ -83,7 +83,8 @@ Open:
 - Revision B: the slice is routed to zero router markers (revb-eco-11) with
   the spares chosen by timing, and slew and the added cell count pass, but
   setup misses by 17 ps at SS on two endpoints, and the layer XOR fails on
-  M1 (revb-eco-10), where the M1 enclosure of a new or removed V1 cut stands past a pin.
+  M1 (revb-eco-10), where the M1 enclosure of a new or removed V1 cut
+  stands past a pin.
   The top's revision B waits for a slice that meets timing. No revision is
   released.
 - The AXI4-Lite register reset now drops the transfers at two `clk_reg`
