@@ -14,7 +14,9 @@ export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/synth_blackboxes.tcl
 # abstract-place-topaz_slice and abstract-place-topaz_dist.
 export VIEWS_DIR ?= $(PROJECT_ROOT)/build/flow/views
 PARTITIONS = topaz_dist topaz_slice
-export ADDITIONAL_LEFS += $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition).lef)
+# The top reads each partition's LEF with M5 obstructed only at its edges
+# (partition_lef.py says why), and blocks the rest of its M5 after the grid.
+export ADDITIONAL_LEFS += $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition)_top.lef)
 export SLOW_LIB_FILES += $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition)_slow.lib)
 export FAST_LIB_FILES += $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition)_fast.lib)
 # The GDS merge takes the routed partitions' layouts.
@@ -26,6 +28,7 @@ export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/partitions.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_DIR)/post_macro_place.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/post_pdn.tcl
 export EDGE_STRIP = 6.0
 export CHANNEL = 10.0
 export PASS_STAGE_WIDTH = 8.0

@@ -59,12 +59,20 @@ endef
 # as black boxes and placed with them as fixed blocks.
 TOP_VIEWS = $(foreach partition,topaz_dist topaz_slice,$(VIEWS)/$(partition)/$(partition).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(partition)/$(partition)_$(corner).lib))
+TOP_LEFS = $(foreach partition,topaz_dist topaz_slice,$(VIEWS)/$(partition)/$(partition)_top.lef)
 
 .PHONY: top-views synth-topaz_auc place-topaz_auc check-place-topaz_auc
 top-views:
 	@for view in $(TOP_VIEWS); do \
 	  test -s $$view || { echo "missing partition view $$view"; exit 1; }; \
 	done
+	$(MAKE) --no-print-directory $(TOP_LEFS)
+
+# The partitions' LEFs as the top reads them, with M5 obstructed in 0.5 um strips
+# along the north and south edges. Their M5 pins reach 84 nm in.
+%_top.lef: %.lef flow/topaz_auc/partition_lef.py
+	python3 flow/topaz_auc/partition_lef.py $< $@.tmp 0.5
+	mv $@.tmp $@
 
 synth-topaz_auc: $(SRAM_FAST_LIB) top-views
 	$(call orfs,topaz_auc) synth
