@@ -68,6 +68,42 @@ views are not the cause. The margin on M6 over the partitions, where the
 global router offers about three tracks a gcell against the 8.9 of the
 layer's pitch, is too small for any placement but a lucky one.
 
+M6 capacity over the partitions
+-------------------------------
+
+We read the global router's capacity per gcell back from the database
+(``dbGCellGrid``) after a route in which every signal net was made special, so
+that the usage equals the blockages. On clean-1's tree database a row of
+gcells over a slice had 4 tracks of M6 where a row over a channel had 9, and
+with every M6 strap of the grid removed the slices still had 4. The global
+router marks M6 as a transition layer, because the M6 enclosure of the kit's
+V6 via (54 nm) exceeds 0.8 of the 64 nm track pitch, and halves its
+capacity over every macro obstruction on the layer below. The partitions'
+LEFs obstruct M5 over their whole area, so M6 lost half its tracks over 68% of
+the die, although no via lands on M5 there.
+
+The top now reads each partition's LEF with M5 obstructed only in 0.5 um
+strips along the north and south edges, which hold every M5 pin (they reach
+84 nm in), and puts a routing blockage on the M5 between the strips ahead of
+the power grid (``partition_lef.py``, ``pre_pdn.tcl``). The grid then equals
+clean-1's shape for shape (136,111 special shapes). Made after the grid, the
+blockage let one more VSS strap stand 48 nm from slice 3's west edge. The
+router and the global router honour the blockage as they did the obstruction,
+but the blockage does not trigger the halving:
+
+=============================== ============= =============
+clean-1 tree database            M5 obstructed  M5 blockage
+=============================== ============= =============
+M6 tracks a gcell over a slice   4             9
+M6 resources (global router)     1,080,039     1,887,219
+ten-pass probe, overflow         20,013        0
+ten-pass probe, wire length      514,974 um    416,241 um
+ten-pass probe, run time         6.5 min       1.2 min
+=============================== ============= =============
+
+The signed-off top-final-15e was routed with the halved M6, from
+top-final-11's global placement, which happened to fit it.
+
 Not done
 --------
 
@@ -78,8 +114,5 @@ Not done
   3.4% of their resources), which confirms that horizontal capacity over the
   partitions is the limit. The specification keeps the top to M7 (section
   Requirements, layers), so M8 is no fix.
-* The M6 capacity over the partitions was not explained. In clean-1v's
-  probe, 79 of the overflowing gcells over the slices start 0.3 um above an
-  M6 strap's lower edge and have a capacity of 4, which is under half of the
-  8.9 tracks of a 0.57 um gcell even with the 0.288 um straps at 2.16 um
-  taken off. No fix was tried.
+* In clean-1v's probe, 79 of the overflowing gcells over the slices had a
+  capacity of 4. The section above gives the cause.

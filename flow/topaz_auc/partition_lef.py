@@ -6,7 +6,7 @@ import sys
 # on M5 inside a partition, and M6 is the only horizontal layer over it, so the
 # halving cut the top's horizontal capacity by 44% and global routing failed.
 # The top reads each partition with M5 obstructed only along its north and south
-# edges, where all its M5 pins are, and post_pdn.tcl puts a routing blockage on
+# edges, where all its M5 pins are, and pre_pdn.tcl puts a routing blockage on
 # the rest of the partition's M5.
 source, target, strip = sys.argv[1], sys.argv[2], float(sys.argv[3])
 text = open(source).read()

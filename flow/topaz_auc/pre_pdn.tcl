@@ -1,8 +1,9 @@
 # M5 BLOCKAGE OVER THE PARTITIONS
 # The partitions' views obstruct M5 only in strips along their north and south
 # edges (partition_lef.py says why). A routing blockage covers the M5 between
-# the strips. It is made after the grid, whose V5 vias land on the partitions'
-# M5 straps in that area.
+# the strips. It is made ahead of the grid, which then keeps its M5 straps clear
+# of the partitions as it did with the whole obstruction. Made after the grid,
+# it let a VSS strap stand 48 nm from a slice's west edge.
 set block [ord::get_db_block]
 set m5 [[ord::get_db_tech] findLayer M5]
 foreach inst [$block getInsts] {
