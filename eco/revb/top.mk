@@ -49,10 +49,12 @@ $(REVB_TOP_VIEWS)/topaz_slice/.written: $(REVB_TOP)/slice.sha256 $(SRAM_FAST_LIB
 	python3 scripts/views/same_lef.py $(@D)/topaz_slice.lef $(CURDIR)/build/flow/views/topaz_slice/topaz_slice.lef
 	mv $(@D)/topaz_slice.lef $(@D)/logs/topaz_slice_revb.lef
 	cp -p $(CURDIR)/build/flow/views/topaz_slice/topaz_slice.lef $(@D)/topaz_slice.lef
+	python3 flow/topaz_auc/partition_lef.py $(@D)/topaz_slice.lef $(@D)/topaz_slice_top.lef $(TOP_LEF_STRIP)
 	touch $@
 
 # The distributor's revision B views are its revision A views.
-$(REVB_TOP_VIEWS)/topaz_dist/topaz_dist.lef: $(CURDIR)/build/flow/views/topaz_dist/topaz_dist.lef
+$(REVB_TOP_VIEWS)/topaz_dist/topaz_dist.lef: $(CURDIR)/build/flow/views/topaz_dist/topaz_dist.lef \
+  $(CURDIR)/build/flow/views/topaz_dist/topaz_dist_top.lef
 	mkdir -p $(REVB_TOP_VIEWS)
 	ln -sfn $(CURDIR)/build/flow/views/topaz_dist $(REVB_TOP_VIEWS)/topaz_dist
 

@@ -70,8 +70,9 @@ top-views:
 
 # The partitions' LEFs as the top reads them, with M5 obstructed in 0.5 um strips
 # along the north and south edges. Their M5 pins reach 84 nm in.
+TOP_LEF_STRIP = 0.5
 %_top.lef: %.lef flow/topaz_auc/partition_lef.py
-	python3 flow/topaz_auc/partition_lef.py $< $@.tmp 0.5
+	python3 flow/topaz_auc/partition_lef.py $< $@.tmp $(TOP_LEF_STRIP)
 	mv $@.tmp $@
 
 synth-topaz_auc: $(SRAM_FAST_LIB) top-views
