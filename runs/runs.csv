@@ -65,3 +65,4 @@ clean-1-top,topaz_auc,commit b0a972a in a clean clone (make signoff) with the vi
 revb-eco-10,topaz_slice,revb-eco-9 with copies read only from x2 combinational drivers; added load carried one cell on; slews charged from 240 ps; _02734_ split behind a spare buffer (place.py; eco/revb patches),metal ECO routed to 0 router markers in 8 passes; layer XOR fails on M1 (1974 polygons); whole sign-off FAIL (slack; record),-26.1 (estimate on global routes +11.0; place.py model -21.8),-60,+3.2,not run,0,not recorded,5718,60.7,not recorded,about 60 for the ECO and 30 for sign-off on 4 threads,revb_eco.rst
 clean-1v,topaz_auc,clean-1 from its pin placement with top-final-14's partition views (VIEWS_DIR),global placement to the tree; ten-pass global route probe with congestion allowed,not recorded,not recorded,not recorded,22290 after ten passes (22061 on M6),not run,not recorded,not recorded,72 (with partitions),not recorded,about 35 on 8 threads,clean_build.rst
 revb-eco-11,topaz_slice,revb-eco-10 with the patch inverter on the reset dropped for a read of revision A's inverted reset (net4239); added slew charged to the next stage and 1.6 times behind a flop QN (place.py; eco/revb patches),metal ECO routed to 0 router markers in 8 passes; whole sign-off FAIL (slack; record),-17.0 (estimate on global routes +10.7; place.py model -11.0),-19,+3.1,not run,0,not recorded,5718,60.7,not recorded,about 40 for the ECO and 27 for sign-off on 4 threads,revb_eco.rst
+revb-eco-12,topaz_slice,revb-eco-11 patch with the spare wire refit on revb-eco-11 routed nets (0.198 fF and 34 ohm per um of tree; 38 ohm per pin) and one spare BUFx2 on a critical net (place.py; eco/revb patches),metal ECO routed to 0 router markers in 7 passes; whole sign-off FAIL (record only),+4.3 (estimate on global routes +10.6; place.py model -11.8),0,+1.6,not run,0,not recorded,5718,60.7,not recorded,55 for the ECO and 33 for sign-off on 4 threads,revb_eco.rst

@@ -497,21 +497,31 @@ def net_geometry(net):
 
 # Items in order of their inputs, so one pass gives every arrival.
 order = []
-placed = set()
-pending = list(items)
-while pending:
-    waiting = []
-    for name in pending:
-        inputs = [net for pin, net in cell_pins[name].items()
-                  if net in nets and pin not in output_pins(items[name]["type"]) and items[name]["flop"] is None]
-        if all(drivers[net] is None or drivers[net][0] not in items or drivers[net][0] in placed for net in inputs):
-            order.append(name)
-            placed.add(name)
-        else:
-            waiting.append(name)
-    if len(waiting) == len(pending):
-        raise SystemExit("the patch has a loop")
-    pending = waiting
+rank = {}
+
+
+def sort_items():
+    order.clear()
+    placed = set()
+    pending = list(items)
+    while pending:
+        waiting = []
+        for name in pending:
+            inputs = [net for pin, net in cell_pins[name].items()
+                      if net in nets and pin not in output_pins(items[name]["type"]) and items[name]["flop"] is None]
+            if all(drivers[net] is None or drivers[net][0] not in items or drivers[net][0] in placed for net in inputs):
+                order.append(name)
+                placed.add(name)
+            else:
+                waiting.append(name)
+        if len(waiting) == len(pending):
+            raise SystemExit("the patch has a loop")
+        pending = waiting
+    rank.clear()
+    rank.update({name: index for index, name in enumerate(order)})
+
+
+sort_items()
 
 
 # TIMING
@@ -521,7 +531,6 @@ arrive = {}
 slews = {}
 slack = {}
 out = {}
-rank = {name: index for index, name in enumerate(order)}
 
 
 def output_of(name):
@@ -802,6 +811,126 @@ def trial_cost(changed):
     return cost()
 
 
+# BUFFERS ON CRITICAL NETS
+# An x1 spare that drives a long net on one of the worst paths can hand its loads
+# to a free spare BUFx2 near it: either every load, or all but the most critical
+# one. The detour of eco_revb_243 (48 um of tree, 85 um routed, 15.6 fF) behind
+# a NAND2x1 cost revb-eco-11 about 55 ps on its worst path.
+# A buffer must lower the cost by 10 (0.5 ps at the worst endpoint), because each
+# one adds a routed net and takes one of the few free BUFx2.
+BUFFER_GAIN = 10.0
+buffer_count = 0
+rebuffered = {}
+
+
+def insert_buffer(net, spare, moved):
+    # the buffer is an item of its own name, placed on the spare like every other item
+    name = f"buffer_{buffer_count}"
+    output = f"eco_revb_buffer_{buffer_count}"
+    master_of[name] = "BUFx2"
+    cell_pins[name] = {}
+    reconnect(name, "A", net)
+    reconnect(name, "Y", output)
+    for instance, pin in moved:
+        reconnect(instance, pin, output)
+    items[name] = {"kinds": ("BUFx2",), "inverter": False, "type": "BUFx2", "flop": None}
+    site[name] = spare
+    occupant[spare] = name
+    free["BUFx2"].discard(spare)
+    add_net(output)
+    add_net(net)
+    geometry.pop(net, None)
+    sort_items()
+    return name, output
+
+
+def remove_buffer(name, net, moved, output):
+    for instance, pin in moved:
+        reconnect(instance, pin, net)
+    for pin in list(cell_pins[name]):
+        reconnect(name, pin, None)
+    spare = site.pop(name)
+    del items[name], occupant[spare], cell_pins[name], master_of[name]
+    free["BUFx2"].add(spare)
+    nets.discard(output)
+    for table in (drivers, sinks, geometry):
+        table.pop(output, None)
+    for key in [key for key in list(required) if key in moved]:
+        del required[key], reva_slack[key]
+    add_net(net)
+    geometry.pop(net, None)
+    sort_items()
+
+
+def critical_nets(count):
+    # nets that items drive on the paths to the worst endpoints, latest input first
+    found = []
+    for (instance, pin), value in sorted(slack.items(), key=lambda entry: (entry[1], entry[0]))[:count]:
+        while (instance, pin) in arrive:
+            net = cell_pins[instance][pin]
+            driver = drivers[net]
+            if driver is None or driver[0] not in items:
+                break
+            if net not in found and items[driver[0]]["type"] != "BUFx2" and net_geometry(net)[1] >= 6.0:
+                found.append(net)
+            if items[driver[0]]["flop"] is not None:
+                break
+            instance = driver[0]
+            inputs = [(max(arrive[(instance, other)]), other) for other in cell_pins[instance]
+                      if (instance, other) in arrive]
+            if not inputs:
+                break
+            pin = max(inputs)[1]
+    return found
+
+
+def buffer_pass():
+    global buffer_count, current
+    inserted = 0
+    criticality = item_slack(slack)
+    for net in critical_nets(8):
+        if not free["BUFx2"] or net not in nets:
+            continue
+        driver = position(drivers[net][0])
+        loads = sorted((sink for sink in sinks[net] if sink[1] not in ("SI", "SE")),
+                       key=lambda sink: (criticality.get(sink[0], slack.get(sink, 1e9)), sink))
+        if not loads:
+            continue
+        others = [sink for sink in loads if sink[0] != loads[0][0]]
+        choices = [loads] + ([others] if others else [])
+        best = None
+        for moved in choices:
+            middle = (sum(position(instance)[0] for instance, pin in moved) / len(moved),
+                      sum(position(instance)[1] for instance, pin in moved) / len(moved))
+            nearby = []
+            for x, y in (driver, ((driver[0] + middle[0]) / 2, (driver[1] + middle[1]) / 2)):
+                nearby += [spare for spare in sorted(free["BUFx2"], key=lambda spare: (
+                    abs(places[spare][0] - x) + abs(places[spare][1] - y), spare))[:2] if spare not in nearby]
+            for spare in nearby:
+                name, output = insert_buffer(net, spare, moved)
+                analyse()
+                value = cost()
+                remove_buffer(name, net, moved, output)
+                if value < current - BUFFER_GAIN and (best is None or value < best[0]):
+                    best = (value, spare, moved)
+        if best is None:
+            analyse()
+            continue
+        value, spare, moved = best
+        name, output = insert_buffer(net, spare, moved)
+        for instance, pin in moved:
+            if instance not in items:
+                rebuffered[(instance, pin)] = output
+        edits["cells"].append({"instance": name, "type": "BUFx2", "pins": {"A": net, "Y": output}})
+        buffer_count += 1
+        inserted += 1
+        analyse()
+        current = cost()
+        log(f"{net}: {len(moved)} of {len(sinks[net]) + len(moved) - 1} loads behind {spare}, "
+            f"cost {current:.0f}, worst slack {min(slack.values()):.1f} ps")
+    return inserted
+
+
 analyse()
 current = cost()
 report_path(slack, arrive, slews, "before")
@@ -809,68 +938,71 @@ log(f"before: cost {current:.0f}, wire {total_length():.0f} um")
 candidates_per_item = 12
 rounds = 0
 retaps = 0
-while rounds < arguments.rounds:
-    rounds += 1
-    improved = 0
-    criticality = item_slack(slack)
-    critical = sorted((name for name in items if criticality.get(name, 1e9) < arguments.margin),
-                      key=lambda name: criticality[name])
-    for name in critical:
-        points = connected_points(name)
-        if not points:
-            continue
-        # spares near the mean of what the item connects to, and near the middle
-        # of its latest input's driver and its most critical load
-        targets = [(sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))]
-        inputs = [(max(arrive[(name, pin)]), net) for pin, net in cell_pins[name].items()
-                  if (name, pin) in arrive and net in nets and drivers[net] is not None]
-        output = cell_pins[name][output_of(name)]
-        loads = [(criticality.get(instance, slack.get((instance, pin), 1e9)), instance)
-                 for instance, pin in sinks.get(output, [])] if output in nets else []
-        if inputs and loads:
-            source = position(drivers[max(inputs)[1]][0])
-            target = position(min(loads)[1])
-            if source is not None and target is not None:
-                targets.append(((source[0] + target[0]) / 2, (source[1] + target[1]) / 2))
-        options = [spare for kind in items[name]["kinds"] for spare in spares.get(kind, [])
-                   if spare != site[name] and (spare in free[kind] or occupant.get(spare) in items
-                                               and items[occupant[spare]]["kinds"] == items[name]["kinds"])]
-        chosen = []
-        for x, y in targets:
-            options.sort(key=lambda spare: abs(places[spare][0] - x) + abs(places[spare][1] - y))
-            chosen += [spare for spare in options[:candidates_per_item] if spare not in chosen]
-        best = None
-        for spare in chosen:
-            old, other = move(name, spare)
-            changed = nets_of(name, other)
-            value = trial_cost(changed)
-            undo(name, spare, old, other)
-            update(changed | nets_of(name, other))
-            if value < current - 0.5 and (best is None or value < best[0]):
-                best = (value, spare)
-        if best is not None:
-            old, other = move(name, best[1])
-            current = trial_cost(nets_of(name, other))
-            improved += 1
-
-        # copies of the revision A nets that the item reads
-        for net in sorted({net for pin, net in cell_pins[name].items() if net in taps}):
+while True:
+    while rounds < arguments.rounds:
+        rounds += 1
+        improved = 0
+        criticality = item_slack(slack)
+        critical = sorted((name for name in items if criticality.get(name, 1e9) < arguments.margin),
+                          key=lambda name: criticality[name])
+        for name in critical:
+            points = connected_points(name)
+            if not points:
+                continue
+            # spares near the mean of what the item connects to, and near the middle
+            # of its latest input's driver and its most critical load
+            targets = [(sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))]
+            inputs = [(max(arrive[(name, pin)]), net) for pin, net in cell_pins[name].items()
+                      if (name, pin) in arrive and net in nets and drivers[net] is not None]
+            output = cell_pins[name][output_of(name)]
+            loads = [(criticality.get(instance, slack.get((instance, pin), 1e9)), instance)
+                     for instance, pin in sinks.get(output, [])] if output in nets else []
+            if inputs and loads:
+                source = position(drivers[max(inputs)[1]][0])
+                target = position(min(loads)[1])
+                if source is not None and target is not None:
+                    targets.append(((source[0] + target[0]) / 2, (source[1] + target[1]) / 2))
+            options = [spare for kind in items[name]["kinds"] for spare in spares.get(kind, [])
+                       if spare != site[name] and (spare in free[kind] or occupant.get(spare) in items
+                                                   and items[occupant[spare]]["kinds"] == items[name]["kinds"])]
+            chosen = []
+            for x, y in targets:
+                options.sort(key=lambda spare: abs(places[spare][0] - x) + abs(places[spare][1] - y))
+                chosen += [spare for spare in options[:candidates_per_item] if spare not in chosen]
             best = None
-            for other in tap_options(name, net)[:4]:
-                retap(name, net, other)
-                value = trial_cost({net, other} | nets_of(name))
-                retap(name, other, net)
-                update({net, other} | nets_of(name))
+            for spare in chosen:
+                old, other = move(name, spare)
+                changed = nets_of(name, other)
+                value = trial_cost(changed)
+                undo(name, spare, old, other)
+                update(changed | nets_of(name, other))
                 if value < current - 0.5 and (best is None or value < best[0]):
-                    best = (value, other)
+                    best = (value, spare)
             if best is not None:
-                retap(name, net, best[1])
-                current = trial_cost({net, best[1]} | nets_of(name))
+                old, other = move(name, best[1])
+                current = trial_cost(nets_of(name, other))
                 improved += 1
-                retaps += 1
-    log(f"round {rounds}: {improved} moves ({retaps} copies read so far), cost {current:.0f}, "
-        f"worst slack {min(slack.values()):.1f} ps, wire {total_length():.0f} um")
-    if improved == 0:
+
+            # copies of the revision A nets that the item reads
+            for net in sorted({net for pin, net in cell_pins[name].items() if net in taps}):
+                best = None
+                for other in tap_options(name, net)[:4]:
+                    retap(name, net, other)
+                    value = trial_cost({net, other} | nets_of(name))
+                    retap(name, other, net)
+                    update({net, other} | nets_of(name))
+                    if value < current - 0.5 and (best is None or value < best[0]):
+                        best = (value, other)
+                if best is not None:
+                    retap(name, net, best[1])
+                    current = trial_cost({net, best[1]} | nets_of(name))
+                    improved += 1
+                    retaps += 1
+        log(f"round {rounds}: {improved} moves ({retaps} copies read so far), cost {current:.0f}, "
+            f"worst slack {min(slack.values()):.1f} ps, wire {total_length():.0f} um")
+        if improved == 0:
+            break
+    if rounds >= arguments.rounds or not buffer_pass():
         break
 
 # The kept arrivals are checked against a timing from scratch.
@@ -890,8 +1022,16 @@ for cell in edits["cells"]:
         cell["pins"] = {pin: next((key for key, value in state_net.items() if value == net), net)
                         for pin, net in cell_pins[name].items()}
 for flop in edits["flops"]:
+    data = cell_pins[flop["instance"]]["D"]
+    flop["D"] = next((key for key, value in state_net.items() if value == data), data)
     renamed[flop["instance"]] = site[flop["instance"]]
     flop["instance"] = site[flop["instance"]]
+for (instance, pin), net in sorted(rebuffered.items()):
+    entry = next((entry for entry in edits["moved"] if (entry["instance"], entry["pin"]) == (instance, pin)), None)
+    if entry is None:
+        edits["moved"].append({"instance": instance, "pin": pin, "net": net})
+    else:
+        entry["net"] = net
 os.makedirs(arguments.out, exist_ok=True)
 with open(os.path.join(arguments.out, "edits.json"), "w") as stream:
     json.dump(edits, stream, indent=1)
@@ -899,6 +1039,10 @@ with open(arguments.names) as stream, open(os.path.join(arguments.out, "register
     for line in stream:
         old, new = line.split()
         target.write(f"{renamed.get(old, old)} {new}\n")
+with open(os.path.join(arguments.out, "place_nets.txt"), "w") as stream:
+    for net in sorted(nets):
+        length, total = net_geometry(net)[:2]
+        stream.write(f"{net} {length:.1f} {timing.WIRE_FF * length:.2f} {total:.2f}\n")
 with open(os.path.join(arguments.out, "place_slack.txt"), "w") as stream:
     for (instance, pin), value in sorted(slack.items(), key=lambda entry: entry[1]):
         stream.write(f"{instance}/{pin} {value:.1f}\n")

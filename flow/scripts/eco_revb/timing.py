@@ -5,11 +5,13 @@ import re
 from netlist import base_name
 
 # WIRE MODEL
-# Resistance and capacitance of an average routed ECO wire per um (SPEF of
-# revb-eco-8), and the derate of the functional SDC.
-WIRE_OHMS_KILO = 0.036
-WIRE_FF = 0.186
-DERATE = 1.05
+# Fitted on the spanning-tree length of the 1,012 nets that spares drive in
+# revb-eco-11, against their final parasitics. A net's via stacks add about
+# 38 ohm at every pin, which matters most on short nets.
+WIRE_OHMS_KILO = 0.034
+WIRE_FF = 0.198
+PIN_OHMS_KILO = 0.038
+DERATE = 1.05  # late derate of the functional SDC
 
 
 def read_tables(paths, wanted, full=False):
@@ -130,4 +132,6 @@ def tree(points, loads=None):
     for node in added[1:]:
         length = best[node]
         elmore[node] = elmore[parent[node]] + WIRE_OHMS_KILO * length * (below[node] - WIRE_FF * length / 2)
+    for node in added[1:]:
+        elmore[node] += PIN_OHMS_KILO * (below[0] + loads[node])
     return total, depth, elmore
