@@ -68,19 +68,22 @@ input_ns = [0.0, 0.80]
 output_ns = [0.0, 0.80]
 
 # MACROS
+# The partitions' LEFs are those that the top reads, with M5 obstructed only
+# along the north and south edges and a routing blockage over the rest
+# (flow/topaz_auc/partition_lef.py).
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "topaz_dist"
-lef = "$dist_views/topaz_dist.lef"
+lef = "$dist_views/topaz_dist_top.lef"
 gds = "$dist/6_final.gds"
 lib = { slow = "$dist_views/topaz_dist_slow.lib", typical = "$dist_views/topaz_dist_typ.lib", fast = "$dist_views/topaz_dist_fast.lib" }
 
 [[macro]]
 name = "topaz_slice"
-lef = "$slice_views/topaz_slice.lef"
+lef = "$slice_views/topaz_slice_top.lef"
 gds = "$slice/6_final.gds"
 lib = { slow = "$slice_views/topaz_slice_slow.lib", typical = "$slice_views/topaz_slice_typ.lib", fast = "$slice_views/topaz_slice_fast.lib" }
 

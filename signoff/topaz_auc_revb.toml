@@ -89,13 +89,13 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "topaz_dist"
-lef = "$dist_views/topaz_dist.lef"
+lef = "$dist_views/topaz_dist_top.lef"
 gds = "$dist/6_final.gds"
 lib = { slow = "$dist_views/topaz_dist_slow.lib", typical = "$dist_views/topaz_dist_typ.lib", fast = "$dist_views/topaz_dist_fast.lib" }
 
 [[macro]]
 name = "topaz_slice"
-lef = "$slice_views/topaz_slice.lef"
+lef = "$slice_views/topaz_slice_top.lef"
 gds = "$slice/6_final.gds"
 lib = { slow = "$slice_views/topaz_slice_slow.lib", typical = "$slice_views/topaz_slice_typ.lib", fast = "$slice_views/topaz_slice_fast.lib" }
 report = "build/signoff_revb_slice/report.json"
