@@ -63,3 +63,25 @@ topaz_slice,setup_slack_ns,0.006763
 topaz_slice,synth_cells,29768
 topaz_slice,timed_endpoints,43068
 topaz_slice,wire_length_um,229099
+topaz_slice-revb,bench_cycles,8289
+topaz_slice-revb,bench_hot_rmws_after_probe,132
+topaz_slice-revb,bench_hot_updates_per_kcycle,1667.8
+topaz_slice-revb,bench_max_age_request_gap,22
+topaz_slice-revb,bench_most_completions_in_cycle,16
+topaz_slice-revb,bench_rmw_per_kcycle,4000
+topaz_slice-revb,bench_round_robin_breaks,0
+topaz_slice-revb,bench_row_miss_longest_wait,8
+topaz_slice-revb,bench_sequential_rmw_per_kcycle,2342
+topaz_slice-revb,bench_stride_rmw_per_kcycle,4000
+topaz_slice-revb,cell_area_um2,5718.32
+topaz_slice-revb,core_area_um2,11042.5
+topaz_slice-revb,die_area_um2,11512.8
+topaz_slice-revb,excepted_endpoints,0
+topaz_slice-revb,exceptions,3
+topaz_slice-revb,hold_slack_ns,0.001582
+topaz_slice-revb,period_ns,1
+topaz_slice-revb,power_mw,50.4315
+topaz_slice-revb,setup_slack_ns,0.004262
+topaz_slice-revb,synth_cells,29838
+topaz_slice-revb,timed_endpoints,43344
+topaz_slice-revb,wire_length_um,252627
