@@ -7,10 +7,9 @@ DRAM channel, and every placement uses the same views. Inside, the distributor
 ``u_dist`` sits in the north band and the four slices ``u_slice0`` to
 ``u_slice3`` in a row in the south band, each above its own bank interface.
 
-The slice and the distributor are signed off. The top is routed (run
-top-final-12) but not signed off: sign-off misses setup by 0.5 ps and hold at
-SS by 2.2 ps on one endpoint each, and slew on 19 pins at SS. Every figure of
-the top below is marked with the run that gave it.
+All three levels are signed off. The top's views come from run clean-2, a
+``make signoff`` from a clean checkout. Every figure of the top below is
+marked with the run that gave it.
 
 Views
 -----
@@ -93,13 +92,13 @@ level           run                               flow                   state
 ``topaz_slice`` slice-final-2                     commit ``83a7ab6``     signed off
 ``topaz_dist``  dist-final-6 and its SLVT swap    commit ``a1a6e52``,    signed off
                 ECO                               ECO of ``1bd3808``
-``topaz_auc``   top-final-15e                     ECO of ``6505145`` on  signed off
-                                                  top-final-14
+``topaz_auc``   clean-2                           commit ``b776824``     signed off
+                                                  (clean build)
 =============== ================================= ====================== =======================
 
 The partitions' GDS and databases have the same SHA-256 as the files of their
-passing sign-off runs. The top's revision B views, which differ only in the
-slice's layout and timing models, were written from top-final-11's database.
+passing sign-off runs. The top's revision B database is clean-2's, read with
+revision B's slice views and merged with its layout.
 
 Pins
 ----
@@ -228,15 +227,15 @@ The mean arrival that these budgets assume, at the port registers:
 =============================== ========= ========= ========= ===============
 registers                       SS ps     TT ps     FF ps     run
 =============================== ========= ========= ========= ===============
-top, ``clk``                    677       531       448       top-final-15e
-top, ``clk_reg``                647       488       398       top-final-15e
+top, ``clk``                    564       442       374       clean-2
+top, ``clk_reg``                539       402       324       clean-2
 slice, ``clk``                  295       224       185       slice-final-2
 distributor, ``clk``            286       221       186       dist-final-6
 =============================== ========= ========= ========= ===============
 
-The top's figures are from the sign-off run of top-final-15e, over 1,162
-``clk`` and 102 ``clk_reg`` port registers, which all arrive within 38 ps of
-their mean at every corner. The partitions' figures matter only to the top.
+The top's figures are the mean clock arrivals at its port registers in the
+``func`` sign-off run of clean-2, where every port register arrives within
+49.7 ps of its mean. The partitions' figures matter only to the top.
 
 Resets
 ------
@@ -300,10 +299,10 @@ run at 100 MHz.
 Power and IR drop
 -----------------
 
-The sign-off run of top-final-12 gives 294.9 mW per placement at TT on the
+The sign-off run of clean-2 gives 291.4 mW per placement at TT on the
 testbench's sustained workload. Each partition counts with the power of its
 own sign-off run (49.9 mW for each slice, 75.2 mW for the distributor), which
-leaves about 20 mW for the top's own cells. Sixteen placements take about
+leaves about 16 mW for the top's own cells. Sixteen placements take about
 4.7 W. These figures are estimates, because each SRAM counts 2.5 mW (60 mW for
 the block's 24 SRAMs).
 
@@ -319,7 +318,7 @@ level           limit   figure (estimate)      run
 =============== ======= ====================== =================
 ``topaz_slice`` 1.0%    0.49%                  slice-final-2
 ``topaz_dist``  1.0%    0.79%                  dist-final-6
-``topaz_auc``   2.0%    1.64% VDD, 1.88% VSS   top-final-12
+``topaz_auc``   2.0%    1.64% VDD, 1.88% VSS   clean-2     
 =============== ======= ====================== =================
 
 The top's figures load its grid with each partition's own sign-off power. All
@@ -357,7 +356,7 @@ level           database read                             timing models
 =============== ========================================= ==============================
 ``topaz_slice`` the slice ECO, flow variant ``revb``        from that database
 ``topaz_dist``  revision A (dist-final-6 and its ECO)     from that database
-``topaz_auc``   revision A (top-final-11), flow variant   timed with the revision B
+``topaz_auc``   revision A (clean-2), flow variant        timed with the revision B
                 ``revb``, GDS merged again with the       slice's models
                 revision B slice
 =============== ========================================= ==============================
@@ -370,11 +369,11 @@ written beside them matches revision A's pin by pin (only the supply pins are
 listed in another order), and revision A's file is kept.
 
 A layer XOR of revision A's and revision B's GDS must find no difference
-below V1, at the slice and at the top. On the current revision B slice it
-finds M1 differences (0.19 um2 in 1,042 shapes per slice). Each lies at a V1
-via that the ECO added or removed, whose M1 pad reaches past the cell's M1
-pin. Revision B is not signed off at any level, and its views are not for
-tape-out yet.
+below V1, at the slice and at the top. On revision B slice runs up to
+revb-eco-10 it found M1 differences, each at a V1 via that the ECO added or
+removed, whose M1 pad reaches past the cell's M1 pin. It was not run on
+revb-eco-12, whose sign-off passes. Until the XOR passes, revision B is not a
+metal-only change and its views are not for tape-out.
 
 Estimates and open items
 ------------------------
@@ -385,9 +384,6 @@ Estimates and open items
   SRAM.
 * The kit has no layout for the SRAM, so the GDS holds an empty
   ``fakeregfile_64x64`` cell at each of the 24 SRAM places.
-* The top (top-final-12) is not signed off. Its clock arrival and timing
-  models can still move by a few ps when its last setup, hold and slew
-  misses are closed.
 * The partitions' SDCs were read back in OpenSTA with their own netlist, SPEF
   and SS Liberty. In ``func`` setup came to +8.1 ps (slice) and +18.4 ps
   (distributor) against sign-off's +6.8 ps and +21.0 ps, and hold at SS equal

@@ -91,24 +91,72 @@ blockage let one more VSS strap stand 48 nm from slice 3's west edge. The
 router and the global router honour the blockage as they did the obstruction,
 but the blockage does not trigger the halving:
 
-=============================== ============= =============
-clean-1 tree database            M5 obstructed  M5 blockage
-=============================== ============= =============
-M6 tracks a gcell over a slice   4             9
-M6 resources (global router)     1,080,039     1,887,219
-ten-pass probe, overflow         20,013        0
-ten-pass probe, wire length      514,974 um    416,241 um
-ten-pass probe, run time         6.5 min       1.2 min
-=============================== ============= =============
+================================ =============== ===============
+clean-1 tree database            M5 obstructed   M5 blockage
+================================ =============== ===============
+M6 tracks a gcell over a slice   4               9
+M6 resources (global router)     1,080,039       1,887,219
+ten-pass probe, overflow         20,013          0
+ten-pass probe, wire length      514,974 um      416,241 um
+ten-pass probe, run time         6.5 min         1.2 min
+================================ =============== ===============
 
 The signed-off top-final-15e was routed with the halved M6, from
 top-final-11's global placement, which happened to fit it.
 
+Run clean-2
+-----------
+
+We pulled ``b776824`` into the clean clone, removed the top's build folder
+and ran ``make signoff`` again. The stamps of clean-1 kept both partitions,
+their views and ``make fourstate``, since no commit since ``b0a972a`` changed
+their sources. The top was built from its RTL on 8 threads beside other work:
+
+========================== ======================================================
+stage                       result
+========================== ======================================================
+synthesis to placement      5 minutes
+global route (rebalance)    0 overflow, 1.0 minute; setup +1.4 ps, hold +10.0 ps
+detailed route              0 markers, 24 minutes
+finish                      setup +25.1 ps (flow's report)
+ECO stages (eco-hold)       2 h 7 min, seven detailed routes of the whole top
+========================== ======================================================
+
+The first sign-off run of the top failed on the macros check, which compares
+the LEF named in the configuration with the one the layout was made with::
+
+  FAIL  macros       9 of 11 items passed
+        fail lef/topaz_slice: 1 differences from the LEF that the layout was made with: the obstructions on M5
+
+``8842151`` names the top LEFs of the partitions in both top configurations.
+The top's step then ran again and ``make signoff`` ended with every step
+done. The own checks ran on the same databases.
+
+================================ ==================== ====================
+top                              top-final-15e        clean-2
+================================ ==================== ====================
+verdict                          PASS, 29 checks      PASS, 28 checks
+setup WNS, SS func               +5.8 ps              +20.8 ps
+hold WNS, FF                     +11.7 ps             +11.5 ps
+port skew, worst                 37.2 ps              49.7 ps
+clock-pin slew                   39.3 ps              32.5 ps
+cell area (top only)             2,180.7 um2          1,631.7 um2
+signal wire length               511,114 um           404,657 um
+power                            299.3 mW             291.4 mW
+IR drop VDD / VSS                1.64 / 1.88%         1.64 / 1.88%
+flat timing setup / hold         +5.8 / +2.2 ps       +16.7 / +2.2 ps
+SLVT share, spares (top)         2.61%, 2.27%         3.11%, 2.97%
+================================ ==================== ====================
+
+The lock check has no lock beside a clone, hence 28 checks. The top's port
+skew is 49.7 ps against the bound of 50 ps, so the register tree has almost
+no margin there. M6 carries 216,831 um of the top's wire.
+
 Not done
 --------
 
-* The top's sign-off, flat timing and own checks of the clean build, which
-  wait for a top that routes from its own placement.
+* The partitions were not rebuilt in clean-2, whose steps took them from
+  clean-1 on the same sources.
 * A ten-pass probe on clean-1's tree database with M8 as a further
   horizontal signal layer ended with no overflow (M6 at 37.6% and M8 at
   3.4% of their resources), which confirms that horizontal capacity over the

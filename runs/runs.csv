@@ -66,3 +66,5 @@ revb-eco-10,topaz_slice,revb-eco-9 with copies read only from x2 combinational d
 clean-1v,topaz_auc,clean-1 from its pin placement with top-final-14's partition views (VIEWS_DIR),global placement to the tree; ten-pass global route probe with congestion allowed,not recorded,not recorded,not recorded,22290 after ten passes (22061 on M6),not run,not recorded,not recorded,72 (with partitions),not recorded,about 35 on 8 threads,clean_build.rst
 revb-eco-11,topaz_slice,revb-eco-10 with the patch inverter on the reset dropped for a read of revision A's inverted reset (net4239); added slew charged to the next stage and 1.6 times behind a flop QN (place.py; eco/revb patches),metal ECO routed to 0 router markers in 8 passes; whole sign-off FAIL (slack; record),-17.0 (estimate on global routes +10.7; place.py model -11.0),-19,+3.1,not run,0,not recorded,5718,60.7,not recorded,about 40 for the ECO and 27 for sign-off on 4 threads,revb_eco.rst
 revb-eco-12,topaz_slice,revb-eco-11 patch with the spare wire refit on revb-eco-11 routed nets (0.198 fF and 34 ohm per um of tree; 38 ohm per pin) and one spare BUFx2 on a critical net (place.py; eco/revb patches),metal ECO routed to 0 router markers in 7 passes; whole sign-off FAIL (record only),+4.3 (estimate on global routes +10.6; place.py model -11.8),0,+1.6,not run,0,not recorded,5718,60.7,not recorded,55 for the ECO and 33 for sign-off on 4 threads,revb_eco.rst
+clean-1-m5,topaz_auc,clean-1's tree database with the partitions' M5 obstruction cut to edge strips and a routing blockage on the rest (probe),ten-pass global route probe with congestion allowed,not recorded,not recorded,not recorded,0 after ten passes (M6 resources 1887219 against 1080039),not run,not recorded,not recorded,72 (with partitions),not recorded,about 5 on 8 threads,clean_build.rst
+clean-2-top,topaz_auc,commit b776824 in the clean clone (make signoff; the partitions' steps of clean-1); sign-off configuration of 8842151,GDS and whole sign-off (SIGNOFF PASS; 28 checks; lock not applicable in the clone),+20.8 (sign-off),0,+11.5 (sign-off),0,0,12745 (placed),1631.7,72 (with partitions),3.11,about 170 on 8 threads to GDS (127 of them in the ECO stages) and 40 for sign-off on 6,clean_build.rst

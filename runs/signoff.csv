@@ -8,19 +8,19 @@ topaz_auc,bench_rmw_per_kcycle,4000
 topaz_auc,bench_round_robin_breaks,0
 topaz_auc,bench_sequential_rmw_per_kcycle,2342
 topaz_auc,bench_stride_rmw_per_kcycle,4000
-topaz_auc,cell_area_um2,2180.7
+topaz_auc,cell_area_um2,1631.72
 topaz_auc,core_area_um2,80618.8
 topaz_auc,die_area_um2,81924.2
 topaz_auc,excepted_endpoints,28
 topaz_auc,exceptions,19
-topaz_auc,hold_slack_ns,0.011733
+topaz_auc,hold_slack_ns,0.011483
 topaz_auc,max_delays_ns,0.5
 topaz_auc,period_ns,1
-topaz_auc,power_mw,299.323
-topaz_auc,setup_slack_ns,0.005768
+topaz_auc,power_mw,291.428
+topaz_auc,setup_slack_ns,0.020793
 topaz_auc,synth_cells,3443
-topaz_auc,timed_endpoints,20735
-topaz_auc,wire_length_um,511114
+topaz_auc,timed_endpoints,20747
+topaz_auc,wire_length_um,404657
 topaz_dist,bench_cycles,8289
 topaz_dist,bench_hot_rmws_after_probe,132
 topaz_dist,bench_hot_updates_per_kcycle,1667.8

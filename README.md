@@ -10,33 +10,30 @@ a slice partition (`topaz_slice`, four 64x64 SRAMs) placed four times.
 
 ![topaz_slice routed](runs/topaz_slice_routed.png)
 
-![topaz_auc routed, run top-final-15e](runs/topaz_auc_routed.png)
+![topaz_auc routed, run clean-2](runs/topaz_auc_routed.png)
 
 ## Status
 
-The slice and the distributor are signed off: `signoff run` ends in
-`SIGNOFF PASS` with 28 checks on run slice-final-2 (flow of commit `83a7ab6`)
-and on run dist-final-6 with its SLVT swap ECO (flow of commit `1bd3808`),
-signed off again on the sources of commit `1ff8ee5`. The top is signed off:
-`signoff run` ends in `SIGNOFF PASS` with 29 checks on run top-final-15e
-(top-final-14's routed database with the ECO of commits `5b44910` to
-`6505145`, on the partition views of `579efcd`), with setup +5.8 ps at SS,
-hold +11.7 ps at FF and port skew 37.2 ps at SS (runs/top_clock_eco.rst).
-Flat timing on it, with the port budgets counted from the top's own
-registers as sign-off counts them and the test modes' clock gates timed,
-passes in every mode: setup +5.8 ps, hold +2.2 ps. The top's database was
-reached through the ECO stages piecewise from top-final-11's global
-placement. `make signoff` from a clean checkout of `b0a972a` (run clean-1,
-runs/clean_build.rst) rebuilt both partitions exactly and signed them off,
-but the top's own global placement did not route (21,542 overflows, nearly
-all on M6), so the top is not yet reproducible from the sources and the
-release run is still open.
-Revision B's slice database is routed (revb-eco-11) but not signed off: its
-patch, now placed on the spares by timing, misses setup by 17 ps at SS
-(runs/revb_eco.rst). The RTL was frozen at `7f10d23`; the
-AXI4-Lite slave changed after it at `1ff8ee5` (design review S12). The runs
-are listed in `runs/runs.csv` and the sign-off figures in
-`runs/signoff.csv`.
+All three levels are signed off in one `make signoff` from a clean
+checkout (run clean-2, runs/clean_build.rst). On a clean clone of `b776824`
+it rebuilt the top from its RTL and the partitions' views, routed it with no
+overflow and no router marker, ran its ECO stages, and ended in
+`SIGNOFF PASS` at the top with 28 checks (the lock check has no lock beside a
+clone). The partitions' steps were those of run clean-1 on `b0a972a`, whose
+slice and distributor sources are the same, and both ended in `SIGNOFF PASS`
+with 27 checks. The top's first sign-off run failed on the macros check
+because its configuration still named the partitions' own LEFs. `8842151`
+names the LEFs that the top reads, and the step was run again. The own checks
+(`make targets`, `scan-shift`, `flat-timing`) and `make fourstate` pass on the
+same databases. The top's figures below are clean-2's. The slice's are from
+slice-final-2 (flow of commit `83a7ab6`) and the distributor's from
+dist-final-6 with its SLVT swap ECO (flow of commit `1bd3808`), which clean-1
+rebuilt exactly.
+Revision B of the slice (run revb-eco-12) ends in `SIGNOFF PASS` with 29
+checks, but its layer XOR still fails on M1 (runs/revb_eco.rst). The RTL was
+frozen at `7f10d23`; the AXI4-Lite slave changed after it at `1ff8ee5`
+(design review S12). The runs are listed in `runs/runs.csv` and the sign-off
+figures in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,28 +48,28 @@ are listed in `runs/runs.csv` and the sign-off figures in
 | distributor clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps of the mean | 41.1 ps, 31.6 ps | dist-final-6 and its ECO |
 | distributor power, IR drop (estimate) | IR drop at most 1.0% | 75.2 mW, 0.79% | dist-final-6 and its ECO |
 | distributor die | at most 10,130 um2 | 10,123.8 um2 | dist-final-6 |
-| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels | slice-final-2, dist-final-6, top-final-15e |
-| top, whole sign-off | SIGNOFF PASS | PASS, 29 checks | top-final-15e |
-| top setup / hold WNS | 0 ps | +5.8 ps (SS, func) / +11.7 ps (FF, every mode); output hold +15.3 ps (FF) | top-final-15e |
-| top clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps | 39.3 ps; port skew 37.2 ps (SS), 31.2 ps (TT), 27.1 ps (FF) | top-final-15e |
-| top data slew | at most 320 ps | 306.4 ps | top-final-15e |
-| top power, IR drop (partitions' own power as load, estimate) | IR drop at most 2.0% | 299.3 mW, 1.64% VDD, 1.88% VSS | top-final-15e |
-| top die | at most 81,930 um2 | 81,924.2 um2 | top-final-12 |
-| flat timing, three levels | 0 ps | setup +5.8 ps (func, slow), hold +2.2 ps (fast, every mode) | `make flat-timing` on top-final-15e, runs/flat_timing/ |
+| DRC, LVS, equivalence, gate-level simulation | clean | clean at all three levels | slice-final-2, dist-final-6, clean-2 |
+| top, whole sign-off | SIGNOFF PASS | PASS, 28 checks (lock not applicable in the clone) | clean-2 |
+| top setup / hold WNS | 0 ps | +20.8 ps (SS, func) / +11.5 ps (FF, shift and capture), +12.0 ps (FF, func) | clean-2 |
+| top clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps | 32.5 ps; port skew 49.7 ps (worst mode and corner) | clean-2 |
+| top data slew | at most 320 ps | 283.1 ps (SS) | clean-2 |
+| top power, IR drop (partitions' own power as load, estimate) | IR drop at most 2.0% | 291.4 mW, 1.64% VDD, 1.88% VSS | clean-2 |
+| top die | at most 81,930 um2 | 81,924.2 um2 | clean-2 |
+| flat timing, three levels | 0 ps | setup +16.7 ps (func, slow), hold +2.2 ps (fast, every mode) | `make flat-timing` on clean-2, runs/flat_timing/ |
 | slice cells (synthesized) | estimate 24,000 | 29,768 (`FUSE_ENTRIES` = 8) | slice-final-2 |
 | distributor cells (synthesized) | estimate 20,000 | 14,183 | dist-final-6 |
-| cells placed, all levels | about 126,000 | 125,890 | sign-off, top-final-12 |
-| SLVT share | at most 32% per level | slice 7.14%, distributor 5.64%, top 2.61% | `make targets`, final databases (top-final-15e at the top) |
-| spares | at least 2% per level, each kind within 15 um of fuse buffer, arbiter and ALU, on existing clock leaves | slice 5.66% (farthest kind 11.9 um), distributor 2.16%, top 2.27% with 50 spare flops on 17 functional leaves (top-final-15e) | `make targets`, final databases |
-| spare pins free of M1 wiring | none | none at all three levels | `make targets`, final databases (top-final-15e at the top) |
+| cells placed, all levels | about 126,000 | 170,491 by sign-off's count of placed cells (four slices at 34,894, distributor 18,170, top 12,745; spares included, taps and fill not); top-final-12's row read 125,890, and how that sum was formed was not traced | sign-off, clean-2 and clean-1 |
+| SLVT share | at most 32% per level | slice 7.14%, distributor 5.64%, top 3.11% | `make targets`, final databases (clean-2 at the top) |
+| spares | at least 2% per level, each kind within 15 um of fuse buffer, arbiter and ALU, on existing clock leaves | slice 5.66% (farthest kind 11.9 um), distributor 2.16%, top 2.97% with 54 spare flops on 20 clock leaves (clean-2) | `make targets`, final databases |
+| spare pins free of M1 wiring | none | none at all three levels | `make targets`, final databases (clean-2 at the top) |
 | starting utilization | slice 52%, distributor 46% | 52.03%, 46.08% | `make targets` |
 | outline | about 2:1 | 403.5 by 203.0 um (1.99:1), widest channel 10.37 um | `make targets` |
 | coverage | 90% lines and branches | 100%, 100% | sign-off coverage, top-final-12 |
 | mutants (top bench) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, top-final-12 |
 | four-state outputs after reset | no unknown control output | none | `make fourstate` on `1ff8ee5` |
-| scan shift | every chain shifts | every chain of the three levels | `make scan-shift-LEVEL`, final databases (top-final-15e at the top) |
+| scan shift | every chain shifts | every chain of the three levels | `make scan-shift-LEVEL`, final databases (clean-2 at the top) |
 | revision B bench | every revision A run and the new cases pass | change 2 alone 13 of 13, both changes 14 of 14 | `make -f eco/revb/revb.mk bench` |
-| revision B, slice | SIGNOFF PASS | FAIL, 28 passed: routed with 0 router markers, slew (293.6 ps) and cells added (105) pass; setup -17.0 ps at SS on 2 endpoints (`ahead[0][3]`, `ahead[3][0]`, from a spare flop through x1 spares on long nets); record not written | revb-eco-11, runs/revb_eco.rst |
+| revision B, slice | SIGNOFF PASS | PASS, 29 checks: setup +4.3 ps (SS), hold +1.6 ps (FF), slew 301.5 ps, 105 cells added from spares, 0 router markers | revb-eco-12, runs/revb_eco.rst |
 | layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice (1,974 polygons at the M1 enclosures of new and removed V1 cuts on changed pins) | `make xor-topaz_slice` on revb-eco-10, runs/revb_eco.rst |
 
 Open:
@@ -80,13 +77,12 @@ Open:
   `eco_clock.tcl`, because the flow's rebalance on the first global route
   misplaced one branch by about 90 ps. The flow itself still balances on
   global routes.
-- Revision B: the slice is routed to zero router markers (revb-eco-11) with
-  the spares chosen by timing, and slew and the added cell count pass, but
-  setup misses by 17 ps at SS on two endpoints, and the layer XOR fails on
-  M1 (revb-eco-10), where the M1 enclosure of a new or removed V1 cut
-  stands past a pin.
-  The top's revision B waits for a slice that meets timing. No revision is
-  released.
+- Revision B: the slice passes sign-off (revb-eco-12), but the layer XOR
+  fails on M1 (1,974 polygons on revb-eco-10, not yet run on revb-eco-12),
+  where the M1 enclosure of a new or removed V1 cut stands past a pin, so
+  revision B is not a metal-only change yet. No revision is released.
+- Port skew at the top is 49.7 ps against the 50 ps bound (clean-2), so the
+  top's register tree has almost no margin left there.
 - The AXI4-Lite register reset now drops the transfers at two `clk_reg`
   edges (interface specification, section Resets), where the plan's first
   reading named one.
@@ -96,11 +92,6 @@ Open:
   smallest `FUSE_ENTRIES`, so its outline is 86 by 134 um, not 70 by 110 um.
 - Power and IR figures rest on the SRAM's typical-only view and 2.5 mW a
   macro, so they are estimates.
-- The top does not route from its own global placement (clean-1: GRT-0116
-  after 50 passes, 21,442 overflows on M6, hot spot in the channel between
-  the slices and the distributor). The signed-off top-final-15e rests on
-  top-final-11's global placement, which is not in the repository, so a
-  clean `make signoff` fails at the top (runs/clean_build.rst).
 - `signoff/pending` lists every sign-off check that does not pass yet.
 
 ## Layout
