@@ -68,3 +68,5 @@ revb-eco-11,topaz_slice,revb-eco-10 with the patch inverter on the reset dropped
 revb-eco-12,topaz_slice,revb-eco-11 patch with the spare wire refit on revb-eco-11 routed nets (0.198 fF and 34 ohm per um of tree; 38 ohm per pin) and one spare BUFx2 on a critical net (place.py; eco/revb patches),metal ECO routed to 0 router markers in 7 passes; whole sign-off FAIL (record only),+4.3 (estimate on global routes +10.6; place.py model -11.8),0,+1.6,not run,0,not recorded,5718,60.7,not recorded,55 for the ECO and 33 for sign-off on 4 threads,revb_eco.rst
 clean-1-m5,topaz_auc,clean-1's tree database with the partitions' M5 obstruction cut to edge strips and a routing blockage on the rest (probe),ten-pass global route probe with congestion allowed,not recorded,not recorded,not recorded,0 after ten passes (M6 resources 1887219 against 1080039),not run,not recorded,not recorded,72 (with partitions),not recorded,about 5 on 8 threads,clean_build.rst
 clean-2-top,topaz_auc,commit b776824 in the clean clone (make signoff; the partitions' steps of clean-1); sign-off configuration of 8842151,GDS and whole sign-off (SIGNOFF PASS; 28 checks; lock not applicable in the clone),+20.8 (sign-off),0,+11.5 (sign-off),0,0,12745 (placed),1631.7,72 (with partitions),3.11,about 170 on 8 threads to GDS (127 of them in the ECO stages) and 40 for sign-off on 6,clean_build.rst
+revb-xor-1,topaz_slice,revb-eco-11's edit list; cells on changed nets routed as master copies with pins cut back to where a V1 enclosure fits inside; revision A's M1 enclosures put back (route.py; first_metal.py),metal ECO routed to 0 router markers in 9 passes; layer XOR fails on M1 (233 polygons from 2013); final.tcl rerun by hand after an extraction stop; not signed off,not run,not run,not run,not run,0 router markers,not recorded,5718,60.7,not recorded,about 45 for the ECO on 4 threads,revb_eco.rst
+revb-xor-2,topaz_slice,revb-xor-1 with 1 nm side blockages on off-grid pin strips and a second routing round for nets left with new M1 (route.py; first_metal.py),metal ECO routed to 0 router markers in two rounds of 9 passes (second round run by hand); layer XOR fails on M1 (46 polygons); whole sign-off FAIL (slack; LVS 39 shorts; routing rules 176),-28.3,-36,+3.6,not run,176 routing rule violations at sign-off,not recorded,5718,60.7,not recorded,about 110 for the ECO and 30 for sign-off on 4 threads,revb_eco.rst

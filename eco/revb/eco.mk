@@ -112,8 +112,15 @@ $(REVB)/eco/eco_global.odb: $(REVB)/place/edits.json $(addprefix $(REVB_SCRIPTS)
 	$(call revb_step,estimate.tcl)
 	@grep -h -E "^worst slack|^tns" $(REVB_LOGS)/eco_revb_estimate.log
 
-$(REVB)/eco/eco_routed.odb: $(REVB)/eco/eco_global.odb $(addprefix $(REVB_SCRIPTS)/,route.py edit.py)
-	$(call revb_step,route.py)
+# REVB_ROUTE = route_first_metal.py routes the changed nets' cells as master
+# copies whose pins keep each new V1 enclosure inside the pin, and puts back
+# revision A's enclosures that the route takes away. It left 46 first-metal
+# polygons in the layer XOR (revb-xor-2) against 2,013, but broke LVS, the
+# routing rules and DRC, so it is not the default.
+REVB_ROUTE ?= route.py
+REVB_ROUTE_SCRIPTS = $(REVB_ROUTE) edit.py $(if $(filter route_first_metal.py,$(REVB_ROUTE)),first_metal.py)
+$(REVB)/eco/eco_routed.odb: $(REVB)/eco/eco_global.odb $(addprefix $(REVB_SCRIPTS)/,$(REVB_ROUTE_SCRIPTS))
+	$(call revb_step,$(REVB_ROUTE))
 
 $(REVB_RESULTS)/6_final.odb: $(REVB)/eco/eco_routed.odb $(REVB_SCRIPTS)/final.tcl $(SRAM_FAST_LIB)
 	$(call revb_step,final.tcl)
@@ -126,7 +133,7 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb
 
 revb-topaz_slice: $(REVB_RESULTS)/6_final.gds
 	@grep -h -E "^ECO netlist|^attempt|Number of violations|FLW-0993" $(REVB_LOGS)/eco_revb_global_route.log \
-	  $(REVB_LOGS)/eco_revb_route.log $(REVB_LOGS)/eco_revb_final.log | tail -n 6
+	  $(REVB_LOGS)/eco_revb_$(basename $(REVB_ROUTE)).log $(REVB_LOGS)/eco_revb_final.log | tail -n 6
 
 # SIGN-OFF OF REVISION B
 revb-signoff: $(REVB)/topaz_slice_revb.json $(REVB_RESULTS)/6_final.gds
