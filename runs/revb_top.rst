@@ -175,10 +175,51 @@ scan flops on the chains, 6915 in the design``. ``same_lef.py`` failed on a copy
 of revision A's LEF with one pin edge moved by 30 nm (``pin bk_wr_valid
 differs``).
 
+Revision B on clean-2 and revb-eco-12
+-------------------------------------
+
+The top's revision B was made again from clean-2's database and revb-eco-12's
+slice (``make revb-topaz_auc``). The slice's views were written from
+revb-eco-12's database, one corner a session, and the GDS merge took 16 s and
+named revb-eco-12's GDS.
+
+The first sign-off run (``signoff run signoff/topaz_auc_revb.toml --out
+build/signoff_revb_top -j 4 --record``) passed 29 checks and failed
+``levels`` alone::
+
+  fail topaz_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+The configuration reads the slice's run from ``build/signoff_revb_slice``,
+while revb-eco-12's sign-off had been written to ``build/signoff_revb_slice8``.
+Without a passing slice run the power check counted each slice with 0 mW
+(91.7 mW for the top). That folder was renamed to ``build/signoff_revb_slice``
+and the top's sign-off run again with ``-j 8``:
+
+The second run ended in ``SIGNOFF PASS`` with 30 checks (``levels`` counts
+revb-eco-12's passing run)::
+
+  SIGNOFF PASS topaz_auc-revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+================================ ================== ==================
+top                              clean-2 (A)        revision B
+================================ ================== ==================
+setup WNS, SS func               +20.8 ps           +20.8 ps
+hold WNS, FF                     +11.5 ps           +9.2 ps
+port skew, worst                 49.7 ps            49.7 ps
+power                            291.4 mW           293.4 mW
+IR drop, worst rail              1.88%              1.90%
+router markers, DRC, LVS         0, pass, pass      0, pass, pass
+================================ ================== ==================
+
+The top keeps every cell and wire of clean-2 (``frozen`` passes). Hold falls
+by 2.3 ps with the revision B slice's timing models. Flat timing across the
+hierarchy with the revision B slice was not run, and the layer XOR at the top
+waits for a slice whose XOR passes.
+
+
 Not run
 -------
 
-* Timing, clocks, electrical, power, IR drop, equivalence, gate-level
-  simulation, coverage and mutants on the revision B top. They wait for a
-  revision B slice that passes its own sign-off.
+* Flat timing across the hierarchy with the revision B slice, and the layer
+  XOR at the top.
 * The scan shift simulation of the revision B slice.

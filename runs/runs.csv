@@ -70,3 +70,4 @@ clean-1-m5,topaz_auc,clean-1's tree database with the partitions' M5 obstruction
 clean-2-top,topaz_auc,commit b776824 in the clean clone (make signoff; the partitions' steps of clean-1); sign-off configuration of 8842151,GDS and whole sign-off (SIGNOFF PASS; 28 checks; lock not applicable in the clone),+20.8 (sign-off),0,+11.5 (sign-off),0,0,12745 (placed),1631.7,72 (with partitions),3.11,about 170 on 8 threads to GDS (127 of them in the ECO stages) and 40 for sign-off on 6,clean_build.rst
 revb-xor-1,topaz_slice,revb-eco-11's edit list; cells on changed nets routed as master copies with pins cut back to where a V1 enclosure fits inside; revision A's M1 enclosures put back (route.py; first_metal.py),metal ECO routed to 0 router markers in 9 passes; layer XOR fails on M1 (233 polygons from 2013); final.tcl rerun by hand after an extraction stop; not signed off,not run,not run,not run,not run,0 router markers,not recorded,5718,60.7,not recorded,about 45 for the ECO on 4 threads,revb_eco.rst
 revb-xor-2,topaz_slice,revb-xor-1 with 1 nm side blockages on off-grid pin strips and a second routing round for nets left with new M1 (route.py; first_metal.py),metal ECO routed to 0 router markers in two rounds of 9 passes (second round run by hand); layer XOR fails on M1 (46 polygons); whole sign-off FAIL (slack; LVS 39 shorts; routing rules 176),-28.3,-36,+3.6,not run,176 routing rule violations at sign-off,not recorded,5718,60.7,not recorded,about 110 for the ECO and 30 for sign-off on 4 threads,revb_eco.rst
+revb-top-clean2,topaz_auc,clean-2's database with revb-eco-12's slice views and GDS (make revb-topaz_auc),GDS merge and whole sign-off (SIGNOFF PASS; 30 checks; a first run failed levels alone on an older slice report),+20.8 (sign-off),0,+9.2 (sign-off),not run (frozen),0,12745 (placed),1631.7,72 (with partitions),3.11,16 s for the merge and about 41 for sign-off on 8 threads,revb_top.rst

@@ -21,6 +21,29 @@ topaz_auc,setup_slack_ns,0.020793
 topaz_auc,synth_cells,3443
 topaz_auc,timed_endpoints,20747
 topaz_auc,wire_length_um,404657
+topaz_auc-revb,bench_cycles,8289
+topaz_auc-revb,bench_hot_rmws_after_probe,132
+topaz_auc-revb,bench_hot_updates_per_kcycle,1667.8
+topaz_auc-revb,bench_max_age_request_gap,22
+topaz_auc-revb,bench_most_completions_in_cycle,16
+topaz_auc-revb,bench_rmw_per_kcycle,4000
+topaz_auc-revb,bench_round_robin_breaks,0
+topaz_auc-revb,bench_row_miss_longest_wait,8
+topaz_auc-revb,bench_sequential_rmw_per_kcycle,2342
+topaz_auc-revb,bench_stride_rmw_per_kcycle,4000
+topaz_auc-revb,cell_area_um2,1631.72
+topaz_auc-revb,core_area_um2,80618.8
+topaz_auc-revb,die_area_um2,81924.2
+topaz_auc-revb,excepted_endpoints,28
+topaz_auc-revb,exceptions,19
+topaz_auc-revb,hold_slack_ns,0.009245
+topaz_auc-revb,max_delays_ns,0.5
+topaz_auc-revb,period_ns,1
+topaz_auc-revb,power_mw,293.409
+topaz_auc-revb,setup_slack_ns,0.020793
+topaz_auc-revb,synth_cells,3443
+topaz_auc-revb,timed_endpoints,20759
+topaz_auc-revb,wire_length_um,404657
 topaz_dist,bench_cycles,8289
 topaz_dist,bench_hot_rmws_after_probe,132
 topaz_dist,bench_hot_updates_per_kcycle,1667.8

@@ -30,7 +30,8 @@ slice-final-2 (flow of commit `83a7ab6`) and the distributor's from
 dist-final-6 with its SLVT swap ECO (flow of commit `1bd3808`), which clean-1
 rebuilt exactly.
 Revision B of the slice (run revb-eco-12) ends in `SIGNOFF PASS` with 29
-checks, but its layer XOR still fails on M1 (runs/revb_eco.rst). The RTL was
+checks, and the top's revision B on it with 30, but the layer XOR still fails
+on M1 at the slice (runs/revb_eco.rst, runs/revb_top.rst). The RTL was
 frozen at `7f10d23`; the AXI4-Lite slave changed after it at `1ff8ee5`
 (design review S12). The runs are listed in `runs/runs.csv` and the sign-off
 figures in `runs/signoff.csv`.
@@ -70,7 +71,8 @@ figures in `runs/signoff.csv`.
 | scan shift | every chain shifts | every chain of the three levels | `make scan-shift-LEVEL`, final databases (clean-2 at the top) |
 | revision B bench | every revision A run and the new cases pass | change 2 alone 13 of 13, both changes 14 of 14 | `make -f eco/revb/revb.mk bench` |
 | revision B, slice | SIGNOFF PASS | PASS, 29 checks: setup +4.3 ps (SS), hold +1.6 ps (FF), slew 301.5 ps, 105 cells added from spares, 0 router markers | revb-eco-12, runs/revb_eco.rst |
-| layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice (1,974 polygons at the M1 enclosures of new and removed V1 cuts on changed pins) | `make xor-topaz_slice` on revb-eco-10, runs/revb_eco.rst |
+| revision B, top | SIGNOFF PASS | PASS, 30 checks: setup +20.8 ps (SS), hold +9.2 ps (FF), frozen against clean-2 | clean-2 with revb-eco-12, runs/revb_top.rst |
+| layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice: 1,974 polygons at the M1 enclosures of new and removed V1 cuts on changed pins (revb-eco-10; not run on revb-eco-12); 46 with the first-metal route option, which breaks LVS (revb-xor-2) | `make xor-topaz_slice`, runs/revb_eco.rst |
 
 Open:
 - The register tree is balanced on the routed database by
