@@ -371,8 +371,8 @@ listed in another order), and revision A's file is kept.
 A layer XOR of revision A's and revision B's GDS must find no difference
 below V1, at the slice and at the top. On revision B slice runs up to
 revb-eco-10 it found M1 differences, each at a V1 via that the ECO added or
-removed, whose M1 pad reaches past the cell's M1 pin. It was not run on
-revb-eco-12, whose sign-off passes. Until the XOR passes, revision B is not a
+removed, whose M1 pad reaches past the cell's M1 pin. On revb-eco-12, whose
+sign-off passes, it finds 2,014 such M1 polygons. Until the XOR passes, revision B is not a
 metal-only change and its views are not for tape-out.
 
 Estimates and open items

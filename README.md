@@ -72,7 +72,7 @@ figures in `runs/signoff.csv`.
 | revision B bench | every revision A run and the new cases pass | change 2 alone 13 of 13, both changes 14 of 14 | `make -f eco/revb/revb.mk bench` |
 | revision B, slice | SIGNOFF PASS | PASS, 29 checks: setup +4.3 ps (SS), hold +1.6 ps (FF), slew 301.5 ps, 105 cells added from spares, 0 router markers | revb-eco-12, runs/revb_eco.rst |
 | revision B, top | SIGNOFF PASS | PASS, 30 checks: setup +20.8 ps (SS), hold +9.2 ps (FF), frozen against clean-2 | clean-2 with revb-eco-12, runs/revb_top.rst |
-| layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice: 1,974 polygons at the M1 enclosures of new and removed V1 cuts on changed pins (revb-eco-10; not run on revb-eco-12); 46 with the first-metal route option, which breaks LVS (revb-xor-2) | `make xor-topaz_slice`, runs/revb_eco.rst |
+| layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice: 2,014 polygons (0.36 um2) at the M1 enclosures of new and removed V1 cuts on changed pins (revb-eco-12); 46 with the first-metal route option, which breaks LVS (revb-xor-2) | `make xor-topaz_slice`, runs/revb_eco.rst |
 
 Open:
 - The register tree is balanced on the routed database by
@@ -80,7 +80,7 @@ Open:
   misplaced one branch by about 90 ps. The flow itself still balances on
   global routes.
 - Revision B: the slice passes sign-off (revb-eco-12), but the layer XOR
-  fails on M1 (1,974 polygons on revb-eco-10, not yet run on revb-eco-12),
+  fails on M1 (2,014 polygons on revb-eco-12),
   where the M1 enclosure of a new or removed V1 cut stands past a pin, so
   revision B is not a metal-only change yet. No revision is released.
 - Port skew at the top is 49.7 ps against the 50 ps bound (clean-2), so the
