@@ -79,8 +79,8 @@ Open:
   `eco_clock.tcl`, because the flow's rebalance on the first global route
   misplaced one branch by about 90 ps. The flow itself still balances on
   global routes.
-- Revision B: the slice passes sign-off (revb-eco-12), but the layer XOR
-  fails on M1 (2,014 polygons on revb-eco-12),
+- Revision B: the slice (revb-eco-12) and the top on it pass sign-off, but
+  the layer XOR fails on M1 at the slice (2,014 polygons on revb-eco-12),
   where the M1 enclosure of a new or removed V1 cut stands past a pin, so
   revision B is not a metal-only change yet. No revision is released.
 - Port skew at the top is 49.7 ps against the 50 ps bound (clean-2), so the
