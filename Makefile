@@ -207,7 +207,8 @@ signoff-%:
 
 SIGNOFF_CORES ?= 6
 STEPS = build/signoff_steps
-SIGNOFF_STEPS = $(addprefix $(STEPS)/,signoff-topaz_slice signoff-topaz_dist signoff-topaz_auc own-checks fourstate)
+SIGNOFF_STEPS = $(addprefix $(STEPS)/,signoff-topaz_slice signoff-topaz_dist signoff-topaz_auc own-checks fourstate \
+  signoff-revb-topaz_slice signoff-revb-topaz_auc revb-checks)
 signoff:
 	@$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_STEPS); status=$$?; \
 	missing=""; for step in $(SIGNOFF_STEPS); do test -f $$step || missing="$$missing $$(basename $$step)"; done; \
@@ -245,6 +246,30 @@ $(STEPS)/own-checks: $(STEPS)/flow-topaz_auc
 
 $(STEPS)/fourstate: | $(STEPS)
 	$(MAKE) -j1 --no-print-directory fourstate
+	touch $@
+
+# Revision B follows revision A's final databases: the slice's ECO once the
+# slice is routed, the top's merge once the top is. The top's sign-off reads the
+# slice's sign-off report, so it follows that run.
+$(STEPS)/revb-topaz_slice: $(STEPS)/flow-topaz_slice
+	$(MAKE) -j1 --no-print-directory revb-topaz_slice > build/signoff_revb_slice_flow.log 2>&1 \
+	  || { tail -n 20 build/signoff_revb_slice_flow.log; exit 1; }
+	touch $@
+
+$(STEPS)/signoff-revb-topaz_slice: $(STEPS)/revb-topaz_slice
+	$(MAKE) -j1 --no-print-directory revb-signoff REVB_SIGNOFF_ARGS=--record
+	touch $@
+
+$(STEPS)/revb-topaz_auc: $(STEPS)/flow-topaz_auc $(STEPS)/revb-topaz_slice
+	$(MAKE) -j1 --no-print-directory revb-topaz_auc
+	touch $@
+
+$(STEPS)/signoff-revb-topaz_auc: $(STEPS)/revb-topaz_auc $(STEPS)/signoff-revb-topaz_slice
+	$(MAKE) -j1 --no-print-directory revb-top-signoff REVB_SIGNOFF_ARGS=--record
+	touch $@
+
+$(STEPS)/revb-checks: $(STEPS)/revb-topaz_auc
+	$(MAKE) -j1 --no-print-directory -k xor-topaz_slice xor-topaz_auc flat-timing-revb
 	touch $@
 
 # LAYOUT PICTURES
@@ -329,7 +354,8 @@ spare-m1-%:
 # settings, because the top's also name the partitions' timing views.
 FLAT_STAGE ?= 6_final
 FLAT_MODES = func shift capture
-FLAT = build/targets/flat_sta
+FLAT ?= build/targets/flat_sta
+FLAT_RUNS ?= runs/flat_timing
 flat_dir = $(or $(FLAT_DIR_$(1)),$(call results,$(1)))
 flat_level = $(if $(filter 6_final,$(FLAT_STAGE)),$(call flat_dir,$(1))/6_final.v $(call flat_dir,$(1))/6_final.spef,$(FLAT)/$(1)_$(FLAT_STAGE).v)
 flat_libs = $$($(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/topaz_slice/config.mk \
@@ -347,7 +373,7 @@ flat-netlists:
 	$(foreach level,$(LEVELS),$(call flat_netlist,$(level)))
 
 flat-timing: $(SRAM_FAST_LIB) $(if $(filter-out 6_final,$(FLAT_STAGE)),flat-netlists)
-	@mkdir -p $(FLAT) runs/flat_timing
+	@mkdir -p $(FLAT) $(FLAT_RUNS)
 	@slow="$(call flat_libs,SLOW)"; fast="$(call flat_libs,FAST)"; failed=0; \
 	for mode in $(FLAT_MODES); do for corner in slow fast; do \
 	  run=$${mode}_$${corner}; \
@@ -356,7 +382,7 @@ flat-timing: $(SRAM_FAST_LIB) $(if $(filter-out 6_final,$(FLAT_STAGE)),flat-netl
 	  FLAT_MODE=$$mode FLAT_FREE_PORTS="$$free" FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/topaz_auc/$$mode.sdc \
 	    FLAT_TOP="$(call flat_level,topaz_auc)" FLAT_DIST="$(call flat_level,topaz_dist)" \
 	    FLAT_SLICE="$(call flat_level,topaz_slice)" \
-	    FLAT_REPORT=$(FLAT)/$$run.rpt FLAT_EXCERPT=runs/flat_timing/$$run.rpt \
+	    FLAT_REPORT=$(FLAT)/$$run.rpt FLAT_EXCERPT=$(FLAT_RUNS)/$$run.rpt \
 	    timeout 3600 sta -no_splash -threads 2 -exit scripts/flat_sta/flat_timing.tcl > $(FLAT)/$$run.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^PASS flat" $(FLAT)/$$run.log; then \

@@ -112,15 +112,41 @@ $(REVB)/eco/eco_global.odb: $(REVB)/place/edits.json $(addprefix $(REVB_SCRIPTS)
 	$(call revb_step,estimate.tcl)
 	@grep -h -E "^worst slack|^tns" $(REVB_LOGS)/eco_revb_estimate.log
 
-# REVB_ROUTE = route_first_metal.py routes the changed nets' cells as master
-# copies whose pins keep each new V1 enclosure inside the pin, and puts back
-# revision A's enclosures that the route takes away. It left 46 first-metal
-# polygons in the layer XOR (revb-xor-2) against 2,013, but broke LVS, the
-# routing rules and DRC, so it is not the default.
+# ROUTE OF THE CHANGED NETS
+# route.py reroutes the changed nets among all others, which the router may move,
+# and the first metal then changes at the vias of every net that it reroutes
+# (revb-eco-12). route_held.py holds every other net as special wiring, so that
+# the router can neither move nor reroute it, and routes the changed nets on
+# copies of their cells' masters whose pins keep only the places where a new
+# via's first-metal enclosure stays inside the pin. splice_held.py then writes
+# the routed nets into the ECO database and puts back revision A's enclosures
+# past a pin whose via the route took away. A probe round of REVB_PROBE_PASSES
+# passes first names the held nets that the router's markers still touch, and
+# the route releases them. route_first_metal.py is the earlier first-metal try
+# (revb-xor-2).
 REVB_ROUTE ?= route.py
+REVB_PROBE_PASSES ?= 10
+REVB_HELD_SCRIPTS = $(addprefix $(REVB_SCRIPTS)/,route_held.py splice_held.py held.py first_metal.py edit.py)
+ifeq ($(REVB_ROUTE),route_held.py)
+$(REVB)/eco/released_nets.txt: $(REVB)/eco/eco_global.odb $(REVB_HELD_SCRIPTS)
+	rm -rf $(REVB)/eco/probe
+	mkdir -p $(REVB)/eco/probe
+	$(revb_orfs) run RUN_SCRIPT=$(REVB_SCRIPTS)/route_held.py RUN_LOG_NAME_STEM=eco_revb_route_probe \
+	  ECO_WORK=$(REVB)/eco/probe ECO_LOG=$(REVB_LOGS)/eco_revb_route_probe.log \
+	  ECO_ROUTE_PASSES=$(REVB_PROBE_PASSES) ECO_RELEASE_OUT=$@.new >/dev/null \
+	  || (tail -n 20 $(REVB_LOGS)/eco_revb_route_probe.log; false)
+	mv $@.new $@
+
+$(REVB)/eco/eco_routed.odb: $(REVB)/eco/released_nets.txt $(REVB_HELD_SCRIPTS)
+	$(revb_orfs) run RUN_SCRIPT=$(REVB_SCRIPTS)/route_held.py RUN_LOG_NAME_STEM=eco_revb_route_held \
+	  ECO_LOG=$(REVB_LOGS)/eco_revb_route_held.log ECO_RELEASED_NETS=$< >/dev/null \
+	  || (tail -n 20 $(REVB_LOGS)/eco_revb_route_held.log; false)
+	$(call revb_step,splice_held.py)
+else
 REVB_ROUTE_SCRIPTS = $(REVB_ROUTE) edit.py $(if $(filter route_first_metal.py,$(REVB_ROUTE)),first_metal.py)
 $(REVB)/eco/eco_routed.odb: $(REVB)/eco/eco_global.odb $(addprefix $(REVB_SCRIPTS)/,$(REVB_ROUTE_SCRIPTS))
 	$(call revb_step,$(REVB_ROUTE))
+endif
 
 $(REVB_RESULTS)/6_final.odb: $(REVB)/eco/eco_routed.odb $(REVB_SCRIPTS)/final.tcl $(SRAM_FAST_LIB)
 	$(call revb_step,final.tcl)
@@ -132,12 +158,13 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb
 	$(revb_orfs) do-gds
 
 revb-topaz_slice: $(REVB_RESULTS)/6_final.gds
-	@grep -h -E "^ECO netlist|^attempt|Number of violations|FLW-0993" $(REVB_LOGS)/eco_revb_global_route.log \
-	  $(REVB_LOGS)/eco_revb_$(basename $(REVB_ROUTE)).log $(REVB_LOGS)/eco_revb_final.log | tail -n 6
+	@grep -h -E "^ECO netlist|^attempt|Number of violations|FLW-0993|^held nets|enclosures of revision A" $(REVB_LOGS)/eco_revb_global_route.log \
+	  $(REVB_LOGS)/eco_revb_$(basename $(REVB_ROUTE)).log $(wildcard $(REVB_LOGS)/eco_revb_splice_held.log) \
+	  $(REVB_LOGS)/eco_revb_final.log | tail -n 8
 
 # SIGN-OFF OF REVISION B
 revb-signoff: $(REVB)/topaz_slice_revb.json $(REVB_RESULTS)/6_final.gds
-	signoff run signoff/topaz_slice_revb.toml --out build/signoff_revb_slice -j $(REVB_CORES)
+	signoff run signoff/topaz_slice_revb.toml --out build/signoff_revb_slice -j $(REVB_CORES) $(REVB_SIGNOFF_ARGS)
 
 .PHONY: revb-synth revb-patch revb-estimate revb-topaz_slice revb-signoff
 revb-synth: $(REVB_SYNTH)

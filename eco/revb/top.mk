@@ -117,4 +117,12 @@ revb-top-design: $(REVB_TOP)/topaz_auc_revb.json
 # REVB_TOP_CHECKS limits the run (--only); by default every check runs.
 revb-top-signoff: $(REVB_TOP)/topaz_auc_revb.json
 	signoff run signoff/topaz_auc_revb.toml --out build/signoff_revb_top -j $(REVB_TOP_CORES) \
-	  $(if $(REVB_TOP_CHECKS),--only $(REVB_TOP_CHECKS))
+	  $(if $(REVB_TOP_CHECKS),--only $(REVB_TOP_CHECKS)) $(REVB_SIGNOFF_ARGS)
+
+# FLAT TIMING
+# Revision A's flat timing, with the revision B slice's netlist and parasitics
+# at each slice instance.
+.PHONY: flat-timing-revb
+flat-timing-revb:
+	$(MAKE) --no-print-directory flat-timing FLAT=build/targets/flat_sta_revb FLAT_RUNS=runs/flat_timing_revb \
+	  FLAT_DIR_topaz_slice=$(REVB_TOP_SLICE) FLAT_DIR_topaz_auc=$(REVB_TOP_RESULTS)

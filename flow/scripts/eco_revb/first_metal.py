@@ -186,8 +186,9 @@ def inner_boxes(mterm, layer, enclosure, pitch, grid):
     return boxes, blockages
 
 
-def clone_master(lib, master, name, replaced, blockages, layer):
-    tech_layer = lib.getTech().findLayer(layer)
+def clone_master(lib, master, name, replaced, blockages):
+    # replaced: pin name to (layer, box) pairs; blockages: (layer, box) pairs
+    tech = lib.getTech()
     clone = odb.dbMaster_create(lib, name)
     clone.setType(master.getType())
     clone.setWidth(master.getWidth())
@@ -204,8 +205,8 @@ def clone_master(lib, master, name, replaced, blockages, layer):
         term = odb.dbMTerm_create(clone, mterm.getName(), mterm.getIoType(), mterm.getSigType())
         if mterm.getName() in replaced:
             pin = odb.dbMPin_create(term)
-            for box in replaced[mterm.getName()]:
-                odb.dbBox_create(pin, tech_layer, *box)
+            for layer, box in replaced[mterm.getName()]:
+                odb.dbBox_create(pin, tech.findLayer(layer), *box)
             continue
         for mpin in mterm.getMPins():
             pin = odb.dbMPin_create(term)
@@ -213,8 +214,8 @@ def clone_master(lib, master, name, replaced, blockages, layer):
                 odb.dbBox_create(pin, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
     for box in master.getObstructions():
         odb.dbBox_create(clone, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
-    for box in blockages:
-        odb.dbBox_create(clone, tech_layer, *box)
+    for layer, box in blockages:
+        odb.dbBox_create(clone, tech.findLayer(layer), *box)
     clone.setFrozen()
     return clone
 
@@ -244,8 +245,8 @@ def hold_pins_inside(block, nets, layer, enclosure, pitch, grid):
                 continue
             boxes, sides = inner_boxes(iterm.getMTerm(), layer, enclosure, pitch, grid)
             if boxes:
-                replaced[iterm.getMTerm().getName()] = boxes
-                blockages += sides
+                replaced[iterm.getMTerm().getName()] = [(layer, box) for box in boxes]
+                blockages += [(layer, box) for box in sides]
             else:
                 kept.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
         if not replaced:
@@ -253,7 +254,7 @@ def hold_pins_inside(block, nets, layer, enclosure, pitch, grid):
         key = (master.getName(), tuple(sorted(replaced)))
         if key not in clones:
             clones[key] = clone_master(lib, master, f"{master.getName()}_access_{len(clones)}", replaced,
-                                       blockages, layer)
+                                       blockages)
         untouchable = inst.isDoNotTouch()
         inst.setDoNotTouch(False)
         if not inst.swapMaster(clones[key]):
