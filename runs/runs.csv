@@ -71,3 +71,8 @@ clean-2-top,topaz_auc,commit b776824 in the clean clone (make signoff; the parti
 revb-xor-1,topaz_slice,revb-eco-11's edit list; cells on changed nets routed as master copies with pins cut back to where a V1 enclosure fits inside; revision A's M1 enclosures put back (route.py; first_metal.py),metal ECO routed to 0 router markers in 9 passes; layer XOR fails on M1 (233 polygons from 2013); final.tcl rerun by hand after an extraction stop; not signed off,not run,not run,not run,not run,0 router markers,not recorded,5718,60.7,not recorded,about 45 for the ECO on 4 threads,revb_eco.rst
 revb-xor-2,topaz_slice,revb-xor-1 with 1 nm side blockages on off-grid pin strips and a second routing round for nets left with new M1 (route.py; first_metal.py),metal ECO routed to 0 router markers in two rounds of 9 passes (second round run by hand); layer XOR fails on M1 (46 polygons); whole sign-off FAIL (slack; LVS 39 shorts; routing rules 176),-28.3,-36,+3.6,not run,176 routing rule violations at sign-off,not recorded,5718,60.7,not recorded,about 110 for the ECO and 30 for sign-off on 4 threads,revb_eco.rst
 revb-top-clean2,topaz_auc,clean-2's database with revb-eco-12's slice views and GDS (make revb-topaz_auc),GDS merge and whole sign-off (SIGNOFF PASS; 30 checks; a first run failed levels alone on an older slice report),+20.8 (sign-off),0,+9.2 (sign-off),not run (frozen),0,12745 (placed),1631.7,72 (with partitions),3.11,16 s for the merge and about 41 for sign-off on 8 threads,revb_top.rst
+revb-held-1,topaz_slice,revb-eco-12's edit list; every other net held as special wiring; cells on changed nets routed as pin copies (route_held.py),crashed at the router's write-back of access points after 20 passes (170 markers left); no result,not run,not run,not run,not run,170 router markers,not recorded,5718,60.7,not recorded,about 50 for the route on 4 threads,revb_eco.rst
+revb-held-2,topaz_slice,revb-held-1 with 82 held nets released (those of its markers after pass 9) and stored access points dropped (route_held.py; splice_held.py),metal ECO routed with 65 router markers left after 20 passes; layer XOR PASS at slice and top; whole sign-off FAIL (lvs 12 shorts; routing 660 corner-spacing violations against held nets; slew 26 pins; slack),-43.1,-104,+3.0,not run,65 router markers; 660 corner-spacing violations at sign-off,not recorded,5718,60.7,not recorded,about 55 for the route and 35 for sign-off on 4 threads,revb_eco.rst
+revb-held-3,topaz_slice,revb-held-2's result with its 46 marker nets routed again (route_held.py),stopped after the first pass (DRT-0206 open on two released nets); no result,not run,not run,not run,not run,152 router markers after pass 1,not recorded,5718,60.7,not recorded,about 10 on 4 threads,revb_eco.rst
+revb-copies-1,topaz_slice,revb-eco-12's edit list; every cell routed as a pin copy with revision A's via places past a pin kept; nothing held (route_copies.py),metal ECO routed to 0 router markers in 9 passes; layer XOR fails on M1 (7 polygons); whole sign-off FAIL (6 opens; slew 13 pins; slack),-0.9,-0.9,+1.8,not run,0 router markers; 6 opens at sign-off,not recorded,5718,60.7,not recorded,about 45 for the route and 30 for sign-off on 4 threads,revb_eco.rst
+revb-copies-2,topaz_slice,revb-copies-1 with real pins widened by revision A's enclosures past a pin and the router's via-in-pin rule on M1 (not kept),metal ECO routed to 0 router markers; 506 new M1 enclosures past a pin; not signed off,not run,not run,not run,not run,0 router markers,not recorded,5718,60.7,not recorded,about 40 for the route on 4 threads,revb_eco.rst

@@ -92,13 +92,14 @@ revb_orfs = ECO_BASE_DB=$(REVB_BASE)/6_final.odb ECO_BASE_SPEF=$(REVB_BASE)/6_fi
   ECO_REVA_TIMING=$(REVB)/patch/reva_timing.txt ECO_EDITS=$(REVB)/place/edits.json \
   ECO_CHANGED_NETS=$(REVB)/eco/changed_nets.txt ECO_GLOBAL_DB=$(REVB)/eco/eco_global.odb \
   ECO_ROUTED_DB=$(REVB)/eco/eco_routed.odb ECO_LAYER_ADJUSTMENT=$(REVB_LAYER_ADJUSTMENT) \
-  ECO_REGISTER_NAMES=$(REVB)/place/register_names.txt ECO_LOG=$(REVB_LOGS)/eco_revb_route.log \
+  ECO_REGISTER_NAMES=$(REVB)/place/register_names.txt \
   ECO_ROUTE_PASSES=$(REVB_ROUTE_PASSES) ECO_WORK=$(REVB)/eco \
   $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/topaz_slice/config.mk WORK_HOME=$(CURDIR)/build/flow/topaz_slice \
   FLOW_VARIANT=revb NUM_CORES=$(REVB_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-revb_step = $(revb_orfs) run RUN_SCRIPT=$(REVB_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=eco_revb_$(basename $(1)) >/dev/null \
+revb_step = $(revb_orfs) run RUN_SCRIPT=$(REVB_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=eco_revb_$(basename $(1)) \
+  ECO_LOG=$(REVB_LOGS)/eco_revb_$(basename $(1)).log >/dev/null \
   || (tail -n 20 $(REVB_LOGS)/eco_revb_$(basename $(1)).log; false)
 
 # The timing estimate reads the global routes of the changed nets and revision A's
@@ -122,7 +123,9 @@ $(REVB)/eco/eco_global.odb: $(REVB)/place/edits.json $(addprefix $(REVB_SCRIPTS)
 # the routed nets into the ECO database and puts back revision A's enclosures
 # past a pin whose via the route took away. A probe round of REVB_PROBE_PASSES
 # passes first names the held nets that the router's markers still touch, and
-# the route releases them. route_first_metal.py is the earlier first-metal try
+# the route releases them. route_copies.py holds nothing and routes every cell
+# as such a copy, with revision A's own via place kept where that via stood past
+# the pin (revb-copies-1). route_first_metal.py is the earlier first-metal try
 # (revb-xor-2).
 REVB_ROUTE ?= route.py
 REVB_PROBE_PASSES ?= 10
@@ -143,7 +146,8 @@ $(REVB)/eco/eco_routed.odb: $(REVB)/eco/released_nets.txt $(REVB_HELD_SCRIPTS)
 	  || (tail -n 20 $(REVB_LOGS)/eco_revb_route_held.log; false)
 	$(call revb_step,splice_held.py)
 else
-REVB_ROUTE_SCRIPTS = $(REVB_ROUTE) edit.py $(if $(filter route_first_metal.py,$(REVB_ROUTE)),first_metal.py)
+REVB_ROUTE_SCRIPTS = $(REVB_ROUTE) edit.py $(if $(filter route_first_metal.py,$(REVB_ROUTE)),first_metal.py) \
+  $(if $(filter route_copies.py,$(REVB_ROUTE)),first_metal.py held.py)
 $(REVB)/eco/eco_routed.odb: $(REVB)/eco/eco_global.odb $(addprefix $(REVB_SCRIPTS)/,$(REVB_ROUTE_SCRIPTS))
 	$(call revb_step,$(REVB_ROUTE))
 endif

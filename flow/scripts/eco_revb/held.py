@@ -107,6 +107,8 @@ def restrict_pins(block, routed, layer, upper, enclosure, pitch, grid, kept_vias
     # that pin keeps its second-metal shapes and, on the first metal, only the
     # places where a via's enclosure stays inside the pin, with 1 nm blockages
     # where a track would put it past a side. A new via then adds no first metal.
+    # A pin listed in kept_vias also keeps the place of revision A's via there,
+    # whose enclosure stands past the pin.
     lib = odb.dbLib_create(block.getDb(), "eco_revb_held", block.getTech(), "/")
     copies = {}
     swapped = []

@@ -1,0 +1,125 @@
+import os
+import re
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import edit  # noqa: E402
+import first_metal  # noqa: E402
+import held  # noqa: E402
+from edit import wire_geometry  # noqa: E402
+
+started = time.time()
+work = os.environ["ECO_WORK"]
+with open(os.environ["ECO_CHANGED_NETS"]) as stream:
+    changed = set(stream.read().split())
+
+# REVISION A FIRST METAL
+reva = odb.dbDatabase.create()
+odb.read_db(reva, os.environ["ECO_BASE_DB"])
+reva_tech = reva.getTech()
+metal = reva_tech.findRoutingLayer(1).getName()
+upper = reva_tech.findRoutingLayer(2).getName()
+spacing = reva_tech.findRoutingLayer(1).getSpacing()
+via_enclosure = first_metal.enclosure(reva_tech.findVia("VIA12"), metal)
+pitch = reva_tech.findRoutingLayer(2).getPitchY()
+grid = reva_tech.findRoutingLayer(1).getPitch() // 2
+enclosures = held.enclosures(reva.getChip().getBlock(), metal)
+odb.dbDatabase.destroy(reva)
+past = {pin: box for name, point, pin, box, inside in enclosures if not inside and pin is not None}
+print(f"revision A: {len(enclosures)} {metal} vias, {len(past)} past their pin", flush=True)
+
+# PIN COPIES ON EVERY CELL
+# The router may reroute any net beside the changed ones, so every signal pin
+# of the block routes as a copy that keeps its second-metal shapes, the places
+# where a via's enclosure stays inside the pin, and revision A's own via place
+# where that via's enclosure stands past the pin.
+scratch = odb.dbDatabase.create()
+odb.read_db(scratch, os.environ["ECO_GLOBAL_DB"])
+block = scratch.getChip().getBlock()
+signal = {net.getName() for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")}
+library, swapped, counts = held.restrict_pins(block, signal, metal, upper, via_enclosure, pitch, grid, past)
+slots, masters = held.reset_pin_access(block)
+print(f"pins held inside on {metal} {counts['inside']}, with {upper} shapes {counts['second metal']}, "
+      f"left whole {len(counts['whole'])}; {len(swapped)} cells on {len(list(scratch.findLib(library).getMasters()))} "
+      f"copies", flush=True)
+odb.write_db(scratch, f"{work}/eco_copies.odb")
+odb.dbDatabase.destroy(scratch)
+
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{work}/eco_copies.odb")
+block = design.getBlock()
+tcl = design.evalTclString
+tcl(f"set_thread_count {os.environ.get('NUM_CORES', '4')}")
+tcl(f"set_routing_layers -signal {os.environ['MIN_ROUTING_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}")
+
+# CLOCK RULES OFF FOR DETAILED ROUTING
+# As in route.py: the router cannot read the tree's tapered pin wires back
+# under the double-spacing rule.
+clock_rules = {}
+for net in block.getNets():
+    rule = net.getNonDefaultRule()
+    if rule is not None and net.getWire() is not None:
+        clock_rules[net.getName()] = rule.getName()
+        net.setNonDefaultRule(None)
+
+# DETAILED ROUTING
+log_path = os.environ["ECO_LOG"]
+for attempt in range(4):
+    seen = os.path.getsize(log_path) if os.path.exists(log_path) else 0
+    tcl(f"detailed_route -droute_end_iter {os.environ['ECO_ROUTE_PASSES']} "
+        f"-output_drc {work}/route_drc.rpt -drc_report_iter_step 1 -verbose 1")
+    sys.stdout.flush()
+    time.sleep(5)
+    with open(log_path, errors="replace") as stream:
+        stream.seek(seen)
+        text = stream.read()
+    pins = re.findall(r"DRT-1231\] Pin (\S+) does not have access point", text)
+    if not pins:
+        if "[ERROR" in text:
+            raise SystemExit("the router stopped on an error")
+        break
+    nets = set()
+    for pin in pins:
+        instance, term = pin.replace("\\", "").rsplit("/", 1)
+        nets.add(edit.find_instance(block, instance).findITerm(term).getNet().getName())
+    print(f"attempt {attempt}: pins without access {' '.join(pins)}, rerouting {' '.join(sorted(nets))}", flush=True)
+    edit.destroy_wires(block, nets)
+print(f"detailed route done, {time.time() - started:.0f} s", flush=True)
+design.writeDb(f"{work}/eco_copies_routed.odb")
+
+# REAL MASTERS, CLOCK RULES AND REVISION A ENCLOSURES
+routed = odb.dbDatabase.create()
+odb.read_db(routed, f"{work}/eco_copies_routed.odb")
+block = routed.getChip().getBlock()
+first_metal.restore_masters(routed.findLib(library),
+                            [(block.findInst(name), routed.findMaster(master), untouchable)
+                             for name, master, untouchable in swapped])
+for name, rule in clock_rules.items():
+    block.findNet(name).setNonDefaultRule(block.findNonDefaultRule(rule))
+unrouted = sorted(name for name in changed if block.findNet(name) is not None
+                  and block.findNet(name).getWire() is None
+                  and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1)
+if unrouted:
+    raise SystemExit(f"{len(unrouted)} changed nets have no wires, among them {' '.join(unrouted[:5])}")
+
+reference = odb.dbDatabase.create()
+odb.read_db(reference, os.environ["ECO_GLOBAL_DB"])
+rerouted = sorted(net.getName() for net in reference.getChip().getBlock().getNets()
+                  if net.getWire() is not None and net.getName() not in changed
+                  and (block.findNet(net.getName()).getWire() is None
+                       or wire_geometry(block.findNet(net.getName()).getWire()) != wire_geometry(net.getWire())))
+odb.dbDatabase.destroy(reference)
+restored, refused = held.put_back(block, enclosures, metal, spacing)
+added, removed = held.first_metal_changes(block, enclosures, metal)
+print(f"nets rerouted beside the changed ones: {len(rerouted)} {' '.join(rerouted[:10])}; {metal} enclosures of "
+      f"revision A put back: {len(restored)}, refused {len(refused)}: "
+      f"{' '.join(f'{pin}:{owner}:{others}' for pin, owner, others in refused[:10])}; new {metal} enclosures past a "
+      f"pin: {len(added)} {' '.join(entry[2] for entry in added[:10])}; revision A enclosures past a pin gone: "
+      f"{len(removed)} {' '.join(entry[2] for entry in removed[:10])}", flush=True)
+odb.write_db(routed, os.environ["ECO_ROUTED_DB"])

@@ -31,7 +31,12 @@ dist-final-6 with its SLVT swap ECO (flow of commit `1bd3808`), which clean-1
 rebuilt exactly.
 Revision B of the slice (run revb-eco-12) ends in `SIGNOFF PASS` with 29
 checks, and the top's revision B on it with 30, but the layer XOR still fails
-on M1 at the slice (runs/revb_eco.rst, runs/revb_top.rst). The RTL was
+on M1 at the slice, so revision B is not yet a metal-only change
+(runs/revb_eco.rst, runs/revb_top.rst). Two other ECO routes were tried on
+the same edit list: one that holds every other net passes the XOR at slice and
+top (revb-held-2) but fails sign-off, and one that routes every cell as a pin
+copy (revb-copies-1) leaves 7 M1 polygons and fails sign-off on six opens,
+slew and 0.9 ps of setup. The RTL was
 frozen at `7f10d23`; the AXI4-Lite slave changed after it at `1ff8ee5`
 (design review S12). The runs are listed in `runs/runs.csv` and the sign-off
 figures in `runs/signoff.csv`.
@@ -72,7 +77,8 @@ figures in `runs/signoff.csv`.
 | revision B bench | every revision A run and the new cases pass | change 2 alone 13 of 13, both changes 14 of 14 | `make -f eco/revb/revb.mk bench` |
 | revision B, slice | SIGNOFF PASS | PASS, 29 checks: setup +4.3 ps (SS), hold +1.6 ps (FF), slew 301.5 ps, 105 cells added from spares, 0 router markers | revb-eco-12, runs/revb_eco.rst |
 | revision B, top | SIGNOFF PASS | PASS, 30 checks: setup +20.8 ps (SS), hold +9.2 ps (FF), frozen against clean-2 | clean-2 with revb-eco-12, runs/revb_top.rst |
-| layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice: 2,014 polygons (0.36 um2) at the M1 enclosures of new and removed V1 cuts on changed pins (revb-eco-12); 46 with the first-metal route option, which breaks LVS (revb-xor-2) | `make xor-topaz_slice`, runs/revb_eco.rst |
+| layer XOR, revision A against B | no difference below V1 | fails on M1 at the slice: 2,014 polygons (0.36 um2) at the M1 enclosures of new and removed V1 cuts (revb-eco-12, the signed-off database); passes at slice and top on revb-held-2, whose sign-off fails (12 LVS shorts, 660 corner-spacing violations, 26 slew pins, setup -43.1 ps); 7 polygons on revb-copies-1, whose sign-off fails (6 opens, 13 slew pins, setup -0.9 ps) | `make xor-LEVEL`, runs/revb_eco.rst |
+| flat timing with revision B slices | 0 ps | setup +9.1 ps (func, slow), hold +1.4 ps (fast, every mode) | `make flat-timing-revb` on clean-2 with revb-eco-12, runs/flat_timing_revb/ |
 
 Open:
 - The register tree is balanced on the routed database by
@@ -82,7 +88,17 @@ Open:
 - Revision B: the slice (revb-eco-12) and the top on it pass sign-off, but
   the layer XOR fails on M1 at the slice (2,014 polygons on revb-eco-12),
   where the M1 enclosure of a new or removed V1 cut stands past a pin, so
-  revision B is not a metal-only change yet. No revision is released.
+  revision B is not a metal-only change yet. The held route
+  (`REVB_ROUTE=route_held.py`) passes the XOR but the router checks no corner
+  spacing against the held nets, and its detours cost slew and setup. The
+  copies route (`REVB_ROUTE=route_copies.py`) misses the XOR by 7 polygons
+  and sign-off by six opens, 13 slew pins and 0.9 ps. No revision is released.
+- `make signoff` now also builds revision B and signs it off at both levels,
+  with the layer XOR and flat timing on the revision B slices, but no single
+  run of it from a fresh clone has finished. A run of commit `52aaa4d` in a
+  fresh clone (rehearsal rel-s14, runs/clean_build.rst) signed off both
+  partitions with the same figures as before and routed the top with no
+  marker, and was stopped in the top's ECO stages at the end of the session.
 - Port skew at the top is 49.7 ps against the 50 ps bound (clean-2), so the
   top's register tree has almost no margin left there.
 - The AXI4-Lite register reset now drops the transfers at two `clk_reg`
@@ -140,7 +156,11 @@ It takes both partitions to GDS (with the SLVT swap ECO where a level lists
 cells for it), runs the sign-off command whole on each, writes their routed
 views, takes the top to GDS with its timing ECO and signs it off, and then
 runs the own checks (`make targets`, `make scan-shift`, `make flat-timing`,
-`make fourstate`). Steps run side by side where their inputs allow. Each
+`make fourstate`). Revision B follows: the slice's ECO once the slice is
+routed, its sign-off, the top's revision B once the top is routed, its
+sign-off, and the layer XOR at both levels with flat timing on the revision B
+slices (`make flat-timing-revb`). `REVB_ROUTE` picks the ECO route script
+(`route.py` by default, `route_held.py` or `route_copies.py`). Steps run side by side where their inputs allow. Each
 step that ends well leaves a stamp in `build/signoff_steps/`, so a second
 `make signoff` in the same checkout goes on from the steps left; remove that
 folder after any change to the sources. The top's timing ECO always starts
