@@ -152,6 +152,42 @@ The lock check has no lock beside a clone, hence 28 checks. The top's port
 skew is 49.7 ps against the bound of 50 ps, so the register tree has almost
 no margin there. M6 carries 216,831 um of the top's wire.
 
+Rehearsal rel-s14
+-----------------
+
+To time one uninterrupted ``make signoff`` we cloned ``52aaa4d`` afresh
+(``/var/cache`` folder, empty build) and ran it beside the revision B route
+experiments of the same session, which took 4 to 8 threads of the 15 cores
+for most of the day. That commit's ``make signoff`` still ends with the
+revision A own checks and does not build revision B.
+
+================================ ================ ============================
+step                             ended (from the  result
+                                 start at 10:38)
+================================ ================ ============================
+fourstate                        0 h 00           PASS
+distributor flow to GDS          1 h 00
+distributor views, sign-off      1 h 17           SIGNOFF PASS, 27 checks
+slice flow to GDS                2 h 20
+slice views, sign-off            2 h 40           SIGNOFF PASS, 27 checks
+top synthesis to detailed route  3 h 18           0 router markers
+top ECO stages, GDS              4 h 59
+own checks                       5 h 10           targets, scan shift, flat timing pass
+top sign-off                     5 h 29           SIGNOFF PASS, 28 checks
+================================ ================ ============================
+
+Both partitions reproduce their recorded figures to the last digit of the
+report: the slice at +6.763 ps setup, +3.882 ps hold, 49.936 mW and
+229,100 um of wire, the distributor at +20.982 ps and +1.172 ps. Their flows
+took 140 and 60 minutes to GDS, against clean-1's 125 and 46, because they
+shared the cores.
+The top reproduces clean-2 as exactly: setup +20.793 ps at SS, hold
++11.483 ps at FF, 291.43 mW, 404,657 um of wire and 1,631.7 um2 of cells, and
+flat timing gives +16.7 ps and +2.2 ps in every mode. ``make signoff``
+returned 0 after 5 hours 29 minutes, every step run once in one process, so
+the revision A build from a fresh checkout is reproduced end to end. The top's
+ECO stages took 1 hour 37 minutes here, against 2 hours 7 minutes in clean-2.
+
 Not done
 --------
 

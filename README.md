@@ -14,8 +14,11 @@ a slice partition (`topaz_slice`, four 64x64 SRAMs) placed four times.
 
 ## Status
 
-All three levels are signed off in one `make signoff` from a clean
-checkout (run clean-2, runs/clean_build.rst). On a clean clone of `b776824`
+All three levels are signed off in one uninterrupted `make signoff` from a
+fresh clone of `52aaa4d` (rehearsal rel-s14, 5 h 29 min on a shared machine,
+runs/clean_build.rst), which reproduced every partition and top figure of
+clean-1 and clean-2 to the report's last digit. Before it, run clean-2 signed
+off all three levels from a clean checkout (runs/clean_build.rst). On a clean clone of `b776824`
 it rebuilt the top from its RTL and the partitions' views, routed it with no
 overflow and no router marker, ran its ECO stages, and ended in
 `SIGNOFF PASS` at the top with 28 checks (the lock check has no lock beside a
@@ -94,11 +97,8 @@ Open:
   copies route (`REVB_ROUTE=route_copies.py`) misses the XOR by 7 polygons
   and sign-off by six opens, 13 slew pins and 0.9 ps. No revision is released.
 - `make signoff` now also builds revision B and signs it off at both levels,
-  with the layer XOR and flat timing on the revision B slices, but no single
-  run of it from a fresh clone has finished. A run of commit `52aaa4d` in a
-  fresh clone (rehearsal rel-s14, runs/clean_build.rst) signed off both
-  partitions with the same figures as before and routed the top with no
-  marker, and was stopped in the top's ECO stages at the end of the session.
+  with the layer XOR and flat timing on the revision B slices. That version
+  has not been run end to end.
 - Port skew at the top is 49.7 ps against the 50 ps bound (clean-2), so the
   top's register tree has almost no margin left there.
 - The AXI4-Lite register reset now drops the transfers at two `clk_reg`
