@@ -236,7 +236,8 @@ slices, and the layer XOR passes at the slice and at the top. The revision B
 top signs off with setup +20.793 ps and hold +8.815 ps, as on revb-copies-4.
 ``make signoff`` ended after 4 hours 29 minutes with every step stamped, so
 both revisions of every level build and sign off from a fresh checkout.
-``signoff run --release`` was not run in that clone.
+``signoff run --release`` was then run on that clone's databases (section
+Release 1.0).
 
 Release-bar trials
 ------------------
@@ -258,6 +259,41 @@ configuration                   verdict                                      min
 ``topaz_auc``                   SIGNOFF PASS, 30 checks                      52
 =============================== ============================================ =======
 
+
+Release 1.0
+-----------
+
+Every level of both revisions having signed off in rel-s15,
+``signoff run signoff/NAME.toml --release -j 3 --out
+build/signoff_release_NAME`` was run in that clone on the five
+configurations, side by side on 15 threads, from 22:56 on 27 December, on the
+databases that its ``make signoff`` had built and nothing else. For these runs
+the clone was moved on to ``177dce6``, whose commits after ``aac3d2d`` change
+documents and run records only, so every input of the build is the one that
+was built. The lock was present beside the clone, so lock and record were
+judged as in the checkout. Every run passes with every release bar applied
+(``release`` true in each report, nothing left unrun); runs/release_1.0.txt
+holds each run's check lines and verdict.
+
+=============================== ============================================ ======= ==============================
+configuration                   verdict                                      minutes setup / hold WNS
+=============================== ============================================ ======= ==============================
+``topaz_slice``                 SIGNOFF PASS, 29 checks                      24      +6.763 ps / +3.882 ps
+``topaz_dist``                  SIGNOFF PASS, 29 checks                      17      +20.982 ps / +1.172 ps
+``topaz_auc``                   SIGNOFF PASS, 30 checks                      53      +20.793 ps / +11.483 ps
+``topaz_slice_revb``            SIGNOFF PASS, 30 checks                      28      +1.970 ps / +1.520 ps
+``topaz_auc_revb``              SIGNOFF PASS, 31 checks                      56      +20.793 ps / +8.815 ps
+=============================== ============================================ ======= ==============================
+
+The checks that are not applicable are the same in every run and are the
+tool's own verdicts: antenna (the kit has no antenna rules), rebuilt (no view
+is listed for rebuilding), faults (no fault is listed), frozen at revision A
+(nothing is frozen there) and levels at the partitions (they hold no hardened
+block). The power figures are 49.94 mW (slice), 75.20 mW (distributor),
+291.43 mW (top), 50.43 mW (revision B slice) and 293.41 mW (revision B top),
+all resting on the SRAM's typical-only view, so estimates. With these five
+passes, both revisions of every level are released as 1.0 from the
+repository state of ``177dce6`` (build inputs those of ``aac3d2d``).
 
 Not done
 --------

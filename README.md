@@ -8,8 +8,6 @@ beside the banks. It is built in ASAP7 at 1.0 GHz as a top level
 (`topaz_auc`), a distributor partition (`topaz_dist`, eight 64x64 SRAMs) and
 a slice partition (`topaz_slice`, four 64x64 SRAMs) placed four times.
 
-![topaz_slice routed](runs/topaz_slice_routed.png)
-
 ![topaz_auc routed, run clean-2](runs/topaz_auc_routed.png)
 
 ## Status
@@ -19,7 +17,17 @@ a slice partition (`topaz_slice`, four 64x64 SRAMs) placed four times.
 | `topaz_slice` | signed off (slice-final-2) | signed off (revb-copies-4), layer XOR passes |
 | `topaz_dist` | signed off (dist-final-6 and its ECO) | not changed: revision A's database and views |
 | `topaz_auc` | signed off (clean-2) | signed off (clean-2 with the revb-copies-4 slice), layer XOR passes |
-| release 1.0 | not released; every level built and signed off from a fresh clone (rel-s15) | not released; built and signed off from the same fresh clone (rel-s15) |
+| release 1.0 | released: `signoff run --release` passes at every level on the fresh clone's build (rel-s15, commit `177dce6`, build inputs of `aac3d2d`) | released: `signoff run --release` passes at the slice and the top on the same build |
+
+Release 1.0 is the repository at `177dce6`, whose build inputs are those of
+`aac3d2d`: one uninterrupted `make signoff` of `aac3d2d` in a fresh clone
+(rehearsal rel-s15) built both revisions of every level, and
+`signoff run --release` then passed on all five configurations there
+(`topaz_slice` 29 checks, `topaz_dist` 29, `topaz_auc` 30, `topaz_slice_revb`
+30, `topaz_auc_revb` 31, lock and record judged; runs/clean_build.rst, section
+Release 1.0, and runs/release_1.0.txt). The sign-off figures below (slack,
+power, IR drop, area) are the same to the report's last digit in that build
+and in the runs that they name.
 
 Revision A of all three levels was signed off again in one uninterrupted
 `make signoff` from a fresh clone of `52aaa4d` (rehearsal rel-s14, 5 h 29 min
@@ -46,12 +54,20 @@ Rehearsal rel-s15, one uninterrupted `make signoff` of `aac3d2d` (the first
 commit with the revision B steps) in a fresh clone, built and signed off both
 revisions of every level in 4 h 29 min, with the layer XOR, flat timing and
 own checks, and reproduced every figure of the runs named here
-(runs/clean_build.rst). `signoff run --release` passes on all five
-configurations against the checkout's databases (trials, runs/clean_build.rst),
-but was not run in that clone, so neither revision is released yet. The RTL was frozen at
+(runs/clean_build.rst). The RTL was frozen at
 `7f10d23`; the AXI4-Lite slave changed after it at `1ff8ee5` (design review
 S12). The runs are listed in `runs/runs.csv` and the sign-off figures in
 `runs/signoff.csv`.
+
+The runs in the table below come from these commits: slice-final-2 from
+`83a7ab6`; dist-final-6 from `a1a6e52` with the SLVT swap ECO stage of
+`1bd3808`; clean-1 from `b0a972a`; clean-2 from `b776824` (sign-off
+configuration of `8842151`); top-final-12 from `3e0d0e8` with the RTL of
+`1ff8ee5`; revb-copies-4 and the revision B top from `aac3d2d`; the steady
+state rate from `7f10d23`. rel-s15 and release 1.0 gave the same sign-off
+figures (slack, power, IR drop, area) from `aac3d2d`, and ran `make targets`,
+`scan-shift`, `flat-timing`, `fourstate` and the layer XOR there again, with
+passing results.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -100,10 +116,6 @@ Open:
 - Revision B's slice keeps 2.0 ps of setup at SS (revb-copies-4). Its
   route left two router markers against the pin copies' own blockages, which
   the real cells lack; sign-off's routing, DRC and LVS pass.
-- `make signoff` now also builds revision B and signs it off at both levels,
-  with the layer XOR and flat timing on the revision B slices. That version
-  ran end to end in rehearsal rel-s15. `signoff run --release` on that
-  clone's databases is still to be run, so no revision is released.
 - The AXI4-Lite register reset now drops the transfers at two `clk_reg`
   edges (interface specification, section Resets), where the plan's first
   reading named one.
@@ -126,7 +138,7 @@ Open:
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `eco/` | revision B changes as RTL and bench patches, their bench runs and trial synthesis |
 | `doc/` | specification, interface, constraints notes, protocol models, design review |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, the release runs' excerpts (`release_1.0.txt`) and layout pictures (the routed slice in `topaz_slice_routed.png`) |
 | `scripts/` | the project's own checks: floorplan, target checks, four-state and scan shift simulations, flat timing |
 | `tb/fourstate/` | the four-state testbench (Icarus) |
 
