@@ -193,8 +193,9 @@ abstract-%: final-%
 	for corner in slow fast; do $(call orfs,$*) do-generate_abstract CORNERS=$$corner || exit 1; done
 
 # SIGN-OFF
-# make signoff rebuilds every level from the RTL to GDS, runs the sign-off
-# command whole on each level, then the own checks on the final databases.
+# make signoff rebuilds every level from the RTL to GDS, and both metal-only
+# options from revision A's slice, runs the sign-off command whole on each
+# level and option, then the own checks on the final databases.
 # Steps run side by side where their inputs allow, each with its own serial
 # make: a partition's sign-off and views follow its own flow, and the top
 # starts once both partitions' views are written. Every step runs even when
@@ -202,13 +203,17 @@ abstract-%: final-%
 # that ends well leaves a stamp in build/signoff_steps, and a second make
 # signoff in the same checkout goes on with the steps that are left. The stamps
 # do not follow the sources, so the folder is removed after a change.
+# A build is judged against the committed record (runs/signoff.csv) and never
+# writes it. After a change that moves the figures, a level is recorded by hand
+# with SIGNOFF_ARGS=--record (REVB_SIGNOFF_ARGS for the options).
 signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 SIGNOFF_CORES ?= 6
 STEPS = build/signoff_steps
 SIGNOFF_STEPS = $(addprefix $(STEPS)/,signoff-topaz_slice signoff-topaz_dist signoff-topaz_auc own-checks fourstate \
-  signoff-revb-topaz_slice signoff-revb-topaz_auc revb-checks)
+  $(foreach option,$(ECO_REVISIONS),eco-slice-signoff-$(option) eco-top-signoff-$(option) eco-checks-$(option)) \
+  spare-budget bad-inputs)
 signoff:
 	@$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_STEPS); status=$$?; \
 	missing=""; for step in $(SIGNOFF_STEPS); do test -f $$step || missing="$$missing $$(basename $$step)"; done; \
@@ -248,29 +253,57 @@ $(STEPS)/fourstate: | $(STEPS)
 	$(MAKE) -j1 --no-print-directory fourstate
 	touch $@
 
-# Revision B follows revision A's final databases: the slice's ECO once the
-# slice is routed, the top's merge once the top is. The top's sign-off reads the
-# slice's sign-off report, so it follows that run.
-$(STEPS)/revb-topaz_slice: $(STEPS)/flow-topaz_slice
-	$(MAKE) -j1 --no-print-directory revb-topaz_slice > build/signoff_revb_slice_flow.log 2>&1 \
-	  || { tail -n 20 build/signoff_revb_slice_flow.log; exit 1; }
+# Each metal-only option follows revision A's final databases: the slice's ECO
+# once the slice is routed, the top's merge once the top is. The top's sign-off
+# reads the slice's sign-off report, so it follows that run.
+$(STEPS)/eco-slice-%: $(STEPS)/flow-topaz_slice
+	$(MAKE) -j1 --no-print-directory revb-topaz_slice REVISION=$* > build/signoff_$*_slice_flow.log 2>&1 \
+	  || { tail -n 20 build/signoff_$*_slice_flow.log; exit 1; }
 	touch $@
 
-$(STEPS)/signoff-revb-topaz_slice: $(STEPS)/revb-topaz_slice
-	$(MAKE) -j1 --no-print-directory revb-signoff REVB_SIGNOFF_ARGS=--record
+$(STEPS)/eco-slice-signoff-%: $(STEPS)/eco-slice-%
+	$(MAKE) -j1 --no-print-directory revb-signoff REVISION=$*
 	touch $@
 
-$(STEPS)/revb-topaz_auc: $(STEPS)/flow-topaz_auc $(STEPS)/revb-topaz_slice
-	$(MAKE) -j1 --no-print-directory revb-topaz_auc
+$(STEPS)/eco-top-%: $(STEPS)/flow-topaz_auc $(STEPS)/eco-slice-%
+	$(MAKE) -j1 --no-print-directory revb-topaz_auc REVISION=$*
 	touch $@
 
-$(STEPS)/signoff-revb-topaz_auc: $(STEPS)/revb-topaz_auc $(STEPS)/signoff-revb-topaz_slice
-	$(MAKE) -j1 --no-print-directory revb-top-signoff REVB_SIGNOFF_ARGS=--record
+$(STEPS)/eco-top-signoff-%: $(STEPS)/eco-top-% $(STEPS)/eco-slice-signoff-%
+	$(MAKE) -j1 --no-print-directory revb-top-signoff REVISION=$*
 	touch $@
 
-$(STEPS)/revb-checks: $(STEPS)/revb-topaz_auc
-	$(MAKE) -j1 --no-print-directory -k xor-topaz_slice xor-topaz_auc flat-timing-revb
+$(STEPS)/eco-checks-%: $(STEPS)/eco-top-%
+	$(MAKE) -j1 --no-print-directory -k xor-topaz_slice xor-topaz_auc flat-timing-revb revb-scan-shift REVISION=$*
 	touch $@
+
+$(STEPS)/spare-budget: $(STEPS)/eco-slice-revb $(STEPS)/eco-slice-revb_carry
+	$(MAKE) -j1 --no-print-directory spare-budget
+	touch $@
+
+$(STEPS)/bad-inputs: $(STEPS)/flow-topaz_auc $(STEPS)/eco-slice-revb
+	$(MAKE) -j1 --no-print-directory bad-inputs
+	touch $@
+
+# RELEASE
+# The release bars on every configuration, side by side, once make signoff has
+# passed in the same checkout. A run passes only on SIGNOFF PASS, since an open
+# item also exits 0.
+RELEASE_CONFIGS = topaz_slice topaz_dist topaz_auc $(foreach option,$(ECO_REVISIONS),topaz_slice_$(option) topaz_auc_$(option))
+RELEASE_CORES ?= 2
+.PHONY: release
+release:
+	@mkdir -p build/release
+	@for config in $(RELEASE_CONFIGS); do \
+	  { signoff run signoff/$$config.toml --release -j $(RELEASE_CORES) --out build/signoff_release_$$config \
+	      > build/release/$$config.log 2>&1; echo $$? > build/release/$$config.rc; } & \
+	done; wait; \
+	failed=""; for config in $(RELEASE_CONFIGS); do \
+	  verdict=$$(grep '^SIGNOFF ' build/release/$$config.log | tail -n 1); \
+	  echo "$$config: exit status $$(cat build/release/$$config.rc), $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$config";; esac; \
+	done; \
+	test -z "$$failed" || { echo "release: not passed:$$failed"; exit 1; }
 
 # LAYOUT PICTURES
 picture-routed-%:
@@ -324,16 +357,16 @@ targets-%:
 	done; exit $$failed
 
 # METAL-ONLY CHECKS
-# xor-LEVEL compares revision B's GDS with revision A's, layer by layer, and fails
-# on any difference below V1. spare-m1-LEVEL fails where a spare cell's signal pin
+# xor-LEVEL compares a metal-only option's GDS (REVISION, default revb) with
+# revision A's, layer by layer, and fails on any difference below V1. spare-m1-LEVEL fails where a spare cell's signal pin
 # has first-metal wiring beyond the pin's own shapes on the routed database.
 PYTHON_EXE ?= python3
 xor-%:
 	@mkdir -p build/targets/$*
 	FLOW_HOME=$(FLOW_HOME) timeout 3600 $(PYTHON_EXE) scripts/layer_xor.py \
 	  $(or $(REVA_GDS),$(call work,$*)/results/asap7/$*/base/6_final.gds) \
-	  $(or $(REVB_GDS),$(call work,$*)/results/asap7/$*/revb/6_final.gds) $* \
-	  --report build/targets/$*/layer_xor.rpt
+	  $(or $(REVB_GDS),$(call work,$*)/results/asap7/$*/$(ECO_REVISION)/6_final.gds) $* \
+	  --report build/targets/$*/layer_xor_$(ECO_REVISION).rpt
 
 spare-m1-%:
 	@mkdir -p build/targets/$*
@@ -398,6 +431,8 @@ flat-timing: $(SRAM_FAST_LIB) $(if $(filter-out 6_final,$(FLAT_STAGE)),flat-netl
 -include flow/topaz_auc/top.mk
 -include eco/revb/eco.mk
 -include eco/revb/top.mk
+-include scripts/targets/spare_budget.mk
+-include tests/bad_inputs.mk
 
 # HAND-OFF VIEWS
 include flow/views.mk

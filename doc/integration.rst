@@ -17,7 +17,7 @@ Views
 ``make views`` writes every level's views from its final database into
 ``build/views/REVISION/LEVEL/``. ``make views-LEVEL`` writes one level.
 ``REVISION`` is the flow variant that is read and defaults to ``base``, so a
-revision B variant gets a folder of its own (section Revision B). The target
+metal-only option gets a folder of its own (section Revision B). The target
 stops with a message
 naming the missing file when a level has no final database, and when the
 GDS, netlist or SPEF is older than the database. The views are built, never
@@ -332,44 +332,52 @@ Revision B is a metal-only change of the slice: V1 and above are rewired, and
 the new logic comes from spare cells that were placed in revision A. It adds
 row-hit priority to the bank arbiter and the sticky carry flag in bit 16 of
 the slice's ``STATUS`` register (Topaz-AUC implementation plan, section
-Revision B, and Topaz-AUC interface specification, section Revision B). The
-four slice instances take the same layout. For integration:
+Revision B, and Topaz-AUC interface specification, section Revision B). Row-hit
+priority waits on the memory controller's review of refresh fairness, so a
+second metal-only option, ``revb_carry``, carries the carry flag alone. Both
+are drawn from the same signed-off revision A slice by the same ECO scripts,
+and either can go out as the metal masks. The carry flag has the same address
+and bit in both, so software sees one register map. The four slice instances
+take the same layout. For integration:
 
 * The top's outline, pins, LEF, netlist, placement, wiring, parasitics and
   SDC are those of revision A. No port, budget or clock arrival of the block
   changes.
-* The distributor does not change. Its revision B views are written from its
-  revision A database and are its revision A views.
+* The distributor does not change. Its views for either option are written
+  from its revision A database and are its revision A views.
 * The slice's outline, pins and clock tree are frozen, so the slice's LEF
   stays. The slice's timing models and layout change, and with them the top's
   timing models and GDS.
 * The scan chains keep their order and length. Inside each slice the spare
-  flops that hold the new registers, and some bits of ``u_arbiter.ahead``,
-  take revision B names at the same chain positions, which the revision B
-  chain list gives.
+  flops that hold the new registers (and in revision B some bits of
+  ``u_arbiter.ahead``) take new names at the same chain positions, which the
+  option's chain list gives.
 
-``make revb-topaz_slice`` builds the slice's revision B database, ``make
-revb-topaz_auc`` builds the top's from it, and ``make views REVISION=revb``
-then writes the views into ``build/views/revb/``:
+``REVISION`` picks the option (``revb``, the default, or ``revb_carry``).
+``make revb-topaz_slice REVISION=revb_carry`` builds the slice's database of
+that option, ``make revb-topaz_auc REVISION=revb_carry`` builds the top's from
+it, and ``make views REVISION=revb_carry`` then writes the views into
+``build/views/revb_carry/``:
 
 =============== ========================================= ==============================
 level           database read                             timing models
 =============== ========================================= ==============================
-``topaz_slice`` the slice ECO, flow variant ``revb``        from that database
+``topaz_slice`` the slice ECO, flow variant ``revb`` or    from that database
+                ``revb_carry``
 ``topaz_dist``  revision A (dist-final-6 and its ECO)     from that database
-``topaz_auc``   revision A (clean-2), flow variant        timed with the revision B
-                ``revb``, GDS merged again with the       slice's models
-                revision B slice
+``topaz_auc``   revision A (clean-2), flow variant of the timed with the option's
+                option, GDS merged again with the         slice models
+                option's slice
 =============== ========================================= ==============================
 
-The top's revision B variant holds copies of revision A's final database,
-DEF, netlist, SPEF and SDC. Its GDS is merged again from the same DEF with the
-revision B slice's GDS. The slice's timing models for the top are written from
-the revision B slice database, one corner a session as for revision A. The LEF
-written beside them matches revision A's pin by pin (only the supply pins are
-listed in another order), and revision A's file is kept.
+The top's variant holds copies of revision A's final database, DEF, netlist,
+SPEF and SDC. Its GDS is merged again from the same DEF with the option's slice
+GDS. The slice's timing models for the top are written from the option's
+slice database, one corner a session as for revision A. The LEF written beside
+them matches revision A's pin by pin (only the supply pins are listed in
+another order), and revision A's file is kept.
 
-A layer XOR of revision A's and revision B's GDS must find no difference
+A layer XOR of revision A's and the option's GDS must find no difference
 below V1, at the slice and at the top. On revision B run revb-copies-4 it
 finds none at either level. M2 to M5 and V1 to V4 differ. The ECO routes every
 cell as a copy whose pins keep only the places where a via leaves the first

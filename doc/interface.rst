@@ -244,6 +244,12 @@ slice carries out of 32 bits, and a write to ``STATUS`` with bit 16 set clears
 it. A carry in the cycle of the clear leaves it set. In revision A the bit
 reads 0 and writes to ``STATUS`` are ignored.
 
+The carry flag ships in either metal-only option: revision B with both
+changes, or ``revb_carry`` with the carry flag alone. It has the same address
+and bit in both (slice ``STATUS``, offset 0x08, bit 16), and ``revb_carry``
+changes nothing else that software can see, so software reads one register
+map whichever option ships.
+
 Partition ports
 ---------------
 

@@ -7,11 +7,13 @@ HANDOFF = $(CURDIR)/build/views/$(REVISION)
 VIEW_MODES = func shift capture
 VIEW_LEVELS = $(PARTITIONS) $(filter-out $(PARTITIONS),$(LEVELS))
 
-# Revision B changes only the slice. The distributor's revision B views are
-# written from its revision A database, and the top's are timed with the
-# revision B slice's views that revb-topaz_auc writes (eco/revb/top.mk).
+# The metal-only options change only the slice. The distributor's views for
+# each are written from its revision A database, and the top's are timed with
+# the option's slice views that revb-topaz_auc writes (eco/revb/top.mk).
 VIEW_VARIANT_topaz_dist_revb = base
+VIEW_VARIANT_topaz_dist_revb_carry = base
 VIEW_FLOW_ARGS_topaz_auc_revb = VIEWS_DIR=$(REVB_TOP_VIEWS)
+VIEW_FLOW_ARGS_topaz_auc_revb_carry = VIEWS_DIR=$(REVB_TOP_VIEWS)
 view_variant = $(or $(VIEW_VARIANT_$(1)_$(REVISION)),$(REVISION))
 view_results = $(call work,$(1))/results/asap7/$(1)/$(call view_variant,$(1))
 view_final = $(call view_results,$(1))/6_final

@@ -1,11 +1,33 @@
-REVB = $(CURDIR)/build/revb_eco
-REVB_PATCHES ?= eco/revb/change1_row_hit.patch eco/revb/change2_carry_flag.patch
+# METAL-ONLY OPTIONS
+# revb carries both changes and revb_carry the carry flag (change 2) alone. Each
+# is drawn from the same signed-off revision A slice by the same scripts, in
+# folders and a flow variant named after it. REVISION picks the option
+# (default revb), and any other value starting with revb is refused.
+ECO_REVISIONS = revb revb_carry
+ECO_REVISION := $(or $(filter revb%,$(or $(REVISION),$(FLOW_VARIANT))),revb)
+ifeq ($(filter $(ECO_REVISION),$(ECO_REVISIONS)),)
+$(error REVISION=$(ECO_REVISION) is not one of $(ECO_REVISIONS))
+endif
+
+REVB_PATCHES_revb = eco/revb/change1_row_hit.patch eco/revb/change2_carry_flag.patch
+REVB_PATCHES_revb_carry = eco/revb/change2_carry_flag.patch
+
+# The arbiter's terms that change 1's grant only selects (kept in the RTL), cut
+# apart in the patch, and the changed nets whose long runs are laid two layers
+# higher in the route. Both follow the option's netlist.
+REVB_CUT_NETS_revb = u_arbiter\..*\.(by_grant|idle|wait_kept)
+REVB_CUT_NETS_revb_carry =
+REVB_LIFTED_NETS_revb = net3382
+REVB_LIFTED_NETS_revb_carry =
+
+REVB = $(CURDIR)/build/$(ECO_REVISION)_eco
+REVB_PATCHES ?= $(REVB_PATCHES_$(ECO_REVISION))
 REVB_CORES ?= 4
 REVB_ROUTE_PASSES ?= 20
 REVB_SCRIPTS = $(CURDIR)/flow/scripts/eco_revb
 REVB_BASE = $(CURDIR)/build/flow/topaz_slice/results/asap7/topaz_slice/base
-REVB_RESULTS = $(CURDIR)/build/flow/topaz_slice/results/asap7/topaz_slice/revb
-REVB_LOGS = $(CURDIR)/build/flow/topaz_slice/logs/asap7/topaz_slice/revb
+REVB_RESULTS = $(CURDIR)/build/flow/topaz_slice/results/asap7/topaz_slice/$(ECO_REVISION)
+REVB_LOGS = $(CURDIR)/build/flow/topaz_slice/logs/asap7/topaz_slice/$(ECO_REVISION)
 
 # PATCHED COPY OF THE RTL AND TESTBENCH
 revb_sources = $(1)/common/topaz_pkg.sv \
@@ -13,7 +35,8 @@ revb_sources = $(1)/common/topaz_pkg.sv \
   $(sort $(wildcard $(1)/slice/*.sv))
 REVB_SOURCES_A = $(call revb_sources,$(CURDIR)/rtl)
 REVB_SOURCES = $(patsubst $(CURDIR)/rtl/%,$(REVB)/rtl/%,$(REVB_SOURCES_A))
-REVB_TB_PATCHES = $(sort $(wildcard eco/revb/tb_*.patch))
+# Each change brings its bench patch, named after it.
+REVB_TB_PATCHES = $(patsubst eco/revb/%,eco/revb/tb_%,$(REVB_PATCHES))
 
 $(REVB)/rtl/.patched: $(REVB_PATCHES) $(REVB_TB_PATCHES) $(REVB_SOURCES_A) $(shell find tb -type f)
 	rm -rf $(REVB)/rtl $(REVB)/tb
@@ -22,34 +45,37 @@ $(REVB)/rtl/.patched: $(REVB_PATCHES) $(REVB_TB_PATCHES) $(REVB_SOURCES_A) $(she
 	for patch in $(REVB_PATCHES) $(REVB_TB_PATCHES); do patch -p1 -F0 -s --no-backup-if-mismatch -d $(REVB) < $$patch || exit 1; done
 	touch $@
 
-# The sign-off configuration reads revision B through a design file of its own: the
+# Each option's sign-off configuration reads a design file of its own: the
 # slice's, with the slice sources and the testbench taken from the patched copy.
-# The bench holds twelve runs at most, so the register-domain reset run gives way
-# to revision B's two. That run checks the top's AXI4-Lite side, which revision B
-# leaves alone, and it stays in the top's configuration.
-REVB_DESIGN_PATHS = (.files, .bench.files) |= map(sub("^rtl/(?<dir>common|slice)/"; "build/revb_eco/rtl/\(.dir)/") | sub("^tb/"; "build/revb_eco/tb/"))
-REVB_DESIGN_RUNS = .bench.plusargs |= map(select(. != "+test=reg_reset")) + ["+test=row_hit", "+test=carry_flag"]
+# The bench holds twelve runs at most, so in revb the register-domain reset run
+# gives way to the two new ones. That run checks the top's AXI4-Lite side, which
+# neither option changes, and it stays in the top's configuration. revb_carry adds
+# its one run to the slice's eleven.
+REVB_DESIGN_PATHS = (.files, .bench.files) |= map(sub("^rtl/(?<dir>common|slice)/"; "build/$(ECO_REVISION)_eco/rtl/\(.dir)/") | sub("^tb/"; "build/$(ECO_REVISION)_eco/tb/"))
+REVB_DESIGN_RUNS_revb = .bench.plusargs |= map(select(. != "+test=reg_reset")) + ["+test=row_hit", "+test=carry_flag"]
+REVB_DESIGN_RUNS_revb_carry = .bench.plusargs += ["+test=carry_flag"]
+REVB_DESIGN_RUNS = $(REVB_DESIGN_RUNS_$(ECO_REVISION))
 
-$(REVB)/topaz_slice_revb.json: designs/topaz_slice.json $(REVB)/rtl/.patched
+$(REVB)/topaz_slice_$(ECO_REVISION).json: designs/topaz_slice.json $(REVB)/rtl/.patched
 	jq '$(REVB_DESIGN_PATHS) | $(REVB_DESIGN_RUNS)' $< > $@.tmp
 	mv $@.tmp $@
 
 # SYNTHESIS OF REVISION B
 # The partition flow's own synthesis, as in the trial, with only the source list changed.
-REVB_SYNTH = $(REVB)/flow/results/asap7/topaz_slice/revb/1_2_yosys.v
+REVB_SYNTH = $(REVB)/flow/results/asap7/topaz_slice/$(ECO_REVISION)/1_2_yosys.v
 $(REVB_SYNTH): $(REVB)/rtl/.patched
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/topaz_slice/config.mk WORK_HOME=$(REVB)/flow \
-	  FLOW_VARIANT=revb NUM_CORES=$(REVB_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	  FLOW_VARIANT=$(ECO_REVISION) NUM_CORES=$(REVB_CORES) DONT_USE_CELLS='$(DONT_USE)' \
 	  VERILOG_FILES='$(REVB_SOURCES)' $@
 
 # FUNCTIONAL PATCH
 # Revision B against the routed revision A netlist, mapped onto the spare types
-# and given spares by distance (build/revb_eco/patch/patch_report.txt). The cut
+# and given spares by distance (build/REVISION_eco/patch/patch_report.txt). The cut
 # nets are the arbiter's terms that the grant only selects (kept in the RTL).
 # The spare choice walks sets, whose order follows Python's hash seed, so the seed
 # is fixed to make the patch repeatable.
-REVB_CUT_NETS = u_arbiter\..*\.(by_grant|idle|wait_kept)
+REVB_CUT_NETS = $(REVB_CUT_NETS_$(ECO_REVISION))
 REVB_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 $(REVB)/patch/edits.json: $(REVB_SYNTH) $(REVB_BASE)/6_final.v $(REVB_BASE)/6_final.def \
@@ -60,7 +86,7 @@ $(REVB)/patch/edits.json: $(REVB_SYNTH) $(REVB_BASE)/6_final.v $(REVB_BASE)/6_fi
 # TIMING-DRIVEN SPARE CHOICE
 # Revision A's arrivals and slacks at SS, with its own parasitics, give the patch
 # its start and end times. The critical items then move among the spares of their
-# kind, and may read copies of the revision A nets (build/revb_eco/place/place_report.txt).
+# kind, and may read copies of the revision A nets (build/REVISION_eco/place/place_report.txt).
 REVB_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 REVB_DRIVERS = $(sort $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,RVT LVT SLVT,\
   $(wildcard $(REVB_NLDM)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))))
@@ -83,7 +109,7 @@ $(REVB)/place/edits.json: $(REVB)/patch/edits.json $(REVB)/patch/reva_timing.txt
 # The spares are wired into a copy of the signed-off database under incremental
 # global routing, and the router then routes the changed nets among the wires of
 # every other net. The database, netlist, DEF, parasitics and GDS are written from
-# the result as FLOW_VARIANT revb.
+# the result as the option's flow variant.
 # The global router takes the full track count (layer adjustment 0). With the
 # flow's 25% it detoured the changed nets around revision A's wires, up to six
 # times their length (revb-eco-8).
@@ -96,14 +122,14 @@ revb_orfs = ECO_BASE_DB=$(REVB_BASE)/6_final.odb ECO_BASE_SPEF=$(REVB_BASE)/6_fi
   ECO_ROUTE_PASSES=$(REVB_ROUTE_PASSES) ECO_WORK=$(REVB)/eco ECO_LIFTED_NETS='$(REVB_LIFTED_NETS)' \
   $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/topaz_slice/config.mk WORK_HOME=$(CURDIR)/build/flow/topaz_slice \
-  FLOW_VARIANT=revb NUM_CORES=$(REVB_CORES) DONT_USE_CELLS='$(DONT_USE)'
+  FLOW_VARIANT=$(ECO_REVISION) NUM_CORES=$(REVB_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 revb_step = $(revb_orfs) run RUN_SCRIPT=$(REVB_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=eco_revb_$(basename $(1)) \
   ECO_LOG=$(REVB_LOGS)/eco_revb_$(basename $(1)).log >/dev/null \
   || (tail -n 20 $(REVB_LOGS)/eco_revb_$(basename $(1)).log; false)
 
 # The timing estimate reads the global routes of the changed nets and revision A's
-# extraction for every other net (build/revb_eco/eco/estimate_setup.rpt).
+# extraction for every other net (build/REVISION_eco/eco/estimate_setup.rpt).
 $(REVB)/eco/eco_global.odb: $(REVB)/place/edits.json $(addprefix $(REVB_SCRIPTS)/,global_route.py edit.py estimate.tcl spef_nets.py)
 	rm -rf $(REVB)/eco
 	mkdir -p $(REVB)/eco $(REVB_RESULTS) $(REVB_LOGS)
@@ -133,7 +159,7 @@ $(REVB)/eco/eco_global.odb: $(REVB)/place/edits.json $(addprefix $(REVB_SCRIPTS)
 REVB_ROUTE ?= route_copies.py
 # Changed nets whose long runs route_copies.py lays two layers higher (its
 # section Long nets on upper layers).
-REVB_LIFTED_NETS ?= net3382
+REVB_LIFTED_NETS ?= $(REVB_LIFTED_NETS_$(ECO_REVISION))
 REVB_PROBE_PASSES ?= 10
 REVB_HELD_SCRIPTS = $(addprefix $(REVB_SCRIPTS)/,route_held.py splice_held.py held.py first_metal.py edit.py)
 ifeq ($(REVB_ROUTE),route_held.py)
@@ -173,10 +199,27 @@ revb-topaz_slice: $(REVB_RESULTS)/6_final.gds
 	  $(REVB_LOGS)/eco_revb_final.log | tail -n 8
 
 # SIGN-OFF OF REVISION B
-revb-signoff: $(REVB)/topaz_slice_revb.json $(REVB_RESULTS)/6_final.gds
-	signoff run signoff/topaz_slice_revb.toml --out build/signoff_revb_slice -j $(REVB_CORES) $(REVB_SIGNOFF_ARGS)
+revb-signoff: $(REVB)/topaz_slice_$(ECO_REVISION).json $(REVB_RESULTS)/6_final.gds
+	signoff run signoff/topaz_slice_$(ECO_REVISION).toml --out build/signoff_$(ECO_REVISION)_slice -j $(REVB_CORES) $(REVB_SIGNOFF_ARGS)
 
-.PHONY: revb-synth revb-patch revb-estimate revb-topaz_slice revb-signoff
+# SCAN SHIFT
+# The chains are traced on the option's database, in which every register that
+# the ECO renamed must stand on a chain, and then shifted through in simulation.
+revb-scan-shift:
+	@test -s $(REVB_RESULTS)/6_final.odb || { echo "revb-scan-shift: no $(REVB_RESULTS)/6_final.odb"; exit 1; }
+	@test -s $(REVB)/place/register_names.txt || { echo "revb-scan-shift: no $(REVB)/place/register_names.txt"; exit 1; }
+	mkdir -p $(REVB)/scan
+	CHAIN_DB=$(REVB_RESULTS)/6_final.odb CHAIN_LIST=$(REVB)/scan/scan_chains.txt \
+	  openroad -exit -no_splash -threads 1 scripts/views/scan_chains.tcl > $(REVB)/scan/scan_chains.log 2>&1 \
+	  || { tail -n 5 $(REVB)/scan/scan_chains.log; exit 1; }
+	@grep FLW-0987 $(REVB)/scan/scan_chains.log
+	@awk 'NR == FNR { if (FNR > 1) { gsub(/\\/, "", $$3); chained[$$3] = 1 }; next } \
+	  !($$2 in chained) { print "revb-scan-shift: " $$2 " is on no chain"; missing++ } \
+	  END { print "revb-scan-shift: " FNR " renamed registers, " missing + 0 " on no chain"; exit missing > 0 }' \
+	  $(REVB)/scan/scan_chains.txt $(REVB)/place/register_names.txt
+	FLOW_VARIANT=$(ECO_REVISION) scripts/scan_shift/run.sh topaz_slice $(REVB_RESULTS)/6_final.odb $(REVB)/scan/scan_chains.txt
+
+.PHONY: revb-synth revb-patch revb-estimate revb-topaz_slice revb-signoff revb-scan-shift
 revb-synth: $(REVB_SYNTH)
 revb-patch: $(REVB)/place/edits.json
 revb-estimate: $(REVB)/eco/eco_global.odb

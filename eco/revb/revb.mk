@@ -3,16 +3,17 @@ NUM_CORES ?= 2
 RUN_SECONDS ?= 120
 
 REVB = build/revb
-VARIANTS = change2 both
+VARIANTS = revb_carry revb
 
 # PATCHES
-# Every patch is applied with -p1 from the root of the copy, in the order listed.
-# Change 1 touches only the arbiter and change 2 leaves it alone, so the two give
-# the same text in either order, but change 1 always goes first. Every bench patch
-# that exists is applied to every variant after the RTL patches, in sorted order.
-RTL_PATCHES_change2 = eco/revb/change2_carry_flag.patch
-RTL_PATCHES_both = eco/revb/change1_row_hit.patch eco/revb/change2_carry_flag.patch
-TB_PATCHES = $(sort $(wildcard eco/revb/tb_*.patch))
+# The variants are the metal-only options: revb_carry carries change 2 alone and
+# revb both changes. Every patch is applied with -p1 from the root of the copy,
+# in the order listed. Change 1 touches only the arbiter and change 2 leaves it
+# alone, so the two give the same text in either order, but change 1 always goes
+# first. Each change's bench patch follows the RTL patches.
+RTL_PATCHES_revb_carry = eco/revb/change2_carry_flag.patch
+RTL_PATCHES_revb = eco/revb/change1_row_hit.patch eco/revb/change2_carry_flag.patch
+tb_patches = $(patsubst eco/revb/%,eco/revb/tb_%,$(RTL_PATCHES_$(1)))
 
 SOURCES = $(shell find rtl tb -type f)
 
@@ -36,12 +37,12 @@ describe: $(foreach variant,$(VARIANTS),$(REVB)/$(variant)/design.json $(REVB)/$
 $(REVB)/%/patches.txt: FORCE
 	@test -n "$(RTL_PATCHES_$*)" || { echo "revb: no variant $*"; exit 1; }
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_PATCHES_$*) $(TB_PATCHES) > $@.new
+	@printf '%s\n' $(RTL_PATCHES_$*) $(call tb_patches,$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A patch must apply exactly (no fuzz). patch exits non-zero on a rejected hunk, a
 # missing file or a file without hunks, and the copy is then left for inspection.
-$(REVB)/%/.patched: $(REVB)/%/patches.txt $(SOURCES) $(sort $(RTL_PATCHES_change2) $(RTL_PATCHES_both)) $(TB_PATCHES)
+$(REVB)/%/.patched: $(REVB)/%/patches.txt $(SOURCES) $(sort $(wildcard eco/revb/*.patch))
 	rm -rf $(@D)/rtl $(@D)/tb $@
 	cp -r rtl tb $(@D)/
 	@for patch in $$(cat $<); do \
@@ -101,8 +102,8 @@ $(REVB)/%/sim/obj/bench: $(REVB)/%/design.json $(REVB)/%/sim/clock_gate.v model/
 	test -x $@
 
 # Revision B's own runs come after the revision A list.
-REVB_RUNS_change2 = +test=carry_flag
-REVB_RUNS_both = +test=carry_flag +test=row_hit
+REVB_RUNS_revb_carry = +test=carry_flag
+REVB_RUNS_revb = +test=carry_flag +test=row_hit
 
 # A run passes when it exits 0 and its last line before Verilator's own report is
 # BENCH PASS, with no BENCH FAIL or %Error. A time-out is a failure.

@@ -1,20 +1,20 @@
-# REVISION B AT THE TOP
+# METAL-ONLY OPTIONS AT THE TOP
 # Only the slice changes, and its outline, pins and clock tree are frozen, so
-# the top keeps every cell and wire of revision A. Its revision B database is
-# revision A's, read with the revision B slice's timing views, and its GDS is
-# merged again with the revision B slice's layout. The distributor keeps its
-# revision A database and views.
-REVB_TOP = $(CURDIR)/build/revb_top
+# the top keeps every cell and wire of revision A. Its database for each option
+# (ECO_REVISION, eco/revb/eco.mk) is revision A's, read with that option's slice
+# timing views, and its GDS is merged again with that slice's layout. The
+# distributor keeps its revision A database and views.
+REVB_TOP = $(CURDIR)/build/$(ECO_REVISION)_top
 REVB_TOP_VIEWS = $(REVB_TOP)/views
 REVB_TOP_BASE = $(call work,topaz_auc)/results/asap7/topaz_auc/base
-REVB_TOP_RESULTS = $(call work,topaz_auc)/results/asap7/topaz_auc/revb
-REVB_TOP_LOGS = $(call work,topaz_auc)/logs/asap7/topaz_auc/revb
-REVB_TOP_SLICE = $(call work,topaz_slice)/results/asap7/topaz_slice/revb
+REVB_TOP_RESULTS = $(call work,topaz_auc)/results/asap7/topaz_auc/$(ECO_REVISION)
+REVB_TOP_LOGS = $(call work,topaz_auc)/logs/asap7/topaz_auc/$(ECO_REVISION)
+REVB_TOP_SLICE = $(call work,topaz_slice)/results/asap7/topaz_slice/$(ECO_REVISION)
 REVB_TOP_DIST = $(call work,topaz_dist)/results/asap7/topaz_dist/base
 REVB_TOP_CORES ?= 3
 
 # Every flow step of the top's revision B reads the partitions' views from here.
-REVB_TOP_ARGS = FLOW_VARIANT=revb VIEWS_DIR=$(REVB_TOP_VIEWS) \
+REVB_TOP_ARGS = FLOW_VARIANT=$(ECO_REVISION) VIEWS_DIR=$(REVB_TOP_VIEWS) \
   ADDITIONAL_GDS='$(REVB_TOP_DIST)/6_final.gds $(REVB_TOP_SLICE)/6_final.gds'
 
 .PHONY: revb-topaz_auc revb-top-views revb-top-design revb-top-signoff revb-top-inputs
@@ -31,7 +31,7 @@ $(REVB_TOP)/slice.sha256: revb-top-inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; cat $@; fi
 
 revb-top-inputs:
-	@for file in $(REVB_TOP_SLICE_FILES) $(CURDIR)/build/revb_eco/rtl/.patched; do \
+	@for file in $(REVB_TOP_SLICE_FILES) $(REVB)/rtl/.patched; do \
 	  test -s $$file -o -f $$file || { echo "revb-top: $$file is missing, make revb-topaz_slice first"; exit 1; }; \
 	done
 
@@ -45,9 +45,9 @@ $(REVB_TOP_VIEWS)/topaz_slice/.written: VIEWS = $(REVB_TOP_VIEWS)
 $(REVB_TOP_VIEWS)/topaz_slice/.written: NUM_CORES = $(REVB_TOP_CORES)
 $(REVB_TOP_VIEWS)/topaz_slice/.written: $(REVB_TOP)/slice.sha256 $(SRAM_FAST_LIB)
 	rm -rf $(@D)
-	$(call write_views,topaz_slice,6_final,revb)
+	$(call write_views,topaz_slice,6_final,$(ECO_REVISION))
 	python3 scripts/views/same_lef.py $(@D)/topaz_slice.lef $(CURDIR)/build/flow/views/topaz_slice/topaz_slice.lef
-	mv $(@D)/topaz_slice.lef $(@D)/logs/topaz_slice_revb.lef
+	mv $(@D)/topaz_slice.lef $(@D)/logs/topaz_slice_$(ECO_REVISION).lef
 	cp -p $(CURDIR)/build/flow/views/topaz_slice/topaz_slice.lef $(@D)/topaz_slice.lef
 	python3 flow/topaz_auc/partition_lef.py $(@D)/topaz_slice.lef $(@D)/topaz_slice_top.lef $(TOP_LEF_STRIP)
 	touch $@
@@ -89,13 +89,17 @@ revb-topaz_auc: $(REVB_TOP_RESULTS)/6_final.gds
 
 # DESIGN DESCRIPTION
 # The top's design file with the patched slice RTL of the slice ECO, and the
-# testbench with the revision B bench patches. A bench has at most twelve runs,
-# so the two revision B runs take the places of the second random seed and of
-# the register-side reset alone, which tests only logic of the top that
-# revision B does not change.
-REVB_TOP_RUNS_OUT = "+test=random +seed=2", "+test=reg_reset"
-REVB_TOP_RUNS_IN = "+test=row_hit", "+test=carry_flag"
-REVB_TOP_TB_PATCHES = $(sort $(wildcard eco/revb/tb_*.patch))
+# testbench with the option's bench patches. A bench has at most twelve runs, so
+# the new runs take the places of the second random seed and, in revb, of the
+# register-side reset alone, which tests only logic of the top that neither
+# option changes.
+REVB_TOP_RUNS_OUT_revb = "+test=random +seed=2", "+test=reg_reset"
+REVB_TOP_RUNS_IN_revb = "+test=row_hit", "+test=carry_flag"
+REVB_TOP_RUNS_OUT_revb_carry = "+test=random +seed=2"
+REVB_TOP_RUNS_IN_revb_carry = "+test=carry_flag"
+REVB_TOP_RUNS_OUT = $(REVB_TOP_RUNS_OUT_$(ECO_REVISION))
+REVB_TOP_RUNS_IN = $(REVB_TOP_RUNS_IN_$(ECO_REVISION))
+REVB_TOP_TB_PATCHES = $(REVB_TB_PATCHES)
 
 $(REVB_TOP)/tb/.patched: $(REVB_TOP_TB_PATCHES) $(wildcard tb/*)
 	rm -rf $(REVB_TOP)/tb
@@ -106,23 +110,23 @@ $(REVB_TOP)/tb/.patched: $(REVB_TOP_TB_PATCHES) $(wildcard tb/*)
 	done
 	touch $@
 
-$(REVB_TOP)/topaz_auc_revb.json: design.json $(REVB_TOP)/tb/.patched revb-top-inputs
-	jq '(.files |= map(sub("^rtl/(?<dir>common|slice)/"; "build/revb_eco/rtl/\(.dir)/"))) | (.bench.files |= map(sub("^tb/"; "build/revb_top/tb/"))) | (.bench.plusargs |= (. - [$(REVB_TOP_RUNS_OUT)] + [$(REVB_TOP_RUNS_IN)]))' \
+$(REVB_TOP)/topaz_auc_$(ECO_REVISION).json: design.json $(REVB_TOP)/tb/.patched revb-top-inputs
+	jq '(.files |= map(sub("^rtl/(?<dir>common|slice)/"; "build/$(ECO_REVISION)_eco/rtl/\(.dir)/"))) | (.bench.files |= map(sub("^tb/"; "build/$(ECO_REVISION)_top/tb/"))) | (.bench.plusargs |= (. - [$(REVB_TOP_RUNS_OUT)] + [$(REVB_TOP_RUNS_IN)]))' \
 	  $< > $@.new
 	mv $@.new $@
 
-revb-top-design: $(REVB_TOP)/topaz_auc_revb.json
+revb-top-design: $(REVB_TOP)/topaz_auc_$(ECO_REVISION).json
 
 # SIGN-OFF
 # REVB_TOP_CHECKS limits the run (--only); by default every check runs.
-revb-top-signoff: $(REVB_TOP)/topaz_auc_revb.json
-	signoff run signoff/topaz_auc_revb.toml --out build/signoff_revb_top -j $(REVB_TOP_CORES) \
+revb-top-signoff: $(REVB_TOP)/topaz_auc_$(ECO_REVISION).json
+	signoff run signoff/topaz_auc_$(ECO_REVISION).toml --out build/signoff_$(ECO_REVISION)_top -j $(REVB_TOP_CORES) \
 	  $(if $(REVB_TOP_CHECKS),--only $(REVB_TOP_CHECKS)) $(REVB_SIGNOFF_ARGS)
 
 # FLAT TIMING
-# Revision A's flat timing, with the revision B slice's netlist and parasitics
-# at each slice instance.
+# Revision A's flat timing, with the option's slice netlist and parasitics at
+# each slice instance.
 .PHONY: flat-timing-revb
 flat-timing-revb:
-	$(MAKE) --no-print-directory flat-timing FLAT=build/targets/flat_sta_revb FLAT_RUNS=runs/flat_timing_revb \
+	$(MAKE) --no-print-directory flat-timing FLAT=build/targets/flat_sta_$(ECO_REVISION) FLAT_RUNS=runs/flat_timing_$(ECO_REVISION) \
 	  FLAT_DIR_topaz_slice=$(REVB_TOP_SLICE) FLAT_DIR_topaz_auc=$(REVB_TOP_RESULTS)

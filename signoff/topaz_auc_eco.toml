@@ -1,0 +1,128 @@
+# Every routing layer of the top is held, not only those below V1, because the
+# top takes no part in the slice's change. The start is revision A's final DEF,
+# because the option's database is the same file as revision A's and the
+# check refuses a start that equals the final layout.
+[frozen]
+start = "build/flow/topaz_auc/results/asap7/topaz_auc/base/6_final.def"
+keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "each metal-only option changes only the inside of the slice, whose outline, pins and clock tree are frozen, so the top keeps every cell, wire and pin of revision A"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/topaz_auc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/topaz_auc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/topaz_auc/capture.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["clk_reg_en"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["upd_*", "cpl_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["bk*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["pt_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["axil_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
+
+# MACROS
+# The slice's own run of the option is found at its output folder.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "topaz_dist"
+lef = "$dist_views/topaz_dist_top.lef"
+gds = "$dist/6_final.gds"
+lib = { slow = "$dist_views/topaz_dist_slow.lib", typical = "$dist_views/topaz_dist_typ.lib", fast = "$dist_views/topaz_dist_fast.lib" }
+
+[[macro]]
+name = "topaz_slice"
+lef = "$slice_views/topaz_slice_top.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice_views/topaz_slice_slow.lib", typical = "$slice_views/topaz_slice_typ.lib", fast = "$slice_views/topaz_slice_fast.lib" }
+report = "$slice_report"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis, and scan_out is tied low in the RTL"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "outside pins, asynchronous and active low, each synchronized by two flops on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan test the tester drives both resets on the test clock, and the synchronizer flops are members of a scan chain"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# ECO GOALS
+# The top's own cells and wires are those of revision A.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0

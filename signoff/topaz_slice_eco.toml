@@ -1,0 +1,71 @@
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/topaz_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/topaz_slice/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/topaz_slice/capture.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["bk_*"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["in_*", "cpl_*", "rb_*", "rst_n", "scan_*", "test_mode"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.70]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level has the same test ports, but the partition has no clock gate for test_mode to open, since its inferred gates take scan_en"
+
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata[8]", "rb_wdata[9]", "rb_wdata[10]", "rb_wdata[11]", "rb_wdata[12]", "rb_wdata[13]", "rb_wdata[14]", "rb_wdata[15]", "rb_wdata[17]", "rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
+reason = "CONFIG stores bits 7:0 and STATUS reads bit 16 as the carry flag's clear, so the other bits of a write are not stored"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# ECO GOALS
+# A metal ECO resizes no cell, and revision A has no M1 wire, so any M1 wire
+# would be the ECO's.
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "wire_length_M1_um"
+max = 0
