@@ -108,3 +108,24 @@ topaz_slice-revb,setup_slack_ns,0.00197
 topaz_slice-revb,synth_cells,29838
 topaz_slice-revb,timed_endpoints,43344
 topaz_slice-revb,wire_length_um,252680
+topaz_slice-revb_carry,bench_cycles,8289
+topaz_slice-revb_carry,bench_hot_rmws_after_probe,132
+topaz_slice-revb_carry,bench_hot_updates_per_kcycle,1667.8
+topaz_slice-revb_carry,bench_max_age_request_gap,22
+topaz_slice-revb_carry,bench_most_completions_in_cycle,16
+topaz_slice-revb_carry,bench_rmw_per_kcycle,4000
+topaz_slice-revb_carry,bench_round_robin_breaks,0
+topaz_slice-revb_carry,bench_sequential_rmw_per_kcycle,2342
+topaz_slice-revb_carry,bench_stride_rmw_per_kcycle,4000
+topaz_slice-revb_carry,cell_area_um2,5718.32
+topaz_slice-revb_carry,core_area_um2,11042.5
+topaz_slice-revb_carry,die_area_um2,11512.8
+topaz_slice-revb_carry,excepted_endpoints,0
+topaz_slice-revb_carry,exceptions,3
+topaz_slice-revb_carry,hold_slack_ns,0.00435
+topaz_slice-revb_carry,period_ns,1
+topaz_slice-revb_carry,power_mw,49.947
+topaz_slice-revb_carry,setup_slack_ns,0.0071
+topaz_slice-revb_carry,synth_cells,29666
+topaz_slice-revb_carry,timed_endpoints,43083
+topaz_slice-revb_carry,wire_length_um,229949

@@ -231,8 +231,20 @@ set label [expr { $routed ? "SPEF parasitics at every level, propagated clocks" 
 set heading [format "flat %s, mode %s, %s corner: worst %.1f ps, total %.1f ps, %d endpoints failing (%s)" \
   $check_name $mode $corner $slack $tns $violations $label]
 puts $heading
+
+# Files under the project's root, the working directory of make, are named
+# relative to it, so that the excerpts do not depend on where the checkout lies.
+proc project_path { path } {
+  set root [string trimright [pwd] /]/
+  if { [string first $root $path] == 0 } {
+    return [string range $path [string length $root] end]
+  }
+  return $path
+}
+
 dict for {level entry} $levels {
-  append heading "\n$level: [join [lsearch -all -inline -not -exact $entry {}] {, }]"
+  set files [lsearch -all -inline -not -exact $entry {}]
+  append heading "\n$level: [join [lmap file $files { project_path $file }] {, }]"
 }
 
 file mkdir [file dirname $::env(FLAT_REPORT)] [file dirname $::env(FLAT_EXCERPT)]

@@ -108,6 +108,25 @@ passing results.
 | layer XOR, revision A against B | no difference below V1 | PASS at the slice and at the top: M2 to M5 and V1 to V4 differ, no layer below V1 | `make xor-LEVEL` on revb-copies-4, runs/revb_eco.rst |
 | flat timing with revision B slices | 0 ps | setup +7.2 ps (func, slow), hold +1.4 ps (fast, every mode) | `make flat-timing-revb` on clean-2 with revb-copies-4, runs/flat_timing_revb/ |
 
+Open (work in progress on the metal-only option `revb_carry`, the carry flag
+alone; `REVISION=revb_carry`):
+- Its slice is signed off in the development build: `SIGNOFF PASS`, 29 checks
+  (setup +7.1 ps, hold +4.4 ps, 49.9 mW, an estimate; record written), with
+  the layer XOR passing (no layer below V1 differs) and the scan shift passing
+  on the chains traced from its database (14 renamed registers, all on a
+  chain). The ECO used 5 spare flops and 51 logic spares; its route ended
+  with 0 router markers and rerouted 12 nets beside the changed ones, one of
+  them a register-clock leaf net (`clknet_leaf_107_clk_regs`), whose wires
+  changed but not its cells.
+- The top with the `revb_carry` slice has not been built or signed off.
+- `make spare-budget` (runs/spare_budget.rst) and `make bad-inputs`
+  (tests/cases/) are committed but have not yet run to the end on a full
+  build, so no figure of theirs is given here.
+- Release 1.1 (a fresh-clone `make signoff` of all three options and
+  `make release`) has not been run.
+- The build times below were measured on a 15-core AMD EPYC virtual machine
+  at 2.45 GHz; on it the slice flow took 2 h 20 min in the latest run.
+
 Open:
 - The register tree is balanced on the routed database by
   `eco_clock.tcl`, because the flow's rebalance on the first global route
