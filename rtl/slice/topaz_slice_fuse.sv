@@ -301,10 +301,28 @@ module topaz_slice_fuse #(
   end
 
   // OCCUPANCY
-  // Every update in the match and fuse stages may still open an entry, and
-  // entries that leave now are free for the updates read now. The sums are
-  // unrolled into compares of the used count with constants, which are shallow.
-  logic [2:0] reserved;
+  // An update in the match or fuse stage reserves an entry only where it can
+  // still open one. In the fuse stage that is open0 and open1. In the match
+  // stage it is an update without an open youngest entry of its word and op,
+  // with a pair counted as the fuse stage will take it. A matched entry that
+  // leaves in the next cycle makes its update open one instead, but that entry
+  // is free again when the updates read now reach the fuse stage, so the
+  // count holds. Entries leaving now are free for the updates read now and do
+  // not count as in use for the nearly-full test.
+  logic [1:0] head_joins;
+  logic [1:0] head_opens;
+  logic [2:0] staged;
+
+  assign head_joins = next_present & next_open;
+
+  always_comb begin
+    if (pair_word) begin
+      head_opens[0] = !head_joins[0];
+      head_opens[1] = !pair_join || (!pair_into && head_joins[0]);
+    end else begin
+      head_opens = head_valid & ~head_joins;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -314,24 +332,16 @@ module topaz_slice_fuse #(
     end
   end
 
-  assign reserved = 3'(fuse_valid[0]) + 3'(fuse_valid[1]) + 3'(head_valid[0]) + 3'(head_valid[1]);
+  assign staged = 3'(open0) + 3'(open1) + 3'(head_opens[0]) + 3'(head_opens[1]);
 
   always_comb begin
-    room = 2'd0;
-    crowded = 1'b0;
-    for (int r = 0; r <= 4; r++) begin
-      if (reserved == 3'(r)) begin
-        crowded = (6'(used) + 6'(r) + 6'd4 >= 6'(FUSE_ENTRIES));
-        for (int e = 0; e <= 2; e++) begin
-          if (evict_count == 2'(e)) begin
-            if (6'(used) + 6'(r) + 6'd2 <= 6'(FUSE_ENTRIES + e)) begin
-              room = 2'd2;
-            end else if (6'(used) + 6'(r) + 6'd1 <= 6'(FUSE_ENTRIES + e)) begin
-              room = 2'd1;
-            end
-          end
-        end
-      end
+    crowded = (6'(used) + 6'(staged) + 6'd4 >= 6'(FUSE_ENTRIES) + 6'(evict_count));
+    if (6'(used) + 6'(staged) + 6'd2 <= 6'(FUSE_ENTRIES) + 6'(evict_count)) begin
+      room = 2'd2;
+    end else if (6'(used) + 6'(staged) + 6'd1 <= 6'(FUSE_ENTRIES) + 6'(evict_count)) begin
+      room = 2'd1;
+    end else begin
+      room = 2'd0;
     end
   end
 
