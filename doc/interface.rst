@@ -138,11 +138,13 @@ The slave serves one access at a time:
 
 * Write address and write data are taken independently and held.
   ``axil_awready`` (``axil_wready``) is low while an address (data) is held.
+  An address (data) is held until the edge at which its access's response
+  becomes valid.
 * A write starts once both are held and no write response is waiting. A read
   starts once an address is held and no read response is waiting. When both
-  can start in one ``clk_reg`` cycle, the read goes first, and the write
-  starts in the ``clk_reg`` cycle after the read ends, so neither channel
-  can hold off the other for more than one access.
+  can start in one ``clk_reg`` cycle, the read goes first, and the write's
+  ``h`` (below) is the edge at which the read's response becomes valid, so
+  neither channel can hold off the other for more than one access.
 * ``axil_bvalid`` and ``axil_rvalid`` stay high until ``axil_bready`` or
   ``axil_rready``. ``axil_rdata`` is 0 with an error response and unknown
   until the first read response. After a register reset, ``axil_bresp`` and
@@ -151,8 +153,9 @@ The slave serves one access at a time:
 
 Let ``h`` be the ``clk_reg`` edge after which an access is the slave's
 current one. A top register access, and every access answered DECERR or
-answered SLVERR at once, has its response valid from edge ``h + 2``. A
-partition access runs over the register bus:
+answered SLVERR at once, has its response valid from edge ``h + 2``. A top
+register read returns its value in cycle ``h + 1``. A partition access runs
+over the register bus:
 
 ========= ==========================================================
 edge      event
@@ -210,7 +213,7 @@ offset register     contents
 0x08   LANES (RO)   updates sent to the slices, counter
 0x0C   STATUS (RO)  bits 6:0: flits in the SRAMs, read-ahead and head
 0x10   STALLS (RO)  cycles with ``upd_valid`` high and ``upd_ready`` low,
-                    counter
+                    counted from cycle ``r + 2`` of a core reset, counter
 ====== ============ ====================================================
 
 Slice registers (window offsets):
@@ -358,7 +361,8 @@ Core reset (``rst_n``):
    * - flits taken at edges ``k`` and ``k + 1``
      - taken and then lost with the reset, never counted
    * - ``bkN_req_valid``, ``bkN_wr_valid``
-     - may still be high up to cycle ``k + 2``, low from ``k + 3`` to ``r + 2``
+     - may still be high up to cycle ``k + 2``, low from ``k + 3`` to ``r + 2``,
+       and writes of read data taken in cycles ``k - 3`` to ``k - 1`` are sent
    * - ``bkN_credit``, ``bkN_rd_valid``
      - every pulse before cycle ``r + 2`` is forgotten, the credit counters
        hold 8 at edge ``r + 2`` and count pulses from cycle ``r + 2``
@@ -368,7 +372,8 @@ Core reset (``rst_n``):
      - 1 in cycles ``k + 1`` to ``r``
    * - partition window access
      - SLVERR if STATUS bit 0 is 1 in any cycle from ``h + 1`` to ``h + 7``, at
-       the first ``clk_reg`` edge after that cycle, else OKAY
+       the first ``clk_reg`` edge after that cycle, else OKAY, and a write
+       answered SLVERR takes no effect
    * - top registers
      - answer normally, CPL_TOTAL reads 0
 

@@ -133,7 +133,9 @@ Fuse buffer
   * Port 1 is younger than port 0. For the same word, port 1 treats whatever
     port 0 created or fused into in the same cycle as the youngest entry of its
     word (Topaz-AUC design review, R1). Two updates with the same word and op
-    are combined first and enter one entry together.
+    are combined first and enter one entry together. A pair that meets its
+    word's entry at count 15 is split: the first fills the entry and the
+    second opens a new one.
   * An update whose youngest entry is evicted in the same cycle opens a new
     entry, which is younger than the evicted one.
   * Fusing applies the op to the operands: ``add`` sums modulo 2^32, ``min``
@@ -145,7 +147,8 @@ Fuse buffer
 
 Eviction
   The oldest entry of a bank moves into that bank's queue when the buffer is
-  nearly full (at most 4 free entries), when any entry of that bank has been
+  nearly full (at most 4 free entries, counted as in section Main sizes and
+  margins, Nearly-full threshold), when any entry of that bank has been
   resident for ``MAX_AGE`` cycles (register ``CONFIG``, default 32, age
   counted from allocation and saturating at 255), or when no update is in the
   fuse stage (idle input). Up to two entries of different banks leave per
@@ -173,8 +176,7 @@ Bank arbiter
     no later than the cycle in which the previous request's write is at
     ``bk_wr_valid``. A chained head is never blocked.
   * A head that is not chained is blocked while any RMW to its column is in
-    flight, that is, granted and its write not yet at the port in an earlier
-    cycle. Its request therefore reaches the port in the cycle after that
+    flight, that is, granted and its write not yet at the port. Its request therefore reaches the port in the cycle after that
     column's last write at the earliest.
   * The chained head is granted first. The arbiter counts consecutive chained
     grants, saturating at ``CHAIN_LIMIT`` = 8. When the count is full and
@@ -437,10 +439,26 @@ Bank queue
   altogether holds up its slice after about 264 cycles.
 
 Nearly-full threshold
-  Eviction is chosen a cycle before the entry leaves, and the fuse stage can
-  open two entries a cycle. Starting eviction at 4 free entries covers the
-  two cycles until the first evicted entries are free, without stalling the
-  input.
+  An update read from the input buffer reaches the fuse stage two cycles
+  later, so the free count looks ahead over the two stages. It takes the
+  entries in use, counts those leaving in this cycle as free, and reserves
+  one entry for each update in the match or fuse stage that can still open
+  one. In the fuse stage that is an update that does not fuse. In the match
+  stage it is an update whose word has no youngest entry of the same op below
+  16 updates. A pair of one word is counted as the fuse stage will take it. A
+  pair of one op reserves one entry unless it joins its word's entry whole,
+  and in a pair of two ops the second update always reserves one. A matched entry that leaves in the next cycle makes its
+  update open a new entry, but it is free again by the time the updates read
+  now reach the fuse stage, so it needs no reservation. The input buffer
+  reads an update only while this count leaves an entry for it, and an
+  update that fuses reserves nothing, so a stream that fuses is read at two
+  updates a cycle.
+
+  Eviction by fullness starts when the same count is 4 or less. It is chosen
+  a cycle before the entry leaves, and in that cycle the input can take two
+  more updates that open entries, so 4 free entries leave room for two
+  updates a cycle until the evicted entries count as free, and the input is
+  not stalled while two entries leave a cycle.
 
 ``CHAIN_LIMIT``
   With 8 credits and a bank side at its shortest latencies, one bank's chained
@@ -657,9 +675,10 @@ Row-hit priority (change 1)
   whose head row equals their open row are served round robin before the other
   eligible banks. Strict priority can hold a missing bank forever (Topaz-AUC
   design review, R12), so each bank has a wait count of the grants to other
-  banks while it is eligible. A bank whose count reaches 8 is served next in
-  round-robin order among such banks, ahead of row hits, and its count clears
-  when it is granted. ``CHAIN_LIMIT`` stays. The change waits on the memory
+  banks while it is eligible. A bank whose count reaches 8 is served after the
+  chained head and ahead of row hits, in round-robin order among such banks,
+  and a grant forced by ``CHAIN_LIMIT`` takes the same order among the other
+  eligible banks. A bank's count clears when it is granted. ``CHAIN_LIMIT`` stays. The change waits on the memory
   controller's review of refresh fairness.
 
 Sticky carry flag (change 2)

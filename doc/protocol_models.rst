@@ -322,8 +322,10 @@ The models needed the following rules, which the specification must state.
 * A credit is returned when the bank side takes the write, not with the read
   data. Otherwise the slice can have more than 32 RMWs in flight
   (credit_at_read).
-* The chain count counts chained grants made while another bank is eligible.
-  It clears on every grant that is not chained, including the forced one, and
+* The design counts every consecutive chained grant, as the implementation
+  plan and the interface specification state. The models checked the
+  narrower count, of chained grants made while another bank is eligible. The
+  count clears on every grant that is not chained, including the forced one, and
   holds in cycles with no grant. The round-robin pointer moves past the
   granted bank on every grant, chained or not.
 * Forwarding carries the whole 256-bit column, not only the updated word, and
