@@ -37,11 +37,18 @@ set width [expr { ceil($width / $site_width) * $site_width }]
 set height [expr { ceil($height / $row_height) * $row_height }]
 set margin [expr { 4 * $row_height }]
 
+# FROZEN OUTLINE
+# A level whose outline the top's floorplan already holds gives its core size,
+# and the utilization follows from it.
+if { [info exists ::env(CORE_SIZE)] } {
+  lassign $::env(CORE_SIZE) width height
+}
+
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr { $margin + $width }] [expr { $margin + $height }]]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" \
   [expr { 2 * $margin + $width }] [expr { 2 * $margin + $height }]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-utl::info FLW 900 [format "Cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %s%%" \
-  $cell_area $macro_area $width $height $::env(TARGET_UTILIZATION)]
+utl::info FLW 900 [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.2f%%" \
+  $cell_area $macro_area $width $height [expr { ($cell_area + $macro_area) * 100.0 / ($width * $height) }]]
