@@ -11,7 +11,7 @@ export TARGET_UTILIZATION = 52
 export TARGET_ASPECT = 1.571
 # The outline stays the frozen one (die 85.968 by 133.920 um), which the top's
 # floorplan and the die area goal hold. The fuse-buffer mend after the freeze
-# added about 70 um2 of cells, so the start is a little over 52%.
+# added cells, so the start is a little over 52%.
 export CORE_SIZE = 83.808 131.760
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/topaz_slice/macros.tcl
 export PINS_NORTH = clk rst_n in_* cpl_count* rb_*

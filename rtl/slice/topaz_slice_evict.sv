@@ -162,7 +162,6 @@ module topaz_slice_evict #(
   logic [3:0][FUSE_ENTRIES-1:0] candidate;
   logic [3:0]                   present;
   logic [3:0]                   due;
-  logic [3:0]                   wanted;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -172,45 +171,67 @@ module topaz_slice_evict #(
     end
   end
 
-  assign wanted = present & evict_ready & ({4{crowded || idle}} | due);
-
   // BANK CHOICE
   // Round robin from the bank after the last one chosen, two banks a cycle.
-  // The wanted banks are rotated so that the search always starts at 0.
-  logic [3:0]      next_bank;   // one-hot
-  logic [3:0]      rotated;
-  logic [3:0]      rotated_first;
-  logic [3:0]      rotated_second;
-  logic [1:0][3:0] pick;        // one-hot, zero for none
+  // The wanted banks are rotated so that the search always starts at 0. The
+  // nearly-full test settles late, so the choice is made both ways and the
+  // test selects one.
+  logic [1:0][3:0]                   wanted;          // [0] calm, [1] crowded
+  logic [1:0][1:0][3:0]              pick_by;         // one-hot, zero for none
+  logic [1:0][1:0][FUSE_ENTRIES-1:0] slot_entry_by;
+  logic [3:0]                        next_bank;       // one-hot
+  logic [1:0][3:0]                   pick;
+  logic [1:0][FUSE_ENTRIES-1:0]      next_slot_entry;
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      rotated[s] = 1'b0;
-      for (int b = 0; b < 4; b++) begin
-        rotated[s] = rotated[s] | (next_bank[b] && wanted[(b + s) % 4]);
-      end
-    end
-  end
+  assign wanted[0] = present & evict_ready & ({4{idle}} | due);
+  assign wanted[1] = present & evict_ready;
 
-  assign rotated_first[0] = rotated[0];
-  assign rotated_first[1] = rotated[1] && !rotated[0];
-  assign rotated_first[2] = rotated[2] && !(|rotated[1:0]);
-  assign rotated_first[3] = rotated[3] && !(|rotated[2:0]);
-  assign rotated_second[0] = 1'b0;
-  assign rotated_second[1] = rotated[1] && rotated[0];
-  assign rotated_second[2] = rotated[2] && (rotated[1] ^ rotated[0]);
-  assign rotated_second[3] = rotated[3] && (^rotated[2:0]) && !(&rotated[2:0]);
+  for (genvar m = 0; m < 2; m++) begin : g_choice
+    logic [3:0] rotated;
+    logic [3:0] rotated_first;
+    logic [3:0] rotated_second;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      pick[0][b] = 1'b0;
-      pick[1][b] = 1'b0;
+    always_comb begin
       for (int s = 0; s < 4; s++) begin
-        pick[0][b] = pick[0][b] | (next_bank[(b + 4 - s) % 4] && rotated_first[s]);
-        pick[1][b] = pick[1][b] | (next_bank[(b + 4 - s) % 4] && rotated_second[s]);
+        rotated[s] = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+          rotated[s] = rotated[s] | (next_bank[b] && wanted[m][(b + s) % 4]);
+        end
+      end
+    end
+
+    assign rotated_first[0] = rotated[0];
+    assign rotated_first[1] = rotated[1] && !rotated[0];
+    assign rotated_first[2] = rotated[2] && !(|rotated[1:0]);
+    assign rotated_first[3] = rotated[3] && !(|rotated[2:0]);
+    assign rotated_second[0] = 1'b0;
+    assign rotated_second[1] = rotated[1] && rotated[0];
+    assign rotated_second[2] = rotated[2] && (rotated[1] ^ rotated[0]);
+    assign rotated_second[3] = rotated[3] && (^rotated[2:0]) && !(&rotated[2:0]);
+
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        pick_by[m][0][b] = 1'b0;
+        pick_by[m][1][b] = 1'b0;
+        for (int s = 0; s < 4; s++) begin
+          pick_by[m][0][b] = pick_by[m][0][b] | (next_bank[(b + 4 - s) % 4] && rotated_first[s]);
+          pick_by[m][1][b] = pick_by[m][1][b] | (next_bank[(b + 4 - s) % 4] && rotated_second[s]);
+        end
+      end
+    end
+
+    always_comb begin
+      for (int k = 0; k < 2; k++) begin
+        slot_entry_by[m][k] = '0;
+        for (int b = 0; b < 4; b++) begin
+          slot_entry_by[m][k] = slot_entry_by[m][k] | (candidate[b] & {FUSE_ENTRIES{pick_by[m][k][b]}});
+        end
       end
     end
   end
+
+  assign pick = crowded ? pick_by[1] : pick_by[0];
+  assign next_slot_entry = crowded ? slot_entry_by[1] : slot_entry_by[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,17 +244,6 @@ module topaz_slice_evict #(
         next_bank <= {pick[0][2:0], pick[0][3]};
       end
       slot_bank <= pick;
-    end
-  end
-
-  logic [1:0][FUSE_ENTRIES-1:0] next_slot_entry;
-
-  for (genvar k = 0; k < 2; k++) begin : g_next_slot
-    always_comb begin
-      next_slot_entry[k] = '0;
-      for (int b = 0; b < 4; b++) begin
-        next_slot_entry[k] = next_slot_entry[k] | (candidate[b] & {FUSE_ENTRIES{pick[k][b]}});
-      end
     end
   end
 

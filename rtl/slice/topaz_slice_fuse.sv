@@ -311,7 +311,6 @@ module topaz_slice_fuse #(
   // not count as in use for the nearly-full test.
   logic [1:0] head_joins;
   logic [1:0] head_opens;
-  logic [2:0] staged;
 
   assign head_joins = next_present & next_open;
 
@@ -332,17 +331,35 @@ module topaz_slice_fuse #(
     end
   end
 
-  assign staged = 3'(open0) + 3'(open1) + 3'(head_opens[0]) + 3'(head_opens[1]);
+  // The compare settles last, so room and the nearly-full test are worked out
+  // for each count of match-stage opens and the count only selects one.
+  logic [1:0]      head_open_count;
+  logic [5:0]      settled;
+  logic [2:0]      crowded_with;
+  logic [2:0][1:0] room_with;
+
+  assign head_open_count = 2'(head_opens[0]) + 2'(head_opens[1]);
+  assign settled = 6'(used) + 6'(open0) + 6'(open1);
 
   always_comb begin
-    crowded = (6'(used) + 6'(staged) + 6'd4 >= 6'(FUSE_ENTRIES) + 6'(evict_count));
-    if (6'(used) + 6'(staged) + 6'd2 <= 6'(FUSE_ENTRIES) + 6'(evict_count)) begin
-      room = 2'd2;
-    end else if (6'(used) + 6'(staged) + 6'd1 <= 6'(FUSE_ENTRIES) + 6'(evict_count)) begin
-      room = 2'd1;
-    end else begin
-      room = 2'd0;
+    for (int h = 0; h <= 2; h++) begin
+      crowded_with[h] = (settled + 6'(h) + 6'd4 >= 6'(FUSE_ENTRIES) + 6'(evict_count));
+      if (settled + 6'(h) + 6'd2 <= 6'(FUSE_ENTRIES) + 6'(evict_count)) begin
+        room_with[h] = 2'd2;
+      end else if (settled + 6'(h) + 6'd1 <= 6'(FUSE_ENTRIES) + 6'(evict_count)) begin
+        room_with[h] = 2'd1;
+      end else begin
+        room_with[h] = 2'd0;
+      end
     end
+  end
+
+  always_comb begin
+    case (head_open_count)
+      2'd0:    {crowded, room} = {crowded_with[0], room_with[0]};
+      2'd1:    {crowded, room} = {crowded_with[1], room_with[1]};
+      default: {crowded, room} = {crowded_with[2], room_with[2]};
+    endcase
   end
 
   assign idle = !(|fuse_valid);
