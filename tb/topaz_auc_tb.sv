@@ -298,6 +298,16 @@ module topaz_auc_tb;
     end
   end
 
+  // COMPLETION COUNTS
+  bit completion_log_on = 0;
+  int completion_log[$];
+
+  always @(posedge clk) begin
+    if (completion_log_on && rst_n && cpl_count != 0) begin
+      completion_log.push_back(int'(cpl_count));
+    end
+  end
+
   // HELPERS
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -655,6 +665,7 @@ module topaz_auc_tb;
     longint start_requests;
     longint start_offered;
     longint start_accepted;
+    longint start_stalls;
     longint start_gaps[4];
     longint start_lanes[4];
     real    scale;
@@ -663,13 +674,15 @@ module topaz_auc_tb;
     start_requests = total_requests;
     start_offered = offered_lanes;
     start_accepted = model.accepted;
+    start_stalls = stall_cycles;
     start_gaps = slice_request_gaps;
     start_lanes = model.accepted_per_slice;
     wait_cycles(window_cycles);
     rate = real'(total_writes - start_writes) * 1000.0 / real'(window_cycles);
     note($sformatf("cycles without a request in the window: %0d %0d %0d %0d, upd_ready low in %0d",
                    slice_request_gaps[0] - start_gaps[0], slice_request_gaps[1] - start_gaps[1],
-                   slice_request_gaps[2] - start_gaps[2], slice_request_gaps[3] - start_gaps[3], stall_cycles));
+                   slice_request_gaps[2] - start_gaps[2], slice_request_gaps[3] - start_gaps[3],
+                   stall_cycles - start_stalls));
     if (detail) begin
       scale = 1000.0 / real'(window_cycles);
       note($sformatf("per 1,000 cycles from cycle %0d for %0d: %0.1f updates offered, %0.1f accepted, %0.1f RMWs issued, %0.1f written",
@@ -681,36 +694,55 @@ module topaz_auc_tb;
                      real'(model.accepted_per_slice[2] - start_lanes[2]) * scale,
                      real'(model.accepted_per_slice[3] - start_lanes[3]) * scale));
     end
-    $display("FIGURE %s %0.1f", figure, rate);
+    if (figure != "") begin
+      $display("FIGURE %s %0.1f", figure, rate);
+    end
   endtask
 
   // TESTS
-  // A run with +warm measures from that cycle instead of 1,500, and reports
-  // offered and issued rates beside the figure.
+  // Every traffic seed starts on a drained block and is measured after its
+  // own warm-up, and the figure is the lowest seed. +warm and +window move
+  // the window of every seed and add the offered and issued rates.
+  localparam int WORKLOAD_SEEDS = 3;
+  localparam real RATE_GOAL = 3960.0;
+
   task automatic test_workload();
     real rate;
+    real lowest;
     int  window;
     int  warm;
-    bit  steady;
-    if (!$value$plusargs("window=%d", window)) begin
-      window = 6000;
+    bit  detail;
+    detail = 0;
+    if ($value$plusargs("window=%d", window)) begin
+      detail = 1;
+    end else begin
+      window = 100000;
     end
-    steady = $value$plusargs("warm=%d", warm);
-    if (!steady) begin
-      warm = 1500;
+    if ($value$plusargs("warm=%d", warm)) begin
+      detail = 1;
+    end else begin
+      warm = 20000;
     end
     set_banks(4, 0, 1, 0);
     void'($value$plusargs("bank_latency=%d", bank_latency));
     void'($value$plusargs("credit_delay=%d", credit_delay));
-    start_feeder(MODE_RANDOM);
-    measure_rate("rmw_per_kcycle", warm, window, rate, steady);
-    // The goal itself is judged on the figure. A rate that a head stage of
-    // one flit could reach (3,860) fails here.
-    if (rate < 3900.0) begin
-      fail($sformatf("rate %0.1f RMW per 1,000 cycles is far under the goal of 3,960", rate));
+    for (int seed = 1; seed <= WORKLOAD_SEEDS; seed++) begin
+      void'($urandom(seed));
+      start_feeder(MODE_RANDOM);
+      measure_rate("", warm, window, rate, detail);
+      stop_feeder();
+      note($sformatf("workload seed %0d: %0.1f RMW per 1,000 cycles over cycles %0d to %0d of its traffic",
+                     seed, rate, warm, warm + window));
+      if (seed == 1 || rate < lowest) begin
+        lowest = rate;
+      end
+      drain_and_compare($sformatf("workload seed %0d", seed));
+      forget_settled_columns();
     end
-    stop_feeder();
-    drain_and_compare("workload");
+    $display("FIGURE rmw_per_kcycle %0.1f", lowest);
+    if (lowest < RATE_GOAL) begin
+      fail($sformatf("lowest steady rate %0.1f RMW per 1,000 cycles is under the goal of 3,960", lowest));
+    end
     check_counters(1);
   endtask
 
@@ -742,6 +774,105 @@ module topaz_auc_tb;
     check_counters(1);
   endtask
 
+  // FUSING UNDER THE NEARLY-FULL LEVEL
+  // With MAX_AGE 255 and one update reaching the slice in every cycle, only
+  // fullness could evict while a stream lasts. One or two words leave more
+  // than 4 entries free, so an entry must keep taking its word's updates
+  // until it holds 16 or the input goes idle.
+  bit [31:0] fuses_before;
+
+  function automatic word_address_t fusing_word(int slice);
+    return address_at(4'(4 * slice + $urandom_range(3, 0)), 17'($urandom()), 6'($urandom()), 3'($urandom()));
+  endfunction
+
+  function automatic string count_list(int counts[$]);
+    string text;
+    text = "";
+    foreach (counts[index]) begin
+      text = {text, $sformatf(" %0d", counts[index])};
+    end
+    return text;
+  endfunction
+
+  task automatic watch_fusing(int slice, word_address_t words[$]);
+    read_register(slice_register(slice, SLICE_FUSES), fuses_before);
+    foreach (words[index]) begin
+      watched_writes[key_of(words[index])] = 0;
+    end
+    completion_log.delete();
+    completion_log_on = 1;
+  endtask
+
+  // Each word leaves in one RMW, the completions carry exactly the fused
+  // counts, and FUSES rises by the updates that opened no entry.
+  task automatic expect_fusing(string phase, int slice, word_address_t words[$], int counts[$]);
+    bit [31:0] fuses_after;
+    drain_and_compare(phase);
+    completion_log_on = 0;
+    foreach (words[index]) begin
+      if (watched_writes[key_of(words[index])] != 1) begin
+        fail($sformatf("%s: word %h left in %0d RMWs, not one", phase, words[index], watched_writes[key_of(words[index])]));
+      end
+      watched_writes.delete(key_of(words[index]));
+    end
+    completion_log.sort();
+    counts.sort();
+    if (count_list(completion_log) != count_list(counts)) begin
+      fail($sformatf("%s: cpl_count gave%s, expected%s", phase, count_list(completion_log), count_list(counts)));
+    end
+    read_register(slice_register(slice, SLICE_FUSES), fuses_after);
+    if (fuses_after - fuses_before != 32'(counts.sum() - counts.size())) begin
+      fail($sformatf("%s: FUSES rose by %0d, expected %0d", phase, fuses_after - fuses_before,
+                     counts.sum() - counts.size()));
+    end
+  endtask
+
+  task automatic check_stream_fusing();
+    bit [511:0]    flit;
+    word_address_t words[$];
+    int            lane;
+    int            second;
+    int            slice;
+    set_max_age(255);
+
+    // Two words of one slice in turn, 16 updates each, one flit a cycle
+    for (slice = 0; slice < 4; slice++) begin
+      words = '{fusing_word(slice)};
+      do begin
+        words[1] = fusing_word(slice);
+      end while (key_of(words[1]) == key_of(words[0]));
+      lane = $urandom_range(7, 0);
+      watch_fusing(slice, words);
+      for (int index = 0; index < 32; index++) begin
+        flit = empty_flit();
+        flit[64*lane +: 64] = make_update(words[index % 2], OP_ADD, $urandom());
+        u_source.push(flit);
+      end
+      expect_fusing($sformatf("two words in turn, slice %0d", slice), slice, words, '{16, 16});
+    end
+
+    // Single updates to one word, then a pair of it in one flit
+    for (int singles = 2; singles <= 14; singles++) begin
+      slice = $urandom_range(3, 0);
+      words = '{fusing_word(slice)};
+      lane = $urandom_range(6, 0);
+      second = $urandom_range(7, lane + 1);
+      watch_fusing(slice, words);
+      for (int index = 0; index < singles; index++) begin
+        flit = empty_flit();
+        flit[64*lane +: 64] = make_update(words[0], OP_ADD, $urandom());
+        u_source.push(flit);
+      end
+      flit = empty_flit();
+      flit[64*lane +: 64] = make_update(words[0], OP_ADD, $urandom());
+      flit[64*second +: 64] = make_update(words[0], OP_ADD, $urandom());
+      u_source.push(flit);
+      expect_fusing($sformatf("%0d single updates and a pair, slice %0d", singles, slice), slice, words,
+                    '{singles + 2});
+    end
+    set_max_age(MAX_AGE_RESET);
+  endtask
+
   task automatic test_hot();
     word_address_t hot;
     word_address_t probe;
@@ -753,8 +884,11 @@ module topaz_auc_tb;
     column_key_t   hot_key;
     column_key_t   probe_key;
 
-    // Same op, every update fuses
+    // Streams that fuse, from the core reset on
     set_banks(4, 0, 1, 0);
+    check_stream_fusing();
+
+    // Same op, every update fuses
     for (int op = 1; op <= 3; op++) begin
       hot = random_address();
       start_completions = completions;
@@ -1943,7 +2077,7 @@ module topaz_auc_tb;
       void'($urandom(seed));
     end
     if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) begin
-      watchdog_ns = 400000;
+      watchdog_ns = (test == "workload") ? 1000000 : 400000;
     end
     fork
       begin

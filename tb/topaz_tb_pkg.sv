@@ -64,6 +64,16 @@ package topaz_tb_pkg;
     armed_writes.delete(key);
   endfunction
 
+  // Once a compare has settled every word and nothing is in flight, the bank
+  // memory and the model both return to the initial contents, which keeps
+  // long runs small.
+  function automatic void forget_settled_columns();
+    if (model.pending.size() == 0 && column_in_flight.size() == 0 && armed_writes.size() == 0) begin
+      columns.delete();
+      model.settled.delete();
+    end
+  endfunction
+
   // BANK SETTINGS
   int bank_latency   = 4;   // request edge to read data edge, at least 1
   int bank_jitter    = 0;   // random extra cycles of latency
