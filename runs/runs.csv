@@ -81,3 +81,6 @@ revb-copies-3,topaz_slice,revb-eco-12's edit list; pin copies keep every revisio
 revb-copies-4,topaz_slice,revb-copies-3 with net3382's long runs lifted from M2 and M3 to M4 and M5 (route_copies.py; REVB_LIFTED_NETS),metal ECO routed with 2 router markers left (both against pin-copy blockages); layer XOR PASS at slice and top; whole sign-off PASS (30 checks; recorded run 29 with record not applicable),+2.0 (sign-off),0,+1.5 (sign-off),not run,2 router markers against copy blockages; sign-off DRC and routing pass,not recorded,5718,60.7,not recorded,32 for the route and about 21 for sign-off on 4 threads,revb_eco.rst
 rel-s15,all levels and both revisions,commit aac3d2d in a fresh clone; one uninterrupted make signoff with the revision B steps,GDS and whole sign-off of revision A at every level (SIGNOFF PASS: slice 27; distributor 27; top 28) and of revision B (slice 28; top 29; lock and record not applicable in the clone); layer XOR PASS at slice and top; own checks and flat timing pass; figures equal slice-final-2; dist-final-6; clean-2; revb-copies-4,+20.8 (top sign-off; revision B top +20.8),0,+11.5 (top sign-off; revision B top +8.8),0,0,12745 (top placed),1631.7 (top),72 (with partitions),3.11 (top),269 in all on a shared machine (partitions 90 and 41 to GDS; top 114 to GDS; revision B slice ECO 49 and its sign-off 21),clean_build.rst
 release-1.0,all levels and both revisions,rel-s15 clone of aac3d2d moved to 177dce6 (documents only since),signoff run --release on the five configurations (SIGNOFF PASS with the release bars: slice 29; distributor 29; top 30; revision B slice 30; revision B top 31 checks; lock and record judged),+20.8 (top; revision B slice +2.0),0,+11.5 (top; revision B top +8.8),not run,0 (sign-off DRC at every level),not recorded,not recorded,not recorded,not recorded,56 for the longest of five side by side on 3 threads each,clean_build.rst
+fuse-mend-place,topaz_slice,0899252~1 (first form of the fuse-buffer mend) in a scratch clone,detailed placement,-34.8,-769.75,not run,not run,not run,30315 (synthesized),5295.5 (synthesized),52.54,not kept,about 20,fuse_mend.rst
+fuse-mend-place-2,topaz_slice,0899252 (room and bank choice selected late) in a scratch clone,detailed placement,0,0,not run,not run,not run,29916 (synthesized),5245.1 (synthesized),52.09,not kept,about 12,fuse_mend.rst
+rel-s18,all levels,fresh clone of 0899252 then 7a87f61 (bench); make signoff with --record,distributor SIGNOFF PASS (28 checks); slice GDS and SIGNOFF FAIL (slack; electrical); revision B ECO stopped in patch.py for both options; top flow not finished,-13.0 (slice sign-off; distributor +21.0),-65.2 (slice),+7.2 (slice; distributor +1.2),0,0 (slice sign-off DRC),29912 (slice synthesized),5687.5 (slice),52.09 (slice start),not kept,slice flow about 75; distributor about 20,fuse_mend.rst

@@ -44,12 +44,12 @@ topaz_auc-revb,setup_slack_ns,0.020793
 topaz_auc-revb,synth_cells,3443
 topaz_auc-revb,timed_endpoints,20759
 topaz_auc-revb,wire_length_um,404657
-topaz_dist,bench_cycles,8289
+topaz_dist,bench_cycles,361547
 topaz_dist,bench_hot_rmws_after_probe,132
-topaz_dist,bench_hot_updates_per_kcycle,1667.8
-topaz_dist,bench_max_age_request_gap,22
-topaz_dist,bench_most_completions_in_cycle,16
-topaz_dist,bench_rmw_per_kcycle,4000
+topaz_dist,bench_hot_updates_per_kcycle,1657
+topaz_dist,bench_max_age_request_gap,23
+topaz_dist,bench_most_completions_in_cycle,64
+topaz_dist,bench_rmw_per_kcycle,3974.5
 topaz_dist,bench_round_robin_breaks,0
 topaz_dist,bench_sequential_rmw_per_kcycle,2342
 topaz_dist,bench_stride_rmw_per_kcycle,4000
@@ -60,7 +60,7 @@ topaz_dist,excepted_endpoints,0
 topaz_dist,exceptions,3
 topaz_dist,hold_slack_ns,0.001172
 topaz_dist,period_ns,1
-topaz_dist,power_mw,75.2038
+topaz_dist,power_mw,75.5958
 topaz_dist,setup_slack_ns,0.020982
 topaz_dist,synth_cells,14183
 topaz_dist,timed_endpoints,27813
