@@ -12,12 +12,22 @@ a slice partition (`topaz_slice`, four 64x64 SRAMs) placed four times.
 
 ## Status
 
+The fuse buffer was mended after release 1.0 (eviction by fullness now starts
+at 4 free entries, runs/fuse_mend.rst), so the slice, the top and both
+metal-only options must be built and signed off again. The table gives the
+state of the current design (commit `e28bc93` and later), from run rel-s18, a
+fresh-clone `make signoff` of `0899252` with the bench of `7a87f61`.
+
 | level | revision A | revision B |
 |---|---|---|
-| `topaz_slice` | signed off (slice-final-2) | signed off (revb-copies-4), layer XOR passes |
-| `topaz_dist` | signed off (dist-final-6 and its ECO) | not changed: revision A's database and views |
-| `topaz_auc` | signed off (clean-2) | signed off (clean-2 with the revb-copies-4 slice), layer XOR passes |
-| release 1.0 | released: `signoff run --release` passes at every level on the fresh clone's build (rel-s15, commit `177dce6`, build inputs of `aac3d2d`) | released: `signoff run --release` passes at the slice and the top on the same build |
+| `topaz_slice` | not signed off: `SIGNOFF FAIL` on setup (-13.0 ps at SS, 12 endpoints) and slew (45 pins over 320 ps), listed in `signoff/pending` (rel-s18) | not built: the ECO's `patch.py` stops in its spare assignment on the rebuilt slice, for both options |
+| `topaz_dist` | signed off: `SIGNOFF PASS`, 28 checks, record written (rel-s18, same layout as dist-final-6) | not changed |
+| `topaz_auc` | not signed off: its flow had not finished in rel-s18 | not built |
+| release 1.0 | released before the mend (commit `177dce6`); its figures describe the design before the mend | as revision A |
+
+Everything below about release 1.0, clean-1, clean-2, rel-s14, rel-s15 and
+revb-copies-4, and the target table's figures except where a row names
+rel-s18 or `7a87f61`, describes the design before the fuse-buffer mend.
 
 Release 1.0 is the repository at `177dce6`, whose build inputs are those of
 `aac3d2d`: one uninterrupted `make signoff` of `aac3d2d` in a fresh clone
@@ -71,7 +81,7 @@ passing results.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained RMW rate, whole block | at least 3,960 per 1,000 cycles | 4,000 (sign-off window); 3,962.2 lowest of ten seeds in steady state | sign-off bench; runs/sustained_rate.rst |
+| sustained RMW rate, whole block | at least 3,960 per 1,000 cycles | 3,974.5, the lowest of traffic seeds 1 to 3, each over the 100,000 cycles after 20,000 of warm-up, with random words on every lane, the flit port never idle, bank read latency 4 and each credit one cycle after its write | workload run of the top bench, commit `7a87f61` (`signoff run signoff/topaz_auc.toml --only design,bench`) |
 | slice, whole sign-off | SIGNOFF PASS | PASS, 28 checks | slice-final-2 |
 | slice setup / hold WNS | 0 ps, every mode and corner | +6.8 ps / +3.9 ps | slice-final-2 |
 | slice clock skew, clock-pin slew, port skew | pin slew at most 60 ps; port registers within 50 ps of the mean | 95.7 ps, 34.4 ps, 18.9 ps | slice-final-2 |
@@ -108,26 +118,26 @@ passing results.
 | layer XOR, revision A against B | no difference below V1 | PASS at the slice and at the top: M2 to M5 and V1 to V4 differ, no layer below V1 | `make xor-LEVEL` on revb-copies-4, runs/revb_eco.rst |
 | flat timing with revision B slices | 0 ps | setup +7.2 ps (func, slow), hold +1.4 ps (fast, every mode) | `make flat-timing-revb` on clean-2 with revb-copies-4, runs/flat_timing_revb/ |
 
-Open (work in progress on the metal-only option `revb_carry`, the carry flag
-alone; `REVISION=revb_carry`):
-- Its slice is signed off in the development build: `SIGNOFF PASS`, 29 checks
-  (setup +7.1 ps, hold +4.4 ps, 49.9 mW, an estimate; record written), with
-  the layer XOR passing (no layer below V1 differs) and the scan shift passing
-  on the chains traced from its database (14 renamed registers, all on a
-  chain). The ECO used 5 spare flops and 51 logic spares; its route ended
-  with 0 router markers and rerouted 12 nets beside the changed ones, one of
-  them a register-clock leaf net (`clknet_leaf_107_clk_regs`), whose wires
-  changed but not its cells.
-- The top with the `revb_carry` slice has not been built or signed off.
-- `make spare-budget` (runs/spare_budget.rst) and `make bad-inputs`
-  (tests/cases/) are committed but have not yet run to the end on a full
-  build, so no figure of theirs is given here.
-- Release 1.1 (a fresh-clone `make signoff` of all three options and
-  `make release`) has not been run.
-- The build times below were measured on a 15-core AMD EPYC virtual machine
-  at 2.45 GHz; on it the slice flow took 2 h 20 min in the latest run.
-
 Open:
+- The slice rebuilt with the fuse-buffer mend misses setup by 13.0 ps and
+  slew on 45 pins (rel-s18, `signoff/pending`). Neither has been diagnosed.
+- The metal-only options `revb` and `revb_carry` have not been drawn from the
+  rebuilt slice: the ECO's `patch.py` stops with an `IndexError` in its spare
+  assignment for both. Their scripts and patches ran last on the slice of
+  `944b1d1` (`revb` as revb-copies-4 of `aac3d2d`, `revb_carry` in the slice
+  sign-off of `944b1d1`). `REVB_LIFTED_NETS` names a net of that layout
+  (`net3382`), which the new layout does not have.
+- The top has not been built or signed off on the mended slice.
+- The `eco-checks-%` steps of `make signoff` call the SLVT swap on a wrong
+  level (`checks-revb_carry`), so `make signoff` fails there.
+- The record rows of the slice and the top in `runs/signoff.csv` are those
+  before the mend, so their `record` check fails until they are signed off
+  and recorded again.
+- `make spare-budget` and `make bad-inputs` have not run to the end on a full
+  build.
+- Release 1.1 has not been run.
+
+Also open, from before the mend:
 - The register tree is balanced on the routed database by
   `eco_clock.tcl`, because the flow's rebalance on the first global route
   misplaced one branch by about 90 ps. The flow itself still balances on
@@ -140,8 +150,10 @@ Open:
   reading named one.
 - Three mutants of the top bench survive (runs/mutants.rst): 13 is
   equivalent, 93 needs 2^26 RMWs, 94 leaves no trace at the top's ports.
-- The slice is 29,768 cells against the estimate of 24,000 even at the
-  smallest `FUSE_ENTRIES`, so its outline is 86 by 134 um, not 70 by 110 um.
+- The slice is 29,768 cells (29,912 after the mend, rel-s18) against the
+  estimate of 24,000 even at the smallest `FUSE_ENTRIES`, so its outline is
+  86 by 134 um, not 70 by 110 um. After the mend it keeps that outline and
+  starts at 52.09%.
 - Power and IR figures rest on the SRAM's typical-only view and 2.5 mW a
   macro, so they are estimates.
 - `signoff/pending` lists every sign-off check that does not pass yet.
