@@ -155,20 +155,30 @@ for { set k 0 } { $k < $::env(SCAN_CHAINS) } { incr k } {
     incr length
     set net [[$next findITerm QN] getNet]
   }
-  # The port's own buffer stands between the last flop and scan_out.
-  for { set hop 0 } { $hop < 4 && [llength [$net getBTerms]] == 0 } { incr hop } {
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-        set buffer [$iterm getInst]
+  # The port's own buffer stands between the last flop and scan_out. The last
+  # flop's output can also feed buffers of its functional loads, so every
+  # buffer path of up to four hops is searched.
+  set port "scan_out\[$k\]"
+  set nets [list $net]
+  set reached 0
+  for { set hop 0 } { $hop <= 4 && !$reached && [llength $nets] > 0 } { incr hop } {
+    set following {}
+    foreach candidate $nets {
+      if { [lsearch -exact [lmap bterm [$candidate getBTerms] { $bterm getName }] $port] >= 0 } {
+        set reached 1
+      }
+      foreach iterm [$candidate getITerms] {
+        if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+          set output [[$iterm getInst] getFirstOutput]
+          if { $output != "NULL" && [$output getNet] != "NULL" } {
+            lappend following [$output getNet]
+          }
+        }
       }
     }
-    if { $buffer == "" } {
-      break
-    }
-    set net [[$buffer getFirstOutput] getNet]
+    set nets $following
   }
-  if { [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$k\]"] < 0 } {
+  if { !$reached } {
     fail "scan chain $k does not reach scan_out\[$k\]"
   }
   if { [string match $::env(SYNC_FIRST_STAGE) $last] } {
