@@ -220,8 +220,8 @@ module topaz_slice_evict #(
       end
     end
 
-    always_comb begin
-      for (int k = 0; k < 2; k++) begin
+    for (genvar k = 0; k < 2; k++) begin : g_slot
+      always_comb begin
         slot_entry_by[m][k] = '0;
         for (int b = 0; b < 4; b++) begin
           slot_entry_by[m][k] = slot_entry_by[m][k] | (candidate[b] & {FUSE_ENTRIES{pick_by[m][k][b]}});
