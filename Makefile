@@ -210,6 +210,14 @@ signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 SIGNOFF_CORES ?= 6
+
+# The steps are static pattern rules, each over the names that it serves: a
+# step whose inputs failed under make -k then stops there, where an open
+# pattern would fall through to another rule (eco-% took eco-checks-revb, with a
+# level named build/signoff_steps/checks-revb). The options come from the
+# metal-only makefile, read here for that.
+-include eco/revb/eco.mk
+PARTITION_STEPS = topaz_slice topaz_dist
 STEPS = build/signoff_steps
 SIGNOFF_STEPS = $(addprefix $(STEPS)/,signoff-topaz_slice signoff-topaz_dist signoff-topaz_auc own-checks fourstate \
   $(foreach option,$(ECO_REVISIONS),eco-slice-signoff-$(option) eco-top-signoff-$(option) eco-checks-$(option)) \
@@ -232,7 +240,7 @@ $(STEPS)/flow-topaz_dist: $(SRAM_FAST_LIB) | $(STEPS)
 	  || { tail -n 20 build/signoff_dist_flow.log; exit 1; }
 	touch $@
 
-$(STEPS)/views-%: $(STEPS)/flow-%
+$(addprefix $(STEPS)/views-,$(PARTITION_STEPS)): $(STEPS)/views-%: $(STEPS)/flow-%
 	$(MAKE) -j1 --no-print-directory abstract-route-$* NUM_CORES=2
 	touch $@
 
@@ -241,7 +249,7 @@ $(STEPS)/flow-topaz_auc: $(STEPS)/views-topaz_slice $(STEPS)/views-topaz_dist
 	  > build/signoff_top_flow.log 2>&1 || { tail -n 20 build/signoff_top_flow.log; exit 1; }
 	touch $@
 
-$(STEPS)/signoff-%: $(STEPS)/flow-%
+$(addprefix $(STEPS)/signoff-,$(LEVELS)): $(STEPS)/signoff-%: $(STEPS)/flow-%
 	$(MAKE) -j1 --no-print-directory signoff-$*
 	touch $@
 
@@ -256,24 +264,24 @@ $(STEPS)/fourstate: | $(STEPS)
 # Each metal-only option follows revision A's final databases: the slice's ECO
 # once the slice is routed, the top's merge once the top is. The top's sign-off
 # reads the slice's sign-off report, so it follows that run.
-$(STEPS)/eco-slice-%: $(STEPS)/flow-topaz_slice
+$(addprefix $(STEPS)/eco-slice-,$(ECO_REVISIONS)): $(STEPS)/eco-slice-%: $(STEPS)/flow-topaz_slice
 	$(MAKE) -j1 --no-print-directory revb-topaz_slice REVISION=$* > build/signoff_$*_slice_flow.log 2>&1 \
 	  || { tail -n 20 build/signoff_$*_slice_flow.log; exit 1; }
 	touch $@
 
-$(STEPS)/eco-slice-signoff-%: $(STEPS)/eco-slice-%
+$(addprefix $(STEPS)/eco-slice-signoff-,$(ECO_REVISIONS)): $(STEPS)/eco-slice-signoff-%: $(STEPS)/eco-slice-%
 	$(MAKE) -j1 --no-print-directory revb-signoff REVISION=$*
 	touch $@
 
-$(STEPS)/eco-top-%: $(STEPS)/flow-topaz_auc $(STEPS)/eco-slice-%
+$(addprefix $(STEPS)/eco-top-,$(ECO_REVISIONS)): $(STEPS)/eco-top-%: $(STEPS)/flow-topaz_auc $(STEPS)/eco-slice-%
 	$(MAKE) -j1 --no-print-directory revb-topaz_auc REVISION=$*
 	touch $@
 
-$(STEPS)/eco-top-signoff-%: $(STEPS)/eco-top-% $(STEPS)/eco-slice-signoff-%
+$(addprefix $(STEPS)/eco-top-signoff-,$(ECO_REVISIONS)): $(STEPS)/eco-top-signoff-%: $(STEPS)/eco-top-% $(STEPS)/eco-slice-signoff-%
 	$(MAKE) -j1 --no-print-directory revb-top-signoff REVISION=$*
 	touch $@
 
-$(STEPS)/eco-checks-%: $(STEPS)/eco-top-%
+$(addprefix $(STEPS)/eco-checks-,$(ECO_REVISIONS)): $(STEPS)/eco-checks-%: $(STEPS)/eco-top-%
 	$(MAKE) -j1 --no-print-directory -k xor-topaz_slice xor-topaz_auc flat-timing-revb revb-scan-shift REVISION=$*
 	touch $@
 
@@ -429,7 +437,6 @@ flat-timing: $(SRAM_FAST_LIB) $(if $(filter-out 6_final,$(FLAT_STAGE)),flat-netl
 # TOP LEVEL
 # The top's targets come from its own flow directory, on the macros above.
 -include flow/topaz_auc/top.mk
--include eco/revb/eco.mk
 -include eco/revb/top.mk
 -include scripts/targets/spare_budget.mk
 -include tests/bad_inputs.mk

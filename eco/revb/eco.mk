@@ -14,10 +14,13 @@ REVB_PATCHES_revb_carry = eco/revb/change2_carry_flag.patch
 
 # The arbiter's terms that change 1's grant only selects (kept in the RTL), cut
 # apart in the patch, and the changed nets whose long runs are laid two layers
-# higher in the route. Both follow the option's netlist.
+# higher in the route. Both follow the option's netlist. net3382 of revision
+# A's layout up to commit 944b1d1 was lifted there (make signoff at that commit);
+# the layout after the fuse-buffer mend names no such net, and its slow net is
+# split in revision A itself (the slice's SLEW_MARGIN).
 REVB_CUT_NETS_revb = u_arbiter\..*\.(by_grant|idle|wait_kept)
 REVB_CUT_NETS_revb_carry =
-REVB_LIFTED_NETS_revb = net3382
+REVB_LIFTED_NETS_revb =
 REVB_LIFTED_NETS_revb_carry =
 
 REVB = $(CURDIR)/build/$(ECO_REVISION)_eco

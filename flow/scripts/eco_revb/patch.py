@@ -923,8 +923,10 @@ def assign(names):
         heapq.heappush(heap, (abs(places[spare][0] - position[name][0]) + abs(places[spare][1] - position[name][1]), name))
     while heap:
         distance, name = heapq.heappop(heap)
-        while order[name][pointer[name]] in taken:
+        while pointer[name] < len(order[name]) and order[name][pointer[name]] in taken:
             pointer[name] += 1
+        if pointer[name] == len(order[name]):
+            raise SystemExit(f"no spare is left for {name} ({items[name]['type']})")
         spare = order[name][pointer[name]]
         true_distance = abs(places[spare][0] - position[name][0]) + abs(places[spare][1] - position[name][1])
         if true_distance > distance + 1e-9:
@@ -1033,8 +1035,13 @@ if missing or differ:
 
 anchor = dict(position)
 anchor.update(flop_anchor)
+# Gates of one kind take their spares first, inverters then the nearest that are
+# left of INVx1, NAND2x1 and NOR2x1. Taken together nearest-first, inverters drew
+# on the NAND2x1 and NOR2x1 spares that gates of those kinds needed later, and
+# the assignment ran out of them although the three kinds had room for all.
 gate_names = [name for name in items if name.startswith("cell:")]
-assigned.update(assign(gate_names))
+assigned.update(assign([name for name in gate_names if not is_inverter(items[name])]))
+assigned.update(assign([name for name in gate_names if is_inverter(items[name])]))
 
 
 # LOCAL MOVES
