@@ -487,9 +487,14 @@ def net_geometry(net):
             slew += transition
         elif added > 0.0:
             extra = added * 5.0 / strength(master_of.get(driver[0]))
+        # A net that a patch cell drives has no revision A arrival to move:
+        # its cell's own arrival comes from evaluate(), and the load that the
+        # patch adds on it is not carried on into this revision A cell.
         for upstream in upstream_nets.get(net, ()):
             if upstream in nets and upstream != net:
-                extra += net_geometry(upstream)[3][3]
+                upstream_start = net_geometry(upstream)[3]
+                if upstream_start is not None:
+                    extra += upstream_start[3]
         start = (value[0] + extra, value[1] + extra, slew, extra)
     geometry[net] = (length, total, delays, start)
     return geometry[net]
