@@ -96,3 +96,93 @@ The slice's detailed route took 9,614, 2,185 and 1,692 violations in its first
 three passes and ended clean. The slice's misses and the ECO's stop have not
 been diagnosed yet. The top bench, coverage, mutants and gate-level simulation
 passed in the distributor's and the slice's sign-off runs.
+
+Rebuild rel-s19
+---------------
+
+The slice's repair now keeps 15 ps of setup margin and 20% of slew margin
+(``SETUP_SLACK_MARGIN``, ``SLEW_MARGIN``), the spares come at 6% of the
+instances with four INVx1 a cluster, and revision B's spare assignment gives
+gates of one kind their spares before the inverters take what is left. We
+rebuilt every level from a fresh clone of ``a61797e`` with ``make signoff``
+(``SIGNOFF_ARGS=--record REVB_SIGNOFF_ARGS=--record``), on 15 cores with no
+other work. Its steps and what they gave:
+
+=================== ============================================================
+step                result
+=================== ============================================================
+distributor         ``SIGNOFF PASS``, 28 checks, the same layout and figures as
+                    rel-s18 (setup +21.0 ps, hold +1.2 ps), record written
+slice flow          29,810 synthesized cells (5,242.8 um2), 52.07% at the
+                    floorplan, 76 spare clusters of 27 cells (2,052 cells,
+                    6.49%). Setup WNS +5.81 ps after the tree and +10.67 ps at
+                    global route, hold +10.02 ps. Detailed route in 75 minutes,
+                    13,289 markers after the first pass and 0 after the
+                    eighth. The flow's final report read -2.70 ps on one
+                    endpoint and no slew, capacitance or fanout miss
+slice sign-off      ``SIGNOFF FAIL``: electrical passes (worst slew 268.3 ps
+                    at SS), and one endpoint misses setup by 2.7 ps at SS,
+                    ``u_inflight.order_read[0]`` to ``u_inflight.pending[28]``
+                    through the order compare's broadcast and seven RVT gates
+=================== ============================================================
+
+Four of those seven gates take their SLVT flavor on the routed database
+(``flow/topaz_slice/eco_slvt.txt``, run by ``final-topaz_slice`` from commit
+``ce96482``). The partition views written from the database after the swap are
+identical, byte for byte, to those written before it, so the top, which had
+started from the earlier views, stands on the same views. The whole sign-off
+of the slice after the swap:
+
+=================== ============================================================
+check               result
+=================== ============================================================
+verdict             ``SIGNOFF PASS``, 28 checks, record written
+setup, SS           +0.9 ps (``u_inflight.order_read[0]`` to
+                    ``u_inflight.pending[31]``, the same structure)
+hold, FF            +6.4 ps (``g_queue[1].u_queue.write_addr[4]`` to the
+                    SRAM's ``waddr_in[4]``), every mode
+slew, SS            268.3 ps worst (``_35199_/A``), against 320 ps
+clock               pin slew 54.3 ps at TT, port skew 17.0 ps at SS
+power, IR drop      50.5 mW on the workload at TT, 0.48% VDD, 0.49% VSS
+                    (estimates: typical-only SRAM view)
+die, cells          11,512.8 um2; 27,505 cells, buffers and ties aside
+=================== ============================================================
+
+The rest of rel-s19, on the same clone (commits ``64a4809`` and ``109598e``
+pulled in for the metal-only options):
+
+=================== ============================================================
+step                result
+=================== ============================================================
+top                 ``SIGNOFF PASS``, 29 checks, record written. Setup +30.5 ps
+                    (SS, func), hold +11.9 ps (FF, func) and +4.0 ps (FF,
+                    shift), data slew 289.2 ps, clock pin slew 40.1 ps, port
+                    skew 40.9 ps, 293.9 mW, IR drop 1.66% VDD and 1.90% VSS
+                    (estimates), die 81,924.2 um2, 13,012 placed cells (126,074
+                    logic cells at all levels by sign-off's count)
+own checks          ``make targets`` passes at every level (slice starting
+                    utilization 52.17%, spares 5.84% with the farthest kind at
+                    12.4 um; distributor 46.08%, 2.16%; top outline 403.5 by
+                    203.0 um, 2.37% spares). ``make scan-shift`` passes at every
+                    level. ``make flat-timing`` fails: hold at the fast corner
+                    misses by 5.1 ps on 2 endpoints in shift and capture (9.9 ps
+                    in all); setup in func +0.9 ps, hold in func +2.2 ps. The
+                    endpoints were not read yet
+revb_carry, slice   ``SIGNOFF PASS``, 29 checks, record written: setup +1.0 ps
+                    (SS), hold +6.1 ps (FF), worst slew 268.6 ps, 11 cells added
+                    and 11 removed (renamed registers), 3 moved, 427 nets
+                    rerouted, no M1 wire, 58 spares used
+revb_carry, top     not run in the time of the session
+revb, slice         ``place.py`` stopped with a ``TypeError`` on a revision A
+                    cell whose input net a patch cell drives; mended in
+                    ``64a4809``. Its model then ends at -86.1 ps on
+                    ``u_arbiter.ahead[1][0]`` (a chain of 12 spare gates in 8
+                    clusters, fed by a 101 um revision A net), and the estimate
+                    on the global routes at -34.95 ps (TNS -103.3 ps). The
+                    router was ended by the machine's memory limit (killed at
+                    25 GB in its eighth stubborn-tiles pass, 13 markers), so the
+                    option was not routed or signed off
+spare budget        ``make spare-budget SPARE_BUDGET_VARIANTS="base revb_carry"``
+                    (runs/spare_budget.rst); ``revb`` left out, not built
+bad inputs          not run
+=================== ============================================================

@@ -1,26 +1,26 @@
 name,figure,value
-topaz_auc,bench_cycles,8289
+topaz_auc,bench_cycles,361547
 topaz_auc,bench_hot_rmws_after_probe,132
-topaz_auc,bench_hot_updates_per_kcycle,1667.8
-topaz_auc,bench_max_age_request_gap,22
-topaz_auc,bench_most_completions_in_cycle,16
-topaz_auc,bench_rmw_per_kcycle,4000
+topaz_auc,bench_hot_updates_per_kcycle,1657
+topaz_auc,bench_max_age_request_gap,23
+topaz_auc,bench_most_completions_in_cycle,64
+topaz_auc,bench_rmw_per_kcycle,3974.5
 topaz_auc,bench_round_robin_breaks,0
 topaz_auc,bench_sequential_rmw_per_kcycle,2342
 topaz_auc,bench_stride_rmw_per_kcycle,4000
-topaz_auc,cell_area_um2,1631.72
+topaz_auc,cell_area_um2,1636.2
 topaz_auc,core_area_um2,80618.8
 topaz_auc,die_area_um2,81924.2
 topaz_auc,excepted_endpoints,28
 topaz_auc,exceptions,19
-topaz_auc,hold_slack_ns,0.011483
+topaz_auc,hold_slack_ns,0.004003
 topaz_auc,max_delays_ns,0.5
 topaz_auc,period_ns,1
-topaz_auc,power_mw,291.428
-topaz_auc,setup_slack_ns,0.020793
+topaz_auc,power_mw,293.9
+topaz_auc,setup_slack_ns,0.030479
 topaz_auc,synth_cells,3443
-topaz_auc,timed_endpoints,20747
-topaz_auc,wire_length_um,404657
+topaz_auc,timed_endpoints,20717
+topaz_auc,wire_length_um,402489
 topaz_auc-revb,bench_cycles,8289
 topaz_auc-revb,bench_hot_rmws_after_probe,132
 topaz_auc-revb,bench_hot_updates_per_kcycle,1667.8
@@ -65,27 +65,27 @@ topaz_dist,setup_slack_ns,0.020982
 topaz_dist,synth_cells,14183
 topaz_dist,timed_endpoints,27813
 topaz_dist,wire_length_um,176674
-topaz_slice,bench_cycles,8289
+topaz_slice,bench_cycles,361547
 topaz_slice,bench_hot_rmws_after_probe,132
-topaz_slice,bench_hot_updates_per_kcycle,1667.8
-topaz_slice,bench_max_age_request_gap,22
-topaz_slice,bench_most_completions_in_cycle,16
-topaz_slice,bench_rmw_per_kcycle,4000
+topaz_slice,bench_hot_updates_per_kcycle,1657
+topaz_slice,bench_max_age_request_gap,23
+topaz_slice,bench_most_completions_in_cycle,64
+topaz_slice,bench_rmw_per_kcycle,3974.5
 topaz_slice,bench_round_robin_breaks,0
 topaz_slice,bench_sequential_rmw_per_kcycle,2342
 topaz_slice,bench_stride_rmw_per_kcycle,4000
-topaz_slice,cell_area_um2,5718.32
+topaz_slice,cell_area_um2,5769.73
 topaz_slice,core_area_um2,11042.5
 topaz_slice,die_area_um2,11512.8
 topaz_slice,excepted_endpoints,0
 topaz_slice,exceptions,3
-topaz_slice,hold_slack_ns,0.003882
+topaz_slice,hold_slack_ns,0.006366
 topaz_slice,period_ns,1
-topaz_slice,power_mw,49.9363
-topaz_slice,setup_slack_ns,0.006763
-topaz_slice,synth_cells,29768
+topaz_slice,power_mw,50.5106
+topaz_slice,setup_slack_ns,0.000928
+topaz_slice,synth_cells,29810
 topaz_slice,timed_endpoints,43068
-topaz_slice,wire_length_um,229099
+topaz_slice,wire_length_um,227962
 topaz_slice-revb,bench_cycles,8289
 topaz_slice-revb,bench_hot_rmws_after_probe,132
 topaz_slice-revb,bench_hot_updates_per_kcycle,1667.8
@@ -108,24 +108,24 @@ topaz_slice-revb,setup_slack_ns,0.00197
 topaz_slice-revb,synth_cells,29838
 topaz_slice-revb,timed_endpoints,43344
 topaz_slice-revb,wire_length_um,252680
-topaz_slice-revb_carry,bench_cycles,8289
+topaz_slice-revb_carry,bench_cycles,361547
 topaz_slice-revb_carry,bench_hot_rmws_after_probe,132
-topaz_slice-revb_carry,bench_hot_updates_per_kcycle,1667.8
-topaz_slice-revb_carry,bench_max_age_request_gap,22
-topaz_slice-revb_carry,bench_most_completions_in_cycle,16
-topaz_slice-revb_carry,bench_rmw_per_kcycle,4000
+topaz_slice-revb_carry,bench_hot_updates_per_kcycle,1657
+topaz_slice-revb_carry,bench_max_age_request_gap,23
+topaz_slice-revb_carry,bench_most_completions_in_cycle,64
+topaz_slice-revb_carry,bench_rmw_per_kcycle,3974.5
 topaz_slice-revb_carry,bench_round_robin_breaks,0
 topaz_slice-revb_carry,bench_sequential_rmw_per_kcycle,2342
 topaz_slice-revb_carry,bench_stride_rmw_per_kcycle,4000
-topaz_slice-revb_carry,cell_area_um2,5718.32
+topaz_slice-revb_carry,cell_area_um2,5769.73
 topaz_slice-revb_carry,core_area_um2,11042.5
 topaz_slice-revb_carry,die_area_um2,11512.8
 topaz_slice-revb_carry,excepted_endpoints,0
 topaz_slice-revb_carry,exceptions,3
-topaz_slice-revb_carry,hold_slack_ns,0.00435
+topaz_slice-revb_carry,hold_slack_ns,0.006107
 topaz_slice-revb_carry,period_ns,1
-topaz_slice-revb_carry,power_mw,49.947
-topaz_slice-revb_carry,setup_slack_ns,0.0071
-topaz_slice-revb_carry,synth_cells,29666
+topaz_slice-revb_carry,power_mw,50.5202
+topaz_slice-revb_carry,setup_slack_ns,0.00102
+topaz_slice-revb_carry,synth_cells,29734
 topaz_slice-revb_carry,timed_endpoints,43083
-topaz_slice-revb_carry,wire_length_um,229949
+topaz_slice-revb_carry,wire_length_um,228978

@@ -13,21 +13,29 @@ a slice partition (`topaz_slice`, four 64x64 SRAMs) placed four times.
 ## Status
 
 The fuse buffer was mended after release 1.0 (eviction by fullness now starts
-at 4 free entries, runs/fuse_mend.rst), so the slice, the top and both
-metal-only options must be built and signed off again. The table gives the
-state of the current design (commit `e28bc93` and later), from run rel-s18, a
-fresh-clone `make signoff` of `0899252` with the bench of `7a87f61`.
+at 4 free entries, runs/fuse_mend.rst). The table gives the state of the
+current design from run rel-s19: a fresh-clone `make signoff` of `a61797e`
+(with `SIGNOFF_ARGS=--record`), in which the slice then took the SLVT swap of
+`ce96482` on its routed database, and the metal-only options the scripts of
+`64a4809` and the sign-off configuration of `109598e`.
 
 | level | revision A | revision B |
 |---|---|---|
-| `topaz_slice` | not signed off: `SIGNOFF FAIL` on setup (-13.0 ps at SS, 12 endpoints) and slew (45 pins over 320 ps), listed in `signoff/pending` (rel-s18) | not built: the ECO's `patch.py` stops in its spare assignment on the rebuilt slice, for both options |
-| `topaz_dist` | signed off: `SIGNOFF PASS`, 28 checks, record written (rel-s18, same layout as dist-final-6) | not changed |
-| `topaz_auc` | not signed off: its flow had not finished in rel-s18 | not built |
+| `topaz_slice` | signed off: `SIGNOFF PASS`, 28 checks, record written; setup +0.9 ps (SS), hold +6.4 ps (FF), worst slew 268.3 ps, 50.5 mW and IR drop 0.49% (estimates) (rel-s19) | `revb_carry`: `SIGNOFF PASS`, 29 checks, record written; setup +1.0 ps, hold +6.1 ps, 58 spares used (rel-s19). `revb`: not routed or signed off; the placement model ends at -86.1 ps and the global-route estimate at -34.95 ps on `u_arbiter.ahead` (rel-s19) |
+| `topaz_dist` | signed off: `SIGNOFF PASS`, 28 checks, record written (rel-s19, same layout and figures as dist-final-6) | not changed |
+| `topaz_auc` | signed off: `SIGNOFF PASS`, 29 checks, record written; setup +30.5 ps (SS), hold +11.9 ps (FF, func), +4.0 ps (FF, shift), 293.9 mW, IR drop 1.66% VDD and 1.90% VSS (estimates) (rel-s19) | not built on either option |
 | release 1.0 | released before the mend (commit `177dce6`); its figures describe the design before the mend | as revision A |
+
+The own checks on rel-s19: `make targets` and `make scan-shift` pass at every
+level; `make flat-timing` fails hold at the fast corner in shift and capture
+by 5.1 ps on 2 endpoints (see Open); `make fourstate` passes;
+`make spare-budget` ran on revision A and `revb_carry` only
+(runs/spare_budget.rst).
 
 Everything below about release 1.0, clean-1, clean-2, rel-s14, rel-s15 and
 revb-copies-4, and the target table's figures except where a row names
-rel-s18 or `7a87f61`, describes the design before the fuse-buffer mend.
+rel-s18, rel-s19 or `7a87f61`, describes the design before the fuse-buffer
+mend; the table above gives the mended design's sign-off figures.
 
 Release 1.0 is the repository at `177dce6`, whose build inputs are those of
 `aac3d2d`: one uninterrupted `make signoff` of `aac3d2d` in a fresh clone
@@ -119,22 +127,26 @@ passing results.
 | flat timing with revision B slices | 0 ps | setup +7.2 ps (func, slow), hold +1.4 ps (fast, every mode) | `make flat-timing-revb` on clean-2 with revb-copies-4, runs/flat_timing_revb/ |
 
 Open:
-- The slice rebuilt with the fuse-buffer mend misses setup by 13.0 ps and
-  slew on 45 pins (rel-s18, `signoff/pending`). Neither has been diagnosed.
-- The metal-only options `revb` and `revb_carry` have not been drawn from the
-  rebuilt slice: the ECO's `patch.py` stops with an `IndexError` in its spare
-  assignment for both. Their scripts and patches ran last on the slice of
-  `944b1d1` (`revb` as revb-copies-4 of `aac3d2d`, `revb_carry` in the slice
-  sign-off of `944b1d1`). `REVB_LIFTED_NETS` names a net of that layout
-  (`net3382`), which the new layout does not have.
-- The top has not been built or signed off on the mended slice.
-- The `eco-checks-%` steps of `make signoff` call the SLVT swap on a wrong
-  level (`checks-revb_carry`), so `make signoff` fails there.
-- The record rows of the slice and the top in `runs/signoff.csv` are those
-  before the mend, so their `record` check fails until they are signed off
-  and recorded again.
-- `make spare-budget` and `make bad-inputs` have not run to the end on a full
-  build.
+- Option `revb` is not drawn from the mended slice. Its placement model ends
+  at -86.1 ps on `u_arbiter.ahead[1][0]`, through a chain of 12 spare gates in
+  8 clusters fed by a revision A net of 101 um, and the estimate on its global
+  routes at -34.95 ps (TNS -103.3 ps); its route was ended by the machine's
+  memory limit (rel-s19). The spares that it needs lie far from the arbiter
+  on this layout. Its sign-off configuration also still excepts
+  `u_arbiter.ahead*`, which it may not rename on this layout.
+- The top has not been built or signed off on either metal-only option, and
+  the layer XOR, flat timing and scan shift of the options have not run on the
+  mended slice.
+- `make flat-timing` on rel-s19 fails hold at the fast corner in shift and
+  capture by 5.1 ps on 2 endpoints (9.9 ps in all), while the top's own
+  sign-off holds +4.0 ps in shift. The endpoints have not been read.
+- The slice keeps +0.9 ps of setup (`u_inflight.order_read` to
+  `u_inflight.pending`), and `revb_carry` +1.0 ps.
+- `make bad-inputs` has not run on a full build of the mended design.
+- Scripts and data of ECOs that the mended layout no longer needs: the lifting
+  of `net3382` by `REVB_LIFTED_NETS` (now empty) in the revision B route ran
+  last on the slice of `944b1d1` (revb-copies-4 of `aac3d2d`); the `revb`
+  option's frozen exceptions and goals were last met there too.
 - Release 1.1 has not been run.
 
 Also open, from before the mend:
@@ -150,10 +162,10 @@ Also open, from before the mend:
   reading named one.
 - Three mutants of the top bench survive (runs/mutants.rst): 13 is
   equivalent, 93 needs 2^26 RMWs, 94 leaves no trace at the top's ports.
-- The slice is 29,768 cells (29,912 after the mend, rel-s18) against the
+- The slice is 29,768 cells (29,810 after the mend, rel-s19) against the
   estimate of 24,000 even at the smallest `FUSE_ENTRIES`, so its outline is
   86 by 134 um, not 70 by 110 um. After the mend it keeps that outline and
-  starts at 52.09%.
+  starts at 52.07% (rel-s19).
 - Power and IR figures rest on the SRAM's typical-only view and 2.5 mW a
   macro, so they are estimates.
 - `signoff/pending` lists every sign-off check that does not pass yet.
