@@ -142,8 +142,11 @@ eco-%: $(SRAM_FAST_LIB)
 # shift mode, whose output budgets differ from the functional ones, with a
 # wider margin. It reads the SDC with test_mode and scan_en free, so that the
 # flops behind the clock gates are timed and the budgets take sign-off's
-# reference register (eco_common.tcl says why). A session whose router leaves
-# markers is followed by eco_reroute on the nets that they name.
+# reference register (eco_common.tcl says why). That session leaves the scan
+# enable pins alone, which sign-off holds by case analysis in every mode. A
+# last session on the same SDC mends them too, since flat timing with scan_en
+# free times its transitions between shift and capture. A session whose router
+# leaves markers is followed by eco_reroute on the nets that they name.
 HOLD_ECO_LEVELS = topaz_auc
 eco_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(2)$(4) \
   ECO_NAME=$(2)$(4) ECO_SETUP_SLACKS=$(call results,$(1))/eco_setup_slacks.txt $(3) >/dev/null \
@@ -184,6 +187,9 @@ eco-hold-%: $(SRAM_FAST_LIB)
 	$(call eco_run,$*,eco_hold,CORNERS=fast ECO_HOLD_MARGIN=12 ECO_SDC=$(CURDIR)/constraints/$*/shift.sdc ECO_FREE_PORTS='test_mode scan_en',_shift)
 	@grep -E 'FLW-094[1-5]' $(call logs,$*)/eco_hold_shift.log
 	$(call eco_reroute_if,$*,eco_hold_shift)
+	$(call eco_run,$*,eco_hold,CORNERS=fast ECO_HOLD_MARGIN=12 ECO_SDC=$(CURDIR)/constraints/$*/shift.sdc ECO_FREE_PORTS='test_mode scan_en' ECO_SCAN_ENABLES=1,_scan_enable)
+	@grep -E 'FLW-094[1-5]' $(call logs,$*)/eco_hold_scan_enable.log
+	$(call eco_reroute_if,$*,eco_hold_scan_enable)
 	rm -f $(call results,$*)/6_1_merged.gds $(call results,$*)/6_final.gds
 	$(call orfs,$*) do-gds
 

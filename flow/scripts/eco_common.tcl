@@ -85,8 +85,11 @@ proc eco_input_pin { inst } {
 # its delay costs only shift-mode slack at 10 ns, a data input or an output
 # while the setup slack (a dict of pin and slack, or the session's own where
 # the dict is empty) carries all the cells that it has taken. An output takes
-# the cells at the input of its port buffer.
-proc eco_mend_hold { margin setup factor } {
+# the cells at the input of its port buffer. Scan enable pins are left alone
+# unless scan_enables is 1; they are then mended as scan inputs are, since
+# scan_en changes only between shift and capture, where the budget is the
+# shift clock's.
+proc eco_mend_hold { margin setup factor { scan_enables 0 } } {
   set block [ord::get_db_block]
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   set index 0
@@ -108,8 +111,9 @@ proc eco_mend_hold { margin setup factor } {
     foreach endpoint $endpoints {
       lassign $endpoint name hold
       # Scan enables are held by case analysis in every mode of sign-off, and
-      # show only in a session that frees scan_en.
-      if { [string match */SE $name] } {
+      # show only in a session that frees scan_en, where the flat timing check
+      # times them too.
+      if { [string match */SE $name] && !$scan_enables } {
         dict set skipped $name $hold
         continue
       }
@@ -129,7 +133,7 @@ proc eco_mend_hold { margin setup factor } {
         dict set refused $name $hold
         continue
       }
-      if { ![string match */SI $name] } {
+      if { ![string match */SI $name] && ![string match */SE $name] } {
         if { [dict size $setup] } {
           set slack [expr { [dict exists $setup $name] ? [dict get $setup $name] : -1e9 }]
         } else {

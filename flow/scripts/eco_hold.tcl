@@ -23,6 +23,6 @@ if { [dict size $setup] == 0 } {
 
 set before [eco_snapshot]
 remove_fillers
-eco_mend_hold $::env(ECO_HOLD_MARGIN) $setup 2.6
+eco_mend_hold $::env(ECO_HOLD_MARGIN) $setup 2.6 [expr { [info exists ::env(ECO_SCAN_ENABLES)] ? $::env(ECO_SCAN_ENABLES) : 0 }]
 eco_route $before
 eco_write
