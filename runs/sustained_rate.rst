@@ -1,13 +1,60 @@
 Sustained RMW rate in steady state
 ==================================
 
-The sign-off figure ``bench_rmw_per_kcycle`` comes from the workload run's
-default window, cycles 1,500 to 7,500, at the bench's own seed, where it reads
-4,000. Other seeds over that window read as low as 3,956, under the goal of
-3,960, so we measured the rate after fill over a long window at ten seeds.
-The seeds (1 to 10) and the window (from cycle 20,000, 100,000 cycles) were
-fixed before any result. The first bank queue fills between cycles 374 and
-554.
+The sign-off figure ``bench_rmw_per_kcycle`` is the mean of 16 traffic
+seeds. Each seed starts on a drained block, with random words on every lane,
+the flit port never idle, bank read latency 4 and each credit one cycle after
+its write, and is measured over the 100,000 cycles after 20,000 of warm-up.
+The workload run also prints the lowest single window
+(``bench_rmw_per_kcycle_lowest_window``) and fails when the mean is under
+3,960.
+
+Sixteen seeds (run rate-16)
+---------------------------
+
+A 100,000-cycle window reads the steady rate with a standard deviation of
+about 6, so the lowest of seeds 1 to 3 (3,974.5 before this run) passed or
+failed by the choice of seeds. The mean of 16 windows has a standard deviation
+of about 1.5. Run rate-16 is ``signoff run signoff/topaz_auc.toml --only
+design,bench`` on the revision A RTL after the fuse-buffer mend, with the
+16-seed workload test.
+
+==== ======== ==== ========
+seed written  seed written
+==== ======== ==== ========
+1    3,977.3  9    3,969.2
+2    3,974.5  10   3,972.0
+3    3,977.8  11   3,957.9
+4    3,970.8  12   3,973.2
+5    3,969.0  13   3,980.4
+6    3,976.8  14   3,965.8
+7    3,973.8  15   3,963.6
+8    3,965.6  16   3,965.4
+==== ======== ==== ========
+
+The workload run's own summary line::
+
+  workload: mean of 16 seeds 3970.8, one window's standard deviation 6.1, the mean's 1.5, lowest window 3957.9 (seed 11)
+
+The mean is 3,970.8, 10.8 above the goal, or about 7 standard deviations of
+the mean. Seed 11's single window reads 3,957.9, under 3,960, which is a
+window's spread and not a lower rate. The run took 139 s of the bench's
+142 s (it was 20 s with three seeds). For power, sign-off takes the activity of
+the first three seeds (``+workload_seeds=3``).
+
+The failing case was run on the same build with ``+workload_seeds=2
++warm=2000 +window=10000 +bank_latency=40``. It printed a mean of 2,745.4 and
+ended with ``BENCH FAIL``.
+
+Ten seeds over long windows (7f10d23)
+-------------------------------------
+
+At ``7f10d23`` the figure came from the workload run's default window, cycles
+1,500 to 7,500, at the bench's own seed, where it read 4,000. Other seeds over
+that window read as low as 3,956, so we measured the rate after fill over a
+long window at ten seeds. The seeds (1 to 10) and the window (from cycle
+20,000, 100,000 cycles) were fixed before any result. The first bank queue
+fills between cycles 374 and 554.
 
 Each run is the workload test of the top's testbench with ``+seed=N
 +warm=20000 +window=100000`` (Verilator, revision A RTL of ``7f10d23``). The
@@ -58,5 +105,5 @@ in the round robin after the chained head. It raised the ten seeds to
 not applied, because the frozen design meets the goal, and its grant-path
 timing, fairness bound, mutants and revision B interaction were not checked.
 
-The failing case was seen once: ``+warm=20000 +window=10000
-+bank_latency=40`` gave 2,766.8 and failed the run.
+At that commit ``+warm=20000 +window=10000 +bank_latency=40`` gave 2,766.8
+and failed the run.

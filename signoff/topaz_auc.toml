@@ -109,4 +109,7 @@ reason = "in scan test the tester drives both resets on the test clock, and the 
 
 # POWER
 [power]
-workload = "test=workload"
+# Activity of the first three traffic seeds of the workload run. The run's
+# sixteen seeds serve the rate figure, and at gate level they take five times
+# as long with the same traffic mix.
+workload = "test=workload +workload_seeds=3"

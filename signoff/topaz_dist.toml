@@ -72,4 +72,7 @@ reason = "every register of the distributor is read-only, so a write is acknowle
 
 # POWER
 [power]
-workload = "test=workload"
+# Activity of the first three traffic seeds of the workload run. The run's
+# sixteen seeds serve the rate figure, and at gate level they take five times
+# as long with the same traffic mix.
+workload = "test=workload +workload_seeds=3"

@@ -66,4 +66,7 @@ reason = "the slice's only writable register is CONFIG, whose bits 31:8 read 0 a
 
 # POWER
 [power]
-workload = "test=workload"
+# Activity of the first three traffic seeds of the workload run. The run's
+# sixteen seeds serve the rate figure, and at gate level they take five times
+# as long with the same traffic mix.
+workload = "test=workload +workload_seeds=3"

@@ -57,7 +57,10 @@ reason = "CONFIG stores bits 7:0 and STATUS reads bit 16 as the carry flag's cle
 
 # POWER
 [power]
-workload = "test=workload"
+# Activity of the first three traffic seeds of the workload run. The run's
+# sixteen seeds serve the rate figure, and at gate level they take five times
+# as long with the same traffic mix.
+workload = "test=workload +workload_seeds=3"
 
 # ECO GOALS
 # A metal ECO resizes no cell, and revision A has no M1 wire, so any M1 wire

@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 2
-RUN_SECONDS ?= 120
+RUN_SECONDS ?= 900
 
 REVB = build/revb
 VARIANTS = revb_carry revb
@@ -106,7 +106,8 @@ REVB_RUNS_revb_carry = +test=carry_flag
 REVB_RUNS_revb = +test=carry_flag +test=row_hit
 
 # A run passes when it exits 0 and its last line before Verilator's own report is
-# BENCH PASS, with no BENCH FAIL or %Error. A time-out is a failure.
+# BENCH PASS, with no BENCH FAIL or %Error. A time-out is a failure. The
+# workload run's sixteen traffic seeds take several minutes at -O0.
 bench-%: $(REVB)/%/sim/obj/bench $(REVB)/%/design.json
 	@design=$(REVB)/$*/design.json; logs=$(REVB)/$*/sim/logs; \
 	rm -rf $$logs; mkdir -p $$logs; \
