@@ -707,8 +707,12 @@ def stage_cells(input_nets, output_targets, gates, aliases):
             register_inputs[target[4:]] = value
 
 
+select_cells = set()
 for (stage, path, input_nets, output_targets), (mapped_inputs, mapped_outputs, gates, aliases) in zip(stages, mapped):
+    first = len(patch_cells)
     stage_cells(input_nets, output_targets, gates, aliases)
+    if stage == "late":
+        select_cells |= {id(entry) for entry in patch_cells[first:]}
 
 # CLONED INVERTERS
 # ABC shares one inverter of a late net among every point that needs the inverse,
@@ -728,6 +732,8 @@ for entry in list(patch_cells):
     for load, pin in inverter_loads[pins["Y"]][1:]:
         load["pins"][pin] = f"eco_revb_{internal}"
         patch_cells.append({"type": "INVx1", "pins": {"A": pins["A"], "Y": f"eco_revb_{internal}"}})
+        if id(entry) in select_cells:
+            select_cells.add(id(patch_cells[-1]))
         internal += 1
         clones += 1
 log(f"inverters of late nets cloned: {clones}")
@@ -958,6 +964,13 @@ settle(30, frozen=set(assigned))
 # revision A timed. A late net gives each group a buffer of its own instead, so
 # that only one buffer follows it. The largest nets come first while spare
 # buffers last.
+# The late part's loads of a late net (the select after the grant) are grouped
+# apart and read the copy of that net nearest the root of its revision A buffer
+# tree, because the copy that the boundary picks can sit two buffers further on
+# (net3288 behind place3290 and place3289, about 130 ps later). A copy whose
+# fan-out holds another net that the patch reads is passed over, because the
+# added load delays that net as well (net3197 behind place3290). The open rows'
+# hold muxes keep the boundary's copy.
 FANOUT = 8
 REVISION_A_LOADS = 3
 output_pins = ("Y", "H", "L", "QN")
@@ -979,23 +992,41 @@ def groups_by_place(loads):
     return groups_by_place(ordered[:half]) + groups_by_place(ordered[half:])
 
 
-def add_buffer(net, loads):
+def add_buffer(net, loads, source=None):
     global internal
+    source = source or net
     output = f"eco_revb_{internal}"
     internal += 1
     name = f"cell:{len(patch_cells)}"
-    entry = {"type": "BUFx2", "pins": {"A": net, "Y": output}}
+    entry = {"type": "BUFx2", "pins": {"A": source, "Y": output}}
     patch_cells.append(entry)
     items[name] = entry
     for load, pin in loads:
         items[load]["pins"][pin] = output
         members[net].remove(load)
         members[output].append(load)
-    members[net].append(name)
+    members[source].append(name)
+    if source not in fixed:
+        fixed[source] = net_points(source)
     members[output].append(name)
     position[name] = (sum(position[load][0] for load, pin in loads) / len(loads),
                       sum(position[load][1] for load, pin in loads) / len(loads))
     return output
+
+
+def earliest_copy(net):
+    # the equal revision A net of x2 or more at the lowest logic level whose
+    # fan-out holds no other net that the patch reads
+    literal = result["net_a"].get(net)
+    read = {other for other in members if other not in ("ZERO", "ONE") and not other.startswith(("eco_revb_", "state:"))
+            and result["net_a"].get(other) != literal}
+    options = [other for other, value in result["net_a"].items()
+               if value == literal and other not in excluded and not other.startswith("clknet")
+               and model_a.ports.get(other) != "input" and drive_strength(model_a, other) >= 2
+               and not fanout_nets(model_a, [other]) & read]
+    if literal is None or not options:
+        return net
+    return min(options, key=lambda other: (level_of(other), -drive_strength(model_a, other), len(other), other))
 
 
 buffers = 0
@@ -1005,10 +1036,17 @@ for net in sorted(candidates, key=lambda name: (-len(loads_of(name)), name)):
     loads = loads_of(net)
     revision_a = not net.startswith(("eco_revb_", "state:")) and net not in overrides_b
     if revision_a and net in late_nets and len(loads) > REVISION_A_LOADS:
-        parts = groups_by_place(loads)
+        select = [load for load in loads if id(items[load[0]]) in select_cells]
+        others = [load for load in loads if id(items[load[0]]) not in select_cells]
+        parts = [(part, net) for part in groups_by_place(others) if part]
+        if select:
+            source = earliest_copy(net)
+            parts += [(part, source) for part in groups_by_place(select)]
+            if source != net:
+                log(f"late part of {net}: {len(select)} loads read {source}")
         if len(parts) <= budget:
-            for part in parts:
-                add_buffer(net, part)
+            for part, source in parts:
+                add_buffer(net, part, source)
                 buffers += 1
                 budget -= 1
             continue

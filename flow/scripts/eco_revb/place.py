@@ -598,12 +598,18 @@ def evaluate(name):
 
 
 def update(changed):
+    # The load on a net moves every read net behind it through buffers and gates,
+    # so the whole chain is timed again (net3289, net3288 and their copies).
     changed = set(changed)
-    for net in list(changed):
+    stack = list(changed)
+    while stack:
+        net = stack.pop()
         for other in downstream_nets.get(net, ()):
             if other in nets:
                 geometry.pop(other, None)
-                changed.add(other)
+                if other not in changed:
+                    changed.add(other)
+                    stack.append(other)
     queue = []
     for net in changed:
         if net not in nets:
@@ -807,6 +813,18 @@ def tap_options(name, net):
     return [other for score, other in sorted(options)]
 
 
+def buffered_source(net):
+    # the revision A net that a patch buffer drives net from
+    driver = drivers.get(net)
+    if driver is None or driver[0] not in items or items[driver[0]]["type"] != "BUFx2":
+        return None
+    source = cell_pins[driver[0]].get("A")
+    owner = drivers.get(source) if source in nets else None
+    if owner is None or owner[0] in items or owner[1] == "QN":
+        return None
+    return source
+
+
 def nets_of(*names):
     return {net for name in names if name is not None for net in cell_pins[name].values() if net in nets}
 
@@ -1003,6 +1021,22 @@ while True:
                     current = trial_cost({net, best[1]} | nets_of(name))
                     improved += 1
                     retaps += 1
+
+            # revision A nets read through a patch buffer, read directly
+            if items[name]["flop"] is None:
+                for net in sorted({net for pin, net in cell_pins[name].items() if pin != output_of(name)}):
+                    source = buffered_source(net)
+                    if source is None:
+                        continue
+                    retap(name, net, source)
+                    value = trial_cost({net, source} | nets_of(name))
+                    if value < current - 0.5:
+                        current = value
+                        improved += 1
+                        retaps += 1
+                    else:
+                        retap(name, source, net)
+                        update({net, source} | nets_of(name))
         log(f"round {rounds}: {improved} moves ({retaps} copies read so far), cost {current:.0f}, "
             f"worst slack {min(slack.values()):.1f} ps, wire {total_length():.0f} um")
         if improved == 0:
@@ -1037,6 +1071,16 @@ for (instance, pin), net in sorted(rebuffered.items()):
         edits["moved"].append({"instance": instance, "pin": pin, "net": net})
     else:
         entry["net"] = net
+# A patch buffer whose loads all read its revision A net directly is left out.
+read_nets = {net for cell in edits["cells"] for pin, net in cell["pins"].items() if pin not in ("Y", "H", "L")}
+read_nets |= {flop["D"] for flop in edits["flops"]} | {entry["net"] for entry in edits["moved"]}
+unloaded = [cell for cell in edits["cells"] if cell["type"] == "BUFx2" and cell["pins"]["Y"].startswith("eco_revb_")
+            and cell["pins"]["Y"] not in read_nets]
+for cell in unloaded:
+    edits["cells"].remove(cell)
+    nets.discard(cell["pins"]["Y"])
+if unloaded:
+    log(f"buffers left without loads: {' '.join(sorted(cell['instance'] for cell in unloaded))}")
 os.makedirs(arguments.out, exist_ok=True)
 with open(os.path.join(arguments.out, "edits.json"), "w") as stream:
     json.dump(edits, stream, indent=1)
