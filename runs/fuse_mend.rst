@@ -186,3 +186,55 @@ spare budget        ``make spare-budget SPARE_BUDGET_VARIANTS="base revb_carry"`
                     (runs/spare_budget.rst); ``revb`` left out, not built
 bad inputs          not run
 =================== ============================================================
+
+Run rel-s20
+-----------
+
+rel-s20 continues on rel-s19's clone and databases. ``make flat-timing`` had
+failed hold at the fast corner in shift and capture:
+
+::
+
+  spare_6_sdfh_0/SE (SDFHx1_ASAP7_75t_L)  400.44  395.34   -5.10 (VIOLATED)
+  spare_6_sdfh_1/SE (SDFHx1_ASAP7_75t_L)  400.40  395.64   -4.76 (VIOLATED)
+
+Both endpoints are scan enable pins of the top's spare flops, fed from the
+``scan_en`` port. Flat timing leaves ``scan_en`` free in the test modes, so
+that the flops behind the clock gates are timed, and so it also times the
+transitions of ``scan_en`` between shift and capture. Sign-off holds
+``scan_en`` by case analysis in every mode, and the top's shift-mode hold
+session had left the 17 scan enable pins under its margin alone (``FLW-0954``).
+A last hold session on the same SDC (``22436c8``) now mends them as scan
+inputs, whose delay costs only the shift clock's slack. On the top's routed
+database it put 23 delay cells in two rounds, rerouted 5 nets with no marker
+left, and ended with no hold or setup violation at the fast corner.
+
+The workload run's rate figure became the mean of 16 seeds (``1e74da9``,
+runs/sustained_rate.rst), and every level was signed off again with
+``--record``:
+
+=================== ============================================================
+step                result
+=================== ============================================================
+distributor         ``SIGNOFF PASS``, 27 checks passed, setup +21.0 ps, hold
+                    +1.2 ps, 75.6 mW; the lock check had no lock beside the
+                    clone when it started
+slice               ``SIGNOFF PASS``, 27 checks passed (lock as above), setup
+                    +0.9 ps, hold +6.4 ps, 50.5 mW
+top                 ``SIGNOFF PASS``, 29 checks. Setup +30.6 ps (SS, func),
+                    hold +11.7 ps (FF, func) and +4.0 ps (FF, shift and
+                    capture, ``scan_in[10]`` to ``u_slice0``), 293.9 mW, IR
+                    drop 1.66% VDD and 1.90% VSS (estimates)
+flat timing         passes: setup +0.9 ps (func, slow), hold +2.1 ps (fast,
+                    every mode)
+revb_carry, slice   ``SIGNOFF PASS``, 29 checks, setup +1.0 ps, hold +6.1 ps
+revb_carry, checks  layer XOR of slice and top: 8 layers differ, none below V1;
+                    flat timing setup +1.0 ps, hold +2.2 ps; scan shift of the
+                    slice passes (1,793 shift edges)
+bad inputs          ``make bad-inputs REVISION=revb_carry``: 15 of 15 fail as
+                    expected
+revision B bench    ``make -f eco/revb/revb.mk bench``: 13 of 13 and 14 of 14
+revb                the scripts of ``d8f3013`` bring the global-route estimate
+                    from -34.95 ps to -29.15 ps (TNS -103.3 to -50.1 ps) on
+                    rel-s19's slice; not routed
+=================== ============================================================

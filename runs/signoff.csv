@@ -1,26 +1,27 @@
 name,figure,value
-topaz_auc,bench_cycles,361547
+topaz_auc,bench_cycles,1.92631e+06
 topaz_auc,bench_hot_rmws_after_probe,132
 topaz_auc,bench_hot_updates_per_kcycle,1657
 topaz_auc,bench_max_age_request_gap,23
 topaz_auc,bench_most_completions_in_cycle,64
-topaz_auc,bench_rmw_per_kcycle,3974.5
+topaz_auc,bench_rmw_per_kcycle,3970.8
+topaz_auc,bench_rmw_per_kcycle_lowest_window,3957.9
 topaz_auc,bench_round_robin_breaks,0
 topaz_auc,bench_sequential_rmw_per_kcycle,2342
 topaz_auc,bench_stride_rmw_per_kcycle,4000
-topaz_auc,cell_area_um2,1636.2
+topaz_auc,cell_area_um2,1637.6
 topaz_auc,core_area_um2,80618.8
 topaz_auc,die_area_um2,81924.2
 topaz_auc,excepted_endpoints,28
 topaz_auc,exceptions,19
-topaz_auc,hold_slack_ns,0.004003
+topaz_auc,hold_slack_ns,0.004043
 topaz_auc,max_delays_ns,0.5
 topaz_auc,period_ns,1
-topaz_auc,power_mw,293.9
-topaz_auc,setup_slack_ns,0.030479
+topaz_auc,power_mw,293.901
+topaz_auc,setup_slack_ns,0.030607
 topaz_auc,synth_cells,3443
 topaz_auc,timed_endpoints,20717
-topaz_auc,wire_length_um,402489
+topaz_auc,wire_length_um,402568
 topaz_auc-revb,bench_cycles,8289
 topaz_auc-revb,bench_hot_rmws_after_probe,132
 topaz_auc-revb,bench_hot_updates_per_kcycle,1667.8
@@ -44,12 +45,13 @@ topaz_auc-revb,setup_slack_ns,0.020793
 topaz_auc-revb,synth_cells,3443
 topaz_auc-revb,timed_endpoints,20759
 topaz_auc-revb,wire_length_um,404657
-topaz_dist,bench_cycles,361547
+topaz_dist,bench_cycles,1.92631e+06
 topaz_dist,bench_hot_rmws_after_probe,132
 topaz_dist,bench_hot_updates_per_kcycle,1657
 topaz_dist,bench_max_age_request_gap,23
 topaz_dist,bench_most_completions_in_cycle,64
-topaz_dist,bench_rmw_per_kcycle,3974.5
+topaz_dist,bench_rmw_per_kcycle,3970.8
+topaz_dist,bench_rmw_per_kcycle_lowest_window,3957.9
 topaz_dist,bench_round_robin_breaks,0
 topaz_dist,bench_sequential_rmw_per_kcycle,2342
 topaz_dist,bench_stride_rmw_per_kcycle,4000
@@ -65,12 +67,13 @@ topaz_dist,setup_slack_ns,0.020982
 topaz_dist,synth_cells,14183
 topaz_dist,timed_endpoints,27813
 topaz_dist,wire_length_um,176674
-topaz_slice,bench_cycles,361547
+topaz_slice,bench_cycles,1.92631e+06
 topaz_slice,bench_hot_rmws_after_probe,132
 topaz_slice,bench_hot_updates_per_kcycle,1657
 topaz_slice,bench_max_age_request_gap,23
 topaz_slice,bench_most_completions_in_cycle,64
-topaz_slice,bench_rmw_per_kcycle,3974.5
+topaz_slice,bench_rmw_per_kcycle,3970.8
+topaz_slice,bench_rmw_per_kcycle_lowest_window,3957.9
 topaz_slice,bench_round_robin_breaks,0
 topaz_slice,bench_sequential_rmw_per_kcycle,2342
 topaz_slice,bench_stride_rmw_per_kcycle,4000
@@ -108,12 +111,13 @@ topaz_slice-revb,setup_slack_ns,0.00197
 topaz_slice-revb,synth_cells,29838
 topaz_slice-revb,timed_endpoints,43344
 topaz_slice-revb,wire_length_um,252680
-topaz_slice-revb_carry,bench_cycles,361547
+topaz_slice-revb_carry,bench_cycles,1.92631e+06
 topaz_slice-revb_carry,bench_hot_rmws_after_probe,132
 topaz_slice-revb_carry,bench_hot_updates_per_kcycle,1657
 topaz_slice-revb_carry,bench_max_age_request_gap,23
 topaz_slice-revb_carry,bench_most_completions_in_cycle,64
-topaz_slice-revb_carry,bench_rmw_per_kcycle,3974.5
+topaz_slice-revb_carry,bench_rmw_per_kcycle,3970.8
+topaz_slice-revb_carry,bench_rmw_per_kcycle_lowest_window,3957.9
 topaz_slice-revb_carry,bench_round_robin_breaks,0
 topaz_slice-revb_carry,bench_sequential_rmw_per_kcycle,2342
 topaz_slice-revb_carry,bench_stride_rmw_per_kcycle,4000

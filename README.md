@@ -14,27 +14,33 @@ a slice partition (`topaz_slice`, four 64x64 SRAMs) placed four times.
 
 The fuse buffer was mended after release 1.0 (eviction by fullness now starts
 at 4 free entries, runs/fuse_mend.rst). The table gives the state of the
-current design from run rel-s19: a fresh-clone `make signoff` of `a61797e`
-(with `SIGNOFF_ARGS=--record`), in which the slice then took the SLVT swap of
-`ce96482` on its routed database, and the metal-only options the scripts of
-`64a4809` and the sign-off configuration of `109598e`.
+current design from run rel-s20. It continues rel-s19, a fresh-clone `make
+signoff` of `a61797e` in which the slice then took the SLVT swap of `ce96482`
+on its routed database. rel-s20 added the top's scan-enable hold session of
+`22436c8` on the top's routed database and the 16-seed workload run of
+`1e74da9`, and ran the sign-off of every level and of `revb_carry` again
+(with `--record`).
 
 | level | revision A | revision B |
 |---|---|---|
-| `topaz_slice` | signed off: `SIGNOFF PASS`, 28 checks, record written; setup +0.9 ps (SS), hold +6.4 ps (FF), worst slew 268.3 ps, 50.5 mW and IR drop 0.49% (estimates) (rel-s19) | `revb_carry`: `SIGNOFF PASS`, 29 checks, record written; setup +1.0 ps, hold +6.1 ps, 58 spares used (rel-s19). `revb`: not routed or signed off; the placement model ends at -86.1 ps and the global-route estimate at -34.95 ps on `u_arbiter.ahead` (rel-s19) |
-| `topaz_dist` | signed off: `SIGNOFF PASS`, 28 checks, record written (rel-s19, same layout and figures as dist-final-6) | not changed |
-| `topaz_auc` | signed off: `SIGNOFF PASS`, 29 checks, record written; setup +30.5 ps (SS), hold +11.9 ps (FF, func), +4.0 ps (FF, shift), 293.9 mW, IR drop 1.66% VDD and 1.90% VSS (estimates) (rel-s19) | not built on either option |
+| `topaz_slice` | signed off: `SIGNOFF PASS`, 27 checks passed (the lock check had no lock beside the clone at its start), record written; setup +0.9 ps (SS), hold +6.4 ps (FF), 50.5 mW and IR drop 0.49% (estimates) (rel-s20) | `revb_carry`: `SIGNOFF PASS`, 29 checks, record written; setup +1.0 ps, hold +6.1 ps, 58 spares used (rel-s20). `revb`: not routed or signed off; its global-route estimate is -29.15 ps on `u_arbiter.ahead[3][1]` (scripts of `d8f3013`, on rel-s19's slice) |
+| `topaz_dist` | signed off: `SIGNOFF PASS`, 27 checks passed (lock as for the slice), record written; setup +21.0 ps, hold +1.2 ps (rel-s20) | not changed |
+| `topaz_auc` | signed off: `SIGNOFF PASS`, 29 checks, record written; setup +30.6 ps (SS), hold +11.7 ps (FF, func), +4.0 ps (FF, shift and capture), 293.9 mW, IR drop 1.66% VDD and 1.90% VSS (estimates) (rel-s20) | `revb_carry`: see the Open list. `revb`: not built |
 | release 1.0 | released before the mend (commit `177dce6`); its figures describe the design before the mend | as revision A |
 
-The own checks on rel-s19: `make targets` and `make scan-shift` pass at every
-level; `make flat-timing` fails hold at the fast corner in shift and capture
-by 5.1 ps on 2 endpoints (see Open); `make fourstate` passes;
-`make spare-budget` ran on revision A and `revb_carry` only
+The own checks on rel-s20: `make flat-timing` passes (setup +0.9 ps in func
+at the slow corner, hold +2.1 ps at the fast corner in every mode), and so do
+the option's checks for `revb_carry` (layer XOR of slice and top with no
+difference below V1, flat timing with setup +1.0 ps and hold +2.2 ps, scan
+shift of the slice) and `make bad-inputs REVISION=revb_carry` (15 of 15 bad
+inputs fail as expected). From rel-s19 on the same partition databases: `make
+targets` and `make scan-shift` pass at every level, `make fourstate` passes,
+and `make spare-budget` ran on revision A and `revb_carry` only
 (runs/spare_budget.rst).
 
 Everything below about release 1.0, clean-1, clean-2, rel-s14, rel-s15 and
 revb-copies-4, and the target table's figures except where a row names
-rel-s18, rel-s19 or `7a87f61`, describes the design before the fuse-buffer
+rel-s18, rel-s19, rel-s20 or rate-16, describes the design before the fuse-buffer
 mend; the table above gives the mended design's sign-off figures.
 
 Release 1.0 is the repository at `177dce6`, whose build inputs are those of
@@ -107,7 +113,7 @@ passing results.
 | top data slew | at most 320 ps | 283.1 ps (SS) | clean-2 |
 | top power, IR drop (partitions' own power as load, estimate) | IR drop at most 2.0% | 291.4 mW, 1.64% VDD, 1.88% VSS | clean-2 |
 | top die | at most 81,930 um2 | 81,924.2 um2 | clean-2 |
-| flat timing, three levels | 0 ps | setup +16.7 ps (func, slow), hold +2.2 ps (fast, every mode) | `make flat-timing` on clean-2, runs/flat_timing/ |
+| flat timing, three levels | 0 ps | setup +0.9 ps (func, slow), hold +2.1 ps (fast, every mode) | `make flat-timing` on rel-s20, runs/flat_timing/ (`revb_carry`: runs/flat_timing_revb_carry/) |
 | slice cells (synthesized) | estimate 24,000 | 29,768 (`FUSE_ENTRIES` = 8) | slice-final-2 |
 | distributor cells (synthesized) | estimate 20,000 | 14,183 | dist-final-6 |
 | cells placed, all levels | about 126,000 | 170,491 by sign-off's count of placed cells (four slices at 34,894, distributor 18,170, top 12,745; spares included, taps and fill not); top-final-12's row read 125,890, and how that sum was formed was not traced | sign-off, clean-2 and clean-1 |
@@ -120,34 +126,39 @@ passing results.
 | mutants (top bench) | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, top-final-12 |
 | four-state outputs after reset | no unknown control output | none | `make fourstate` on `1ff8ee5` |
 | scan shift | every chain shifts | every chain of the three levels | `make scan-shift-LEVEL`, final databases (clean-2 at the top) |
-| revision B bench | every revision A run and the new cases pass | change 2 alone 13 of 13, both changes 14 of 14 | `make -f eco/revb/revb.mk bench` |
+| revision B bench | every revision A run and the new cases pass | change 2 alone 13 of 13, both changes 14 of 14 | `make -f eco/revb/revb.mk bench` on `1e74da9` (16-seed workload run) |
 | revision B, slice | SIGNOFF PASS | PASS, 30 checks: setup +2.0 ps (SS), hold +1.5 ps (FF), slew 296 ps, M1 wire 0 um, 2,469 nets rerouted | revb-copies-4 (recorded), runs/revb_eco.rst |
 | revision B, top | SIGNOFF PASS | PASS, 30 checks: setup +20.8 ps (SS), hold +8.8 ps (FF, shift), +12.0 ps (FF, func), 293.4 mW, IR 1.65% VDD, 1.90% VSS, frozen against clean-2 | clean-2 with revb-copies-4 (recorded), runs/revb_top.rst |
 | layer XOR, revision A against B | no difference below V1 | PASS at the slice and at the top: M2 to M5 and V1 to V4 differ, no layer below V1 | `make xor-LEVEL` on revb-copies-4, runs/revb_eco.rst |
 | flat timing with revision B slices | 0 ps | setup +7.2 ps (func, slow), hold +1.4 ps (fast, every mode) | `make flat-timing-revb` on clean-2 with revb-copies-4, runs/flat_timing_revb/ |
 
 Open:
-- Option `revb` is not drawn from the mended slice. Its placement model ends
-  at -86.1 ps on `u_arbiter.ahead[1][0]`, through a chain of 12 spare gates in
-  8 clusters fed by a revision A net of 101 um, and the estimate on its global
-  routes at -34.95 ps (TNS -103.3 ps); its route was ended by the machine's
-  memory limit (rel-s19). The spares that it needs lie far from the arbiter
-  on this layout. Its sign-off configuration also still excepts
-  `u_arbiter.ahead*`, which it may not rename on this layout.
-- The top has not been built or signed off on either metal-only option, and
-  the layer XOR, flat timing and scan shift of the options have not run on the
-  mended slice.
-- `make flat-timing` on rel-s19 fails hold at the fast corner in shift and
-  capture by 5.1 ps on 2 endpoints (9.9 ps in all), while the top's own
-  sign-off holds +4.0 ps in shift. The endpoints have not been read.
+- Option `revb` is not drawn from the mended slice. On rel-s19's slice, the
+  scripts of `d8f3013` bring its placement model to -77.8 ps and the estimate
+  on its global routes to -29.15 ps (TNS -50.1 ps, 2 endpoints) on
+  `u_arbiter.ahead[3][1]` and `ahead[1][0]`. Both read `net3197` (place3198,
+  971 ps in revision A) through four gates of the patch, and that net has no
+  earlier copy of x2 drive. It has not been routed: its last route (rel-s19)
+  was ended by the machine's memory limit. Its sign-off configuration also
+  still excepts `u_arbiter.ahead*`, which it may not rename on this layout.
+  Revision A's own slack in the slice (+0.9 ps) bounds every option's setup.
+- The top on option `revb_carry` (`make revb-top-signoff REVISION=revb_carry`)
+  is not recorded as signed off here (see the closing status of rel-s20 in
+  runs/fuse_mend.rst). The top on option `revb` has not been built.
 - The slice keeps +0.9 ps of setup (`u_inflight.order_read` to
   `u_inflight.pending`), and `revb_carry` +1.0 ps.
-- `make bad-inputs` has not run on a full build of the mended design.
+- `make spare-budget` has not run with option `revb`.
 - Scripts and data of ECOs that the mended layout no longer needs: the lifting
   of `net3382` by `REVB_LIFTED_NETS` (now empty) in the revision B route ran
   last on the slice of `944b1d1` (revb-copies-4 of `aac3d2d`); the `revb`
   option's frozen exceptions and goals were last met there too.
-- Release 1.1 has not been run.
+- rel-s20 is not one uninterrupted `make signoff` from a fresh clone: the
+  top's scan-enable hold session and the sign-off runs were added to rel-s19's
+  databases. Release 1.1 has not been run.
+- The workload run now takes about 140 s of the bench's 142 s on RTL, and
+  several minutes at gate level and in the revision B bench (549 s at -O0,
+  under its 900 s time-out), well over the 40 s that sign-off suggests for all
+  runs together.
 
 Also open, from before the mend:
 - The register tree is balanced on the routed database by
