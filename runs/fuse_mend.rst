@@ -218,7 +218,7 @@ step                result
 =================== ============================================================
 distributor         ``SIGNOFF PASS``, 27 checks passed, setup +21.0 ps, hold
                     +1.2 ps, 75.6 mW; the lock check had no lock beside the
-                    clone when it started
+                    clone when it started, and passed in a run of its own after
 slice               ``SIGNOFF PASS``, 27 checks passed (lock as above), setup
                     +0.9 ps, hold +6.4 ps, 50.5 mW
 top                 ``SIGNOFF PASS``, 29 checks. Setup +30.6 ps (SS, func),
@@ -228,6 +228,9 @@ top                 ``SIGNOFF PASS``, 29 checks. Setup +30.6 ps (SS, func),
 flat timing         passes: setup +0.9 ps (func, slow), hold +2.1 ps (fast,
                     every mode)
 revb_carry, slice   ``SIGNOFF PASS``, 29 checks, setup +1.0 ps, hold +6.1 ps
+revb_carry, top     ``SIGNOFF PASS``, 30 checks, setup +30.6 ps, hold +4.0 ps
+                    (FF, shift), 293.9 mW; frozen against revision A's top with
+                    no change on any kept item or layer from M1 to M7
 revb_carry, checks  layer XOR of slice and top: 8 layers differ, none below V1;
                     flat timing setup +1.0 ps, hold +2.2 ps; scan shift of the
                     slice passes (1,793 shift edges)

@@ -45,6 +45,29 @@ topaz_auc-revb,setup_slack_ns,0.020793
 topaz_auc-revb,synth_cells,3443
 topaz_auc-revb,timed_endpoints,20759
 topaz_auc-revb,wire_length_um,404657
+topaz_auc-revb_carry,bench_cycles,1.92631e+06
+topaz_auc-revb_carry,bench_hot_rmws_after_probe,132
+topaz_auc-revb_carry,bench_hot_updates_per_kcycle,1657
+topaz_auc-revb_carry,bench_max_age_request_gap,23
+topaz_auc-revb_carry,bench_most_completions_in_cycle,64
+topaz_auc-revb_carry,bench_rmw_per_kcycle,3970.8
+topaz_auc-revb_carry,bench_rmw_per_kcycle_lowest_window,3957.9
+topaz_auc-revb_carry,bench_round_robin_breaks,0
+topaz_auc-revb_carry,bench_sequential_rmw_per_kcycle,2342
+topaz_auc-revb_carry,bench_stride_rmw_per_kcycle,4000
+topaz_auc-revb_carry,cell_area_um2,1637.6
+topaz_auc-revb_carry,core_area_um2,80618.8
+topaz_auc-revb_carry,die_area_um2,81924.2
+topaz_auc-revb_carry,excepted_endpoints,28
+topaz_auc-revb_carry,exceptions,19
+topaz_auc-revb_carry,hold_slack_ns,0.003979
+topaz_auc-revb_carry,max_delays_ns,0.5
+topaz_auc-revb_carry,period_ns,1
+topaz_auc-revb_carry,power_mw,293.94
+topaz_auc-revb_carry,setup_slack_ns,0.030607
+topaz_auc-revb_carry,synth_cells,3443
+topaz_auc-revb_carry,timed_endpoints,20729
+topaz_auc-revb_carry,wire_length_um,402568
 topaz_dist,bench_cycles,1.92631e+06
 topaz_dist,bench_hot_rmws_after_probe,132
 topaz_dist,bench_hot_updates_per_kcycle,1657

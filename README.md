@@ -23,9 +23,9 @@ on its routed database. rel-s20 added the top's scan-enable hold session of
 
 | level | revision A | revision B |
 |---|---|---|
-| `topaz_slice` | signed off: `SIGNOFF PASS`, 27 checks passed (the lock check had no lock beside the clone at its start), record written; setup +0.9 ps (SS), hold +6.4 ps (FF), 50.5 mW and IR drop 0.49% (estimates) (rel-s20) | `revb_carry`: `SIGNOFF PASS`, 29 checks, record written; setup +1.0 ps, hold +6.1 ps, 58 spares used (rel-s20). `revb`: not routed or signed off; its global-route estimate is -29.15 ps on `u_arbiter.ahead[3][1]` (scripts of `d8f3013`, on rel-s19's slice) |
+| `topaz_slice` | signed off: `SIGNOFF PASS`, 27 checks passed (the lock check had no lock beside the clone at its start, and passed in a run of its own after), record written; setup +0.9 ps (SS), hold +6.4 ps (FF), 50.5 mW and IR drop 0.49% (estimates) (rel-s20) | `revb_carry`: `SIGNOFF PASS`, 29 checks, record written; setup +1.0 ps, hold +6.1 ps, 58 spares used (rel-s20). `revb`: not routed or signed off; its global-route estimate is -29.15 ps on `u_arbiter.ahead[3][1]` (scripts of `d8f3013`, on rel-s19's slice) |
 | `topaz_dist` | signed off: `SIGNOFF PASS`, 27 checks passed (lock as for the slice), record written; setup +21.0 ps, hold +1.2 ps (rel-s20) | not changed |
-| `topaz_auc` | signed off: `SIGNOFF PASS`, 29 checks, record written; setup +30.6 ps (SS), hold +11.7 ps (FF, func), +4.0 ps (FF, shift and capture), 293.9 mW, IR drop 1.66% VDD and 1.90% VSS (estimates) (rel-s20) | `revb_carry`: see the Open list. `revb`: not built |
+| `topaz_auc` | signed off: `SIGNOFF PASS`, 29 checks, record written; setup +30.6 ps (SS), hold +11.7 ps (FF, func), +4.0 ps (FF, shift and capture), 293.9 mW, IR drop 1.66% VDD and 1.90% VSS (estimates) (rel-s20) | `revb_carry`: `SIGNOFF PASS`, 30 checks, record written; setup +30.6 ps, hold +4.0 ps (FF, shift), 293.9 mW, every cell, pin and wire of revision A kept (frozen, M1 to M7) (rel-s20). `revb`: not built |
 | release 1.0 | released before the mend (commit `177dce6`); its figures describe the design before the mend | as revision A |
 
 The own checks on rel-s20: `make flat-timing` passes (setup +0.9 ps in func
@@ -142,9 +142,7 @@ Open:
   was ended by the machine's memory limit. Its sign-off configuration also
   still excepts `u_arbiter.ahead*`, which it may not rename on this layout.
   Revision A's own slack in the slice (+0.9 ps) bounds every option's setup.
-- The top on option `revb_carry` (`make revb-top-signoff REVISION=revb_carry`)
-  is not recorded as signed off here (see the closing status of rel-s20 in
-  runs/fuse_mend.rst). The top on option `revb` has not been built.
+- The top on option `revb` has not been built.
 - The slice keeps +0.9 ps of setup (`u_inflight.order_read` to
   `u_inflight.pending`), and `revb_carry` +1.0 ps.
 - `make spare-budget` has not run with option `revb`.
