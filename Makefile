@@ -20,28 +20,38 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 all: place
 
 # CONTINUOUS INTEGRATION
-# The function checks (lock, design, bench, coverage and mutants) run beside the two
-# partition placements, each with its own threads: 3 for sign-off, 8 for the slice
-# and 4 for the distributor. The top is then synthesized on the partitions' placed
-# abstracts, the early constraint checks run on every level, and the four-state
-# run and the shift through every placed partition chain follow.
+# The function checks (lock, design, bench, coverage and mutants) take longest,
+# mostly in the workload run's sixteen traffic seeds, so they run beside all
+# the rest with 4 threads of their own. The two partition placements run side
+# by side (8 threads for the slice, 4 for the distributor). The top is then
+# synthesized on the partitions' placed abstracts, the early constraint checks
+# run on every level, and the four-state run and the shift through every placed
+# partition chain follow. CI fails if any of these fails.
 CI = build/ci
 ci:
 	rm -rf $(CI) && mkdir -p $(CI)
 	$(MAKE) --no-print-directory $(SRAM_FAST_LIB)
-	{ signoff run signoff/topaz_auc.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI)/function \
-	    > $(CI)/function.log 2>&1; echo $$? > $(CI)/function.rc; } & \
+	{ signoff run signoff/topaz_auc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/function \
+	    > $(CI)/function.log 2>&1; echo $$? > $(CI)/function.rc; } & function=$$!; \
 	{ $(MAKE) --no-print-directory place-topaz_dist NUM_CORES=4 > $(CI)/place_dist.log 2>&1; \
-	    echo $$? > $(CI)/place_dist.rc; } & \
+	    echo $$? > $(CI)/place_dist.rc; } & dist=$$!; \
 	$(MAKE) --no-print-directory place-topaz_slice NUM_CORES=8 > $(CI)/place_slice.log 2>&1; \
-	  echo $$? > $(CI)/place_slice.rc; wait
-	for step in function place_dist place_slice; do \
+	  echo $$? > $(CI)/place_slice.rc; wait $$dist; \
+	failed=""; \
+	for step in place_dist place_slice; do \
 	  tail -n 12 $(CI)/$$step.log; \
-	  test "$$(cat $(CI)/$$step.rc)" = 0 || { echo "ci: $$step failed"; exit 1; }; \
-	done
-	$(MAKE) --no-print-directory abstract-place-topaz_slice abstract-place-topaz_dist synth-topaz_auc NUM_CORES=8
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory fourstate scan-shift-topaz_slice scan-shift-topaz_dist
+	  test "$$(cat $(CI)/$$step.rc)" = 0 || failed="$$failed $$step"; \
+	done; \
+	if [ -z "$$failed" ]; then \
+	  $(MAKE) --no-print-directory abstract-place-topaz_slice abstract-place-topaz_dist synth-topaz_auc NUM_CORES=8 \
+	    && $(MAKE) --no-print-directory early \
+	    && $(MAKE) --no-print-directory fourstate scan-shift-topaz_slice scan-shift-topaz_dist \
+	    || failed="$$failed top-and-checks"; \
+	fi; \
+	wait $$function; \
+	tail -n 12 $(CI)/function.log; \
+	test "$$(cat $(CI)/function.rc 2>/dev/null)" = 0 || failed="$$failed function"; \
+	test -z "$$failed" || { echo "ci: failed:$$failed"; exit 1; }
 
 early: early-topaz_slice early-topaz_dist early-topaz_auc
 early-%:
