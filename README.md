@@ -213,10 +213,9 @@ It runs the bench, coverage and mutant checks, places both partitions and
 checks their floorplan and scan targets, synthesizes the top on the placed
 partitions' views, runs `signoff run --early` on every level, and then the
 four-state simulation and the shift through every placed partition chain.
-The function checks run beside the rest, and take longest (25 minutes at
-`d8f3013` on a loaded machine, 39 minutes for the whole of `make ci`), because
-the workload run's 16 traffic seeds take 140 s on RTL and the mutant check
-repeats it.
+The function checks run beside the rest and take longest (20 minutes of the
+22 that `make ci` took at `5527439` on an idle machine), because the workload
+run's 16 traffic seeds take 140 s on RTL and the mutant check repeats it.
 
 The full build, which CI does not run (about six hours on 15 cores for
 revision A by the step times in runs/runs.csv, and about two more for
