@@ -15,14 +15,13 @@ gds = "build/flow/topaz_slice/results/asap7/topaz_slice/revb/6_final.gds"
 # pin, and every new connection needs one.
 #
 # The equivalence proofs pair registers by name, so each spare flop that takes a
-# new register is renamed to it, and so is the one array that revision B's
-# synthesis lays out in other words: the twelve bits of u_arbiter.ahead (words of
-# 4 bits against 8, without their clock enable or reset). Master and place stay,
-# so these names are excepted.
+# new register is renamed to it. Master and place stay, so these names are
+# excepted. Revision B's synthesis lays out every register array of revision A in
+# the same words, so no other register is renamed.
 [frozen]
 start = "build/flow/topaz_slice/results/asap7/topaz_slice/base/6_final.odb"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
-except = ["spare_*_sdfh_*", "u_arbiter.ahead*", "u_arbiter.open_row*", "u_arbiter.open_valid*",
+except = ["spare_*_sdfh_*", "u_arbiter.open_row*", "u_arbiter.open_valid*",
   "u_arbiter.wait_count*", "u_alu.add_carry*", "u_front.u_fuse.add_carry*", "u_front.u_fuse.fuse_pair_carry*",
   "u_regs.carry_flag*", "rb_wdata_q*16*"]
 reason = "revision B changes only V1 and above and draws its logic from the placed spares; the excepted registers are renamed in place"
@@ -30,16 +29,15 @@ reason = "revision B changes only V1 and above and draws its logic from the plac
 # ECO GOALS
 # A metal ECO adds, removes and moves no cell, since the spares are already
 # placed. The frozen figures count a renamed register as a cell removed and one
-# added, and a name that two flops trade as a cell moved, so the bounds are the
-# 105 renames (93 spare flops and 12 bits of u_arbiter.ahead).
+# added, so the bounds are the 93 renamed spare flops, and no name moves.
 [[goal]]
 figure = "cells_added"
-max = 105
+max = 93
 
 [[goal]]
 figure = "cells_removed"
-max = 105
+max = 93
 
 [[goal]]
 figure = "cells_moved"
-max = 9
+max = 0

@@ -75,16 +75,19 @@ $(REVB_SYNTH): $(REVB)/rtl/.patched
 # FUNCTIONAL PATCH
 # Revision B against the routed revision A netlist, mapped onto the spare types
 # and given spares by distance (build/REVISION_eco/patch/patch_report.txt). The cut
-# nets are the arbiter's terms that the grant only selects (kept in the RTL).
+# nets are the arbiter's terms that the grant only selects (kept in the RTL); the
+# select behind them is mapped with revision A's arrivals at SS (reva_timing.txt,
+# made in the next section's first step).
 # The spare choice walks sets, whose order follows Python's hash seed, so the seed
 # is fixed to make the patch repeatable.
 REVB_CUT_NETS = $(REVB_CUT_NETS_$(ECO_REVISION))
 REVB_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
-$(REVB)/patch/edits.json: $(REVB_SYNTH) $(REVB_BASE)/6_final.v $(REVB_BASE)/6_final.def \
+$(REVB)/patch/edits.json: $(REVB_SYNTH) $(REVB_BASE)/6_final.v $(REVB_BASE)/6_final.def $(REVB)/patch/reva_timing.txt \
   $(addprefix $(REVB_SCRIPTS)/,patch.py model.py netlist.py)
 	PYTHONHASHSEED=0 python3 $(REVB_SCRIPTS)/patch.py --reva $(REVB_BASE)/6_final.v --revb $(REVB_SYNTH) \
-	  --def $(REVB_BASE)/6_final.def --liberty $(REVB_LIBERTY) --cut '$(REVB_CUT_NETS)' --out $(REVB)/patch
+	  --def $(REVB_BASE)/6_final.def --liberty $(REVB_LIBERTY) --cut '$(REVB_CUT_NETS)' \
+	  --timing $(REVB)/patch/reva_timing.txt --out $(REVB)/patch
 
 # TIMING-DRIVEN SPARE CHOICE
 # Revision A's arrivals and slacks at SS, with its own parasitics, give the patch

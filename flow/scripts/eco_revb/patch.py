@@ -21,6 +21,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--reach", type=float, default=15.0)
 parser.add_argument("--cut", help="revision B nets that the late part reads as inputs (regular expression)")
 parser.add_argument("--late-level", type=int, default=8, help="logic level from which a revision A net is late")
+parser.add_argument("--timing", help="revision A arrivals at SS (reva_timing.tcl), with which the late part is mapped")
 arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
 work = os.path.join(arguments.out, "work")
@@ -475,9 +476,10 @@ def write_patch_aig(path, targets, inputs, nodes):
 
 # MAPPING ONTO THE SPARE TYPES
 # ABC maps the patch for depth with a library of the spare types only, every cell
-# at the same delay. It takes every input as arriving at once, so the grant, which
-# comes late in the cycle, can still end up deep in the patch. A type that runs
-# short costs double in the next round.
+# at the same delay. The early part takes every input as arriving at once. The
+# late part is given the arrival of each input (section Arrivals of the late part)
+# and is mapped without the choice and don't-care steps, which drop them. A type
+# that runs short costs double in the next round.
 GENLIB = {
     "INVx1": ("Y=!A;", ["A"]),
     "BUFx2": ("Y=A;", ["A"]),
@@ -491,7 +493,7 @@ GENLIB = {
 }
 
 
-def map_patch(aig_path, costs, stem):
+def map_patch(aig_path, costs, stem, arrivals=None):
     genlib = os.path.join(work, f"{stem}.genlib")
     with open(genlib, "w") as stream:
         for cell, (function, pins) in GENLIB.items():
@@ -500,7 +502,22 @@ def map_patch(aig_path, costs, stem):
                 stream.write(f"PIN {pin} UNKNOWN 1 999 1 0 1 0\n")
         stream.write("GATE ZERO 0 Y=CONST0;\nGATE ONE 0 Y=CONST1;\n")
     blif = os.path.join(work, f"{stem}.blif")
-    script = f"read_library {genlib}; read {aig_path}; strash; dch -f; map; mfs; map; write_blif {blif}"
+    if arrivals is None:
+        script = f"read_library {genlib}; read {aig_path}; strash; dch -f; map; mfs; map; write_blif {blif}"
+    else:
+        plain = os.path.join(work, f"{stem}_logic.blif")
+        subprocess.run(["yosys-abc", "-q", f"read {aig_path}; write_blif {plain}"], check=True, capture_output=True)
+        timed = os.path.join(work, f"{stem}_timed.blif")
+        with open(plain) as source:
+            text = source.read()
+        head, tail = text.split("\n.outputs", 1)
+        declared = head.replace("\\\n", " ").split(".inputs", 1)[1].split()
+        if sorted(declared) != sorted(arrivals):
+            raise SystemExit(f"{plain}: its inputs are not the late part's inputs")
+        lines = "".join(f".input_arrival {name} {arrivals[name]:.2f} {arrivals[name]:.2f}\n" for name in declared)
+        with open(timed, "w") as stream:
+            stream.write(f"{head}\n{lines}.outputs{tail}")
+        script = f"read_library {genlib}; read {timed}; strash; map; write_blif {blif}"
     subprocess.run(["yosys-abc", "-q", script], check=True, capture_output=True)
     return read_mapped(blif)
 
@@ -636,8 +653,104 @@ log(f"cut nets: {len(used_cuts)} of {len(cuts)} read by the late part")
 # on the types that every cluster holds several of and finds them nearer.
 fewest = min(spare_count.get(cell, 0) for cell in GENLIB)
 costs = {cell: 1.5 if spare_count.get(cell, 0) <= fewest else 1.0 for cell in GENLIB}
+# ARRIVALS OF THE LATE PART
+# The late part's inputs arrive, in units of one patch gate with its wire (50 ps
+# at SS), when revision A's routed netlist has them, a new register's output with
+# the median clock-to-output arrival of revision A's registers, and a cut net one
+# unit after its latest input for each gate of its early mapping. The latest of
+# them, the grant and the deepest cut nets (900 to 1050 ps), then enter the select
+# at its last gates.
+GATE_PS = 50.0
+reva_arrival = {}
+if arguments.timing:
+    with open(arguments.timing) as stream:
+        for line in stream:
+            fields = line.split()
+            if len(fields) != 6:
+                raise SystemExit(f"{arguments.timing}: unparsed line {line.strip()}")
+            values = [float(value) for value in fields[1:3] if value not in ("-", "-Inf", "Inf", "inf", "-inf")]
+            if values:
+                reva_arrival[fields[0]] = max(values)
+    outputs_q = sorted(value for pin, value in reva_arrival.items() if pin.endswith("/QN"))
+    if not outputs_q:
+        raise SystemExit(f"{arguments.timing}: no register outputs")
+    register_arrival = outputs_q[len(outputs_q) // 2]
+
+
+def net_arrival(net):
+    # revision A net at SS, in ps, following assigns to the driver
+    if net.startswith("state:"):
+        return register_arrival
+    source = model_a.driver.get(net)
+    for _ in range(100):
+        if source is None or source[0] != "assign":
+            break
+        source = model_a.driver.get(source[1])
+    if source is not None and source[0] != "assign":
+        return reva_arrival.get(f"{model_a.cells[source[0]][1]}/{source[1]}")
+    # a port: the earliest arrival at its loads, or 0 where revision A leaves it open
+    values = [reva_arrival.get(f"{model_a.cells[index][1]}/{pin}") for index, pin in model_a.loads.get(net, [])
+              if index != "assign"]
+    values = [value for value in values if value is not None]
+    if values:
+        return min(values)
+    return 0.0 if reva[0].get(net) == "input" else None
+
+
+def late_arrivals(early_stage, early_mapped, input_nets):
+    # in gate units by input name of the late part's AIG (i<k>)
+    early_inputs, early_outputs, gates, aliases = early_mapped if early_mapped else ([], [], [], {})
+    arrival = {}
+    for position, net in enumerate(early_stage[2] if early_stage else []):
+        value = net_arrival(net)
+        if value is None:
+            raise SystemExit(f"no revision A arrival for {net}, an input of the early part")
+        arrival[f"i{position}"] = value / GATE_PS
+    driver = {pins["Y"]: pins for cell, pins in gates}
+
+    def at(net):
+        for _ in range(100):
+            if net not in aliases or aliases[net] in ("ZERO", "ONE"):
+                break
+            net = aliases[net]
+        if aliases.get(net) in ("ZERO", "ONE"):
+            return 0.0
+        if net not in arrival:
+            pins = driver[net]
+            arrival[net] = 1.0 + max(at(other) for pin, other in pins.items() if pin != "Y")
+        return arrival[net]
+
+    cut_arrival = {target[4:]: at(f"o{position}") for position, target in enumerate(early_stage[3] if early_stage else [])
+                   if target.startswith("cut:")}
+    result_arrivals = {}
+    for position, net in enumerate(input_nets):
+        if net in cut_arrival:
+            result_arrivals[f"i{position}"] = cut_arrival[net]
+        else:
+            value = net_arrival(net)
+            if value is None:
+                raise SystemExit(f"no revision A arrival for {net}, an input of the late part")
+            result_arrivals[f"i{position}"] = value / GATE_PS
+    return result_arrivals
+
+
+sys.setrecursionlimit(20000)
 for attempt in range(6):
-    mapped = [map_patch(path, costs, f"patch_{stage}") for stage, path, input_nets, output_targets in stages]
+    mapped = []
+    for stage, path, input_nets, output_targets in stages:
+        arrivals = None
+        if stage == "late" and arguments.timing:
+            early = [position for position, entry in enumerate(stages) if entry[0] == "early"]
+            arrivals = late_arrivals(stages[early[0]] if early else None, mapped[early[0]] if early else None,
+                                     input_nets)
+            if attempt == 0:
+                with open(os.path.join(work, "late_arrivals.json"), "w") as stream:
+                    json.dump({input_nets[int(name[1:])]: round(value * GATE_PS, 1)
+                               for name, value in sorted(arrivals.items())}, stream, indent=1)
+                latest = max(arrivals, key=arrivals.get)
+                log(f"late part mapped with arrivals: {len(arrivals)} inputs, latest "
+                    f"{input_nets[int(latest[1:])]} at {arrivals[latest] * GATE_PS:.0f} ps")
+        mapped.append(map_patch(path, costs, f"patch_{stage}", arrivals))
     joined = stand_in_inverters([gate for part in mapped for gate in part[2]])
     position = 0
     for part in mapped:

@@ -793,7 +793,9 @@ def retap(name, net, other):
 
 
 def tap_options(name, net):
-    # copies of net by revision A arrival plus 1 ps per um to the item, earliest first
+    # copies of net by revision A arrival plus 1 ps per um to the item, earliest first;
+    # an x1 driver only for a patch buffer, which adds one pin to its load (the OR3x1
+    # ahead of the grant's buffer, net3197, 75 ps earlier)
     here = position(name)
     options = []
     for other in taps.get(net, []):
@@ -803,7 +805,8 @@ def tap_options(name, net):
             driver = driver_of(other)
         else:
             driver = drivers[other]
-        if driver is None or driver[0] in items or driver[1] == "QN" or strength(master_of[driver[0]]) < 2.0:
+        if driver is None or driver[0] in items or driver[1] == "QN" \
+                or strength(master_of[driver[0]]) < 2.0 and items[name]["type"] != "BUFx2":
             continue
         value = arrival_of(f"{driver[0]}/{driver[1]}")
         where = position(driver[0])
