@@ -57,8 +57,12 @@ def apply(block, edits):
         return inst
 
     def net_named(name):
-        net = block.findNet(name)
+        # a revision A net must be found, with its brackets escaped where the
+        # database keeps them so (grant_bank[1]); only the patch's own nets are new
+        net = block.findNet(name) or block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
         if net is None:
+            if not name.startswith("eco_revb_"):
+                raise SystemExit(f"revision A net {name} is not in the database")
             net = odb.dbNet_create(block, name)
         return net
 
