@@ -241,3 +241,93 @@ revb                the scripts of ``d8f3013`` bring the global-route estimate
                     from -34.95 ps to -29.15 ps (TNS -103.3 to -50.1 ps) on
                     rel-s19's slice; not routed
 =================== ============================================================
+
+Run rel-s21
+-----------
+
+rel-s21 draws option ``revb`` from rel-s19's slice with the scripts of
+``2d91feb`` and ``a5d86c9``, routes it and signs it off (without
+``--record``). Calibration on the previous global routes (``d8f3013``) had
+shown that the cut nets, the terms that the grant only selects, arrive from
+900 to 1,050 ps at SS, as late as the grant itself (``net3197`` 947 ps in
+revision A), so the select behind them cannot simply take the grant last.
+``patch.py`` now maps that select with an arrival for each input (revision
+A's at SS, and for a cut net one 50 ps unit per gate of its early mapping
+after its latest input), and ``place.py`` lets a patch buffer read a copy of
+its net that has an x1 driver.
+
+=========================== =============== =============== ===============
+                            ``d8f3013``     late mapping    ``2d91feb``
+=========================== =============== =============== ===============
+placement model, worst      -77.8 ps        -45.7 ps        -37.4 ps
+global-route estimate       -29.15 ps       -4.45 ps        -7.41 ps (*)
+estimate TNS, endpoints     -50.1 ps, 2     -4.45 ps, 1     -7.41 ps, 1
+=========================== =============== =============== ===============
+
+(*) With ``grant_bank[1]`` left on a net of its own (below); -4.34 ps once
+it is connected.
+
+The first route of ``2d91feb`` (50 minutes, 4 threads, 9 router markers:
+8 end-of-line keep-outs against the pin copies' 1 nm blockages and one M3
+spacing between ``VSS`` and ``net4405``) ended in ``SIGNOFF FAIL`` with 23
+checks passed. The patch reads ``grant_bank[1]``, which the database keeps as
+``grant_bank\[1\]``; ``edit.py`` did not find it and made a new net of that
+name, so ``spare_33_aoi21_0/A2`` was undriven, and structure, equivalence,
+RTL and gate-level simulation failed with it. ``a5d86c9`` finds such a net
+and stops the edit when a revision A net is missing.
+
+With ``a5d86c9`` the option was routed again from its global route (63
+minutes, 4 threads; 8 markers: 7 end-of-line keep-outs against the pin
+copies' blockages and one M3 spacing between ``_05175_`` and ``VDD``), and
+its sign-off (``signoff run signoff/topaz_slice_revb.toml``, not recorded)
+ended as follows:
+
+=================== ============================================================
+check               result
+=================== ============================================================
+verdict             ``SIGNOFF FAIL``, 27 checks passed; failed: slack, routing,
+                    record
+structure, equiv    pass (the undriven pin is gone; the netlist is proved
+                    against the patched RTL's synthesis)
+frozen, goals       pass: 93 renamed spare flops, no name moved; placement,
+                    base layers, pins, outline and clock tree kept (no layer
+                    XOR was run)
+slack               setup -66.3 ps at SS in func, 9 of 14,121 endpoints, TNS
+                    -246.4 ps; the seven ``u_arbiter.ahead`` endpoints from
+                    -66.3 to -10.0 ps, and revision A's own
+                    ``u_inflight.pending[31]`` (-5.2 ps) and
+                    ``u_alu.forward[18]`` (-0.2 ps), which the 1,420 rerouted
+                    revision A nets slowed from +0.9 ps
+routing             the router's M3 marker stands: an end-of-line keep-out and
+                    a spacing between ``_05175_`` and ``VDD`` at (62.3, 49.4)
+                    um; DRC and LVS pass
+record              fails against the rows of revb-copies-4 (not a pass here)
+hold, power         hold +4.3 ps at FF; 51.0 mW (estimate)
+bench, gatesim      15 of 15 and 24 of 24 pass, with ``+test=row_hit`` and
+                    ``+test=carry_flag``
+=================== ============================================================
+
+The worst path starts at a new register and runs through eleven spare gates
+(seven of them shown)::
+
+  u_arbiter.wait_count[0][3]/QN (spare flop)   0.4299
+  spare_54_inv_3/Y    (INVx1, 17.0 fF)         0.5386
+  spare_18_nand2_2/Y  (NAND2x1)                0.6658
+  spare_72_nor2_3/Y   (NOR2x1, 18.5 fF, 6)     0.7969
+  spare_63_oai21_0/Y  (OAI21x1)                1.0657
+  spare_19_aoi21_0/Y  (AOI21x1)                1.1771
+  spare_20_nor2_0/Y   (NOR2x1)                 1.2792
+  u_arbiter.ahead[3][0]/D                      1.2862
+  slack (VIOLATED)                            -0.0663
+
+At that endpoint the placement model gave -34.5 ps and the estimate on the
+global routes -4.34 ps: both were optimistic, by 32 and 62 ps. The first
+route (same placement, the pin undriven) had given -49.3 ps. The cost sits in
+the early logic: x1 spares drive nets of 17 to 19 fF between clusters, and
+the cut nets that the grant selects arrive from 900 to 1,050 ps, so the
+select's own three or four gates after them cannot fit in the cycle.
+
+Not done in rel-s21: the top on option ``revb``, its layer XOR, flat timing,
+scan shift and ``make bad-inputs REVISION=revb``. ``make spare-budget`` ran on
+all three databases (runs/spare_budget.rst: ``revb`` uses 1,073 spares, and
+its edit list names the same ones).

@@ -86,3 +86,4 @@ fuse-mend-place-2,topaz_slice,0899252 (room and bank choice selected late) in a 
 rel-s18,all levels,fresh clone of 0899252 then 7a87f61 (bench); make signoff with --record,distributor SIGNOFF PASS (28 checks); slice GDS and SIGNOFF FAIL (slack; electrical); revision B ECO stopped in patch.py for both options; top flow not finished,-13.0 (slice sign-off; distributor +21.0),-65.2 (slice),+7.2 (slice; distributor +1.2),0,0 (slice sign-off DRC),29912 (slice synthesized),5687.5 (slice),52.09 (slice start),not kept,slice flow about 75; distributor about 20,fuse_mend.rst
 rel-s19,all levels,fresh clone of a61797e; slice SLVT swap of ce96482 on the routed database; 64a4809 and 109598e for the metal-only options,"SIGNOFF PASS: distributor 28, slice 28 (after the swap; 26 and setup -2.7 ps before), top 29, revb_carry slice 29; make flat-timing fails hold in shift and capture (-5.1 ps); revb_carry top not run; revb not routed (estimate -34.95 ps)","+0.9 (slice; top +30.5; revb_carry slice +1.0)",0 (slice sign-off),"+6.4 (slice; top +4.0 shift, +11.9 func)",0,0 (sign-off DRC at every level),29810 (slice synthesized),5769.7 (slice),52.07 (slice start),not read,"slice flow 96 (route 75), distributor about 46, top about 123 (to its last ECO), on 15 cores",fuse_mend.rst
 rel-s20,all levels,rel-s19 clone and databases; top scan-enable hold session of 22436c8 on the routed top; bench of 1e74da9; sign-off of every level again with --record,"SIGNOFF PASS: distributor, slice, top, revb_carry slice and top; make flat-timing passes; revb_carry layer XOR, flat timing, scan shift and bad inputs pass; revb estimate -29.15 (d8f3013)","+0.9 (slice; top +30.6; revb_carry slice +1.0)",0 (slice sign-off),"+6.4 (slice; top +4.0 shift, +11.7 func; flat +2.1)",0,0 (sign-off DRC at every level),29810 (slice synthesized),5769.7 (slice),52.07 (slice start),not read,top hold session about 20; sign-off runs 40 to 80 each,fuse_mend.rst
+rel-s21,topaz_slice option revb,rel-s19 slice; revb scripts of 2d91feb and a5d86c9 (select mapped with revision A arrivals; net names with escaped brackets),"ECO route and GDS; SIGNOFF FAIL, 27 passed (slack, routing, record failed); spare budget of all three databases passes","-66.3 (revb slice, 9 endpoints)",-246.4 (revb slice),+4.3 (revb slice),0,0 (sign-off DRC); 1 M3 routing marker,1073 spares used (revb),not read,not read,not read,"patch 2, place 10, estimate 6, ECO route 63, final and GDS 5, sign-off 35",fuse_mend.rst

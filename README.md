@@ -19,11 +19,12 @@ signoff` of `a61797e` in which the slice then took the SLVT swap of `ce96482`
 on its routed database. rel-s20 added the top's scan-enable hold session of
 `22436c8` on the top's routed database and the 16-seed workload run of
 `1e74da9`, and ran the sign-off of every level and of `revb_carry` again
-(with `--record`).
+(with `--record`). rel-s21 then drew option `revb` from the same slice with
+the scripts of `a5d86c9`, routed it and ran its sign-off (not signed off).
 
 | level | revision A | revision B |
 |---|---|---|
-| `topaz_slice` | signed off: `SIGNOFF PASS`, 27 checks passed (the lock check had no lock beside the clone at its start, and passed in a run of its own after), record written; setup +0.9 ps (SS), hold +6.4 ps (FF), 50.5 mW and IR drop 0.49% (estimates) (rel-s20) | `revb_carry`: `SIGNOFF PASS`, 29 checks, record written; setup +1.0 ps, hold +6.1 ps, 58 spares used (rel-s20). `revb`: not routed or signed off; its global-route estimate is -29.15 ps on `u_arbiter.ahead[3][1]` (scripts of `d8f3013`, on rel-s19's slice) |
+| `topaz_slice` | signed off: `SIGNOFF PASS`, 27 checks passed (the lock check had no lock beside the clone at its start, and passed in a run of its own after), record written; setup +0.9 ps (SS), hold +6.4 ps (FF), 50.5 mW and IR drop 0.49% (estimates) (rel-s20) | `revb_carry`: `SIGNOFF PASS`, 29 checks, record written; setup +1.0 ps, hold +6.1 ps, 58 spares used (rel-s20). `revb`: routed and not signed off, `SIGNOFF FAIL` (run rel-s21, scripts of `a5d86c9`, on rel-s19's slice): setup -66.3 ps (SS, 9 endpoints), M3 spacing marker; 27 checks passed, failed slack, routing and record; see Open |
 | `topaz_dist` | signed off: `SIGNOFF PASS`, 27 checks passed (lock as for the slice), record written; setup +21.0 ps, hold +1.2 ps (rel-s20) | not changed |
 | `topaz_auc` | signed off: `SIGNOFF PASS`, 29 checks, record written; setup +30.6 ps (SS), hold +11.7 ps (FF, func), +4.0 ps (FF, shift and capture), 293.9 mW, IR drop 1.66% VDD and 1.90% VSS (estimates) (rel-s20) | `revb_carry`: `SIGNOFF PASS`, 30 checks, record written; setup +30.6 ps, hold +4.0 ps (FF, shift), 293.9 mW, every cell, pin and wire of revision A kept (frozen, M1 to M7) (rel-s20). `revb`: not built |
 | release 1.0 | released before the mend (commit `177dce6`); its figures describe the design before the mend | as revision A |
@@ -35,8 +36,8 @@ difference below V1, flat timing with setup +1.0 ps and hold +2.2 ps, scan
 shift of the slice) and `make bad-inputs REVISION=revb_carry` (15 of 15 bad
 inputs fail as expected). From rel-s19 on the same partition databases: `make
 targets` and `make scan-shift` pass at every level, `make fourstate` passes,
-and `make spare-budget` ran on revision A and `revb_carry` only
-(runs/spare_budget.rst).
+and `make spare-budget` ran on revision A and `revb_carry`; on rel-s21 it ran
+on revision A and both options (runs/spare_budget.rst, `revb` 1,073 spares).
 
 Everything below about release 1.0, clean-1, clean-2, rel-s14, rel-s15 and
 revb-copies-4, and the target table's figures except where a row names
@@ -133,23 +134,28 @@ passing results.
 | flat timing with revision B slices | 0 ps | setup +7.2 ps (func, slow), hold +1.4 ps (fast, every mode) | `make flat-timing-revb` on clean-2 with revb-copies-4, runs/flat_timing_revb/ |
 
 Open:
-- Option `revb` is not drawn from the mended slice. On rel-s19's slice, the
-  scripts of `d8f3013` bring its placement model to -77.8 ps and the estimate
-  on its global routes to -29.15 ps (TNS -50.1 ps, 2 endpoints) on
-  `u_arbiter.ahead[3][1]` and `ahead[1][0]`. Both read `net3197` (place3198,
-  971 ps in revision A) through four gates of the patch, and that net has no
-  earlier copy of x2 drive. It has not been routed: its last route (rel-s19)
-  was ended by the machine's memory limit. Its sign-off configuration also
-  still excepts `u_arbiter.ahead*`, which it may not rename on this layout.
+- Option `revb` is not signed off on the mended slice. With the scripts of
+  `a5d86c9` (the select behind the grant mapped with revision A's arrivals)
+  on rel-s19's slice, its placement model ends at -37.4 ps and the estimate on
+  its global routes at -4.34 ps, and the routed option (run rel-s21) ends in
+  `SIGNOFF FAIL` with 27 checks passed: setup -66.3 ps at SS on 9 endpoints
+  (TNS -246.4 ps; revision A's `u_inflight.pending[31]` among them at -5.2 ps
+  after 1,420 of its nets were rerouted), one M3 spacing marker between
+  `_05175_` and `VDD` left by the ECO route, and the record check against
+  the stale revb-copies-4 rows. Equivalence, bench and gate-level simulation
+  pass. The worst paths run
+  from the new wait-count registers and from `bk_credit_q` through the
+  patch's early logic, whose x1 spares drive nets of 16 to 20 fF between
+  clusters, into `u_arbiter.ahead`; the cut nets that the grant selects arrive
+  from 900 to 1,050 ps, as late as the grant. Both the model and the estimate
+  were optimistic against sign-off (runs/fuse_mend.rst, section Run rel-s21).
   Revision A's own slack in the slice (+0.9 ps) bounds every option's setup.
 - The top on option `revb` has not been built.
 - The slice keeps +0.9 ps of setup (`u_inflight.order_read` to
   `u_inflight.pending`), and `revb_carry` +1.0 ps.
-- `make spare-budget` has not run with option `revb`.
 - Scripts and data of ECOs that the mended layout no longer needs: the lifting
   of `net3382` by `REVB_LIFTED_NETS` (now empty) in the revision B route ran
-  last on the slice of `944b1d1` (revb-copies-4 of `aac3d2d`); the `revb`
-  option's frozen exceptions and goals were last met there too.
+  last on the slice of `944b1d1` (revb-copies-4 of `aac3d2d`).
 - rel-s20 is not one uninterrupted `make signoff` from a fresh clone: the
   top's scan-enable hold session and the sign-off runs were added to rel-s19's
   databases. Release 1.1 has not been run.
