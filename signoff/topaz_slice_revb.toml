@@ -23,8 +23,9 @@ start = "build/flow/topaz_slice/results/asap7/topaz_slice/base/6_final.odb"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
 except = ["spare_*_sdfh_*", "u_arbiter.open_row*", "u_arbiter.open_valid*",
   "u_arbiter.wait_count*", "u_alu.add_carry*", "u_front.u_fuse.add_carry*", "u_front.u_fuse.fuse_pair_carry*",
-  "u_regs.carry_flag*", "rb_wdata_q*16*"]
-reason = "revision B changes only V1 and above and draws its logic from the placed spares; the excepted registers are renamed in place"
+  "u_regs.carry_flag*", "rb_wdata_q*16*",
+  "_51014_", "u_inflight.pending[31]$_DFF_P_", "u_alu.forward[18]$_DFF_P_"]
+reason = "revision B changes only V1 and above and draws its logic from the placed spares; the excepted registers are renamed in place, and the clock pins of the ahead registers' clock gate and of two registers move to later leaves of the unchanged tree (eco/revb/skew_revb.json)"
 
 # ECO GOALS
 # A metal ECO adds, removes and moves no cell, since the spares are already

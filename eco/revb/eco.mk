@@ -190,8 +190,39 @@ $(REVB)/eco/eco_routed.odb: $(REVB)/eco/eco_global.odb $(addprefix $(REVB_SCRIPT
 	$(call revb_step,$(REVB_ROUTE))
 endif
 
-$(REVB_RESULTS)/6_final.odb: $(REVB)/eco/eco_routed.odb $(REVB_SCRIPTS)/final.tcl $(SRAM_FAST_LIB)
-	$(call revb_step,final.tcl)
+# CLOCK AND SCAN ROUND ON THE ROUTED OPTION
+# An option may list, in REVB_SKEW, edits for a second metal-only round on its
+# routed database (skew.py): clock pins move to later leaves of the existing
+# tree, scan inputs whose hold that takes get chains of unused spare buffers or
+# inverter pairs, and named nets are routed again. The changed nets are then
+# routed as in the first round (route_copies.py), and the final views are
+# written from the result. The file gives each edit its reason.
+REVB_SKEW_revb = eco/revb/skew_revb.json
+REVB_SKEW_revb_carry =
+REVB_SKEW ?= $(REVB_SKEW_$(ECO_REVISION))
+ifneq ($(REVB_SKEW),)
+REVB_FINAL_INPUT = $(REVB)/eco/skew/eco_skew_routed.odb
+$(REVB)/eco/skew/eco_skew_global.odb: $(REVB)/eco/eco_routed.odb $(REVB_SKEW) $(addprefix $(REVB_SCRIPTS)/,skew.py edit.py)
+	rm -rf $(REVB)/eco/skew
+	mkdir -p $(REVB)/eco/skew
+	$(revb_orfs) run RUN_SCRIPT=$(REVB_SCRIPTS)/skew.py RUN_LOG_NAME_STEM=eco_revb_skew \
+	  ECO_LOG=$(REVB_LOGS)/eco_revb_skew.log ECO_SKEW_INPUT=$< ECO_SKEW_EDITS=$(CURDIR)/$(REVB_SKEW) \
+	  ECO_GLOBAL_DB=$@ ECO_CHANGED_NETS=$(REVB)/eco/skew/changed_nets.txt ECO_WORK=$(REVB)/eco/skew >/dev/null \
+	  || (tail -n 20 $(REVB_LOGS)/eco_revb_skew.log; false)
+
+$(REVB_FINAL_INPUT): $(REVB)/eco/skew/eco_skew_global.odb $(addprefix $(REVB_SCRIPTS)/,route_copies.py edit.py first_metal.py held.py)
+	$(revb_orfs) run RUN_SCRIPT=$(REVB_SCRIPTS)/route_copies.py RUN_LOG_NAME_STEM=eco_revb_skew_route \
+	  ECO_LOG=$(REVB_LOGS)/eco_revb_skew_route.log ECO_GLOBAL_DB=$< ECO_CHANGED_NETS=$(REVB)/eco/skew/changed_nets.txt \
+	  ECO_ROUTED_DB=$@ ECO_WORK=$(REVB)/eco/skew ECO_LIFTED_NETS= >/dev/null \
+	  || (tail -n 20 $(REVB_LOGS)/eco_revb_skew_route.log; false)
+else
+REVB_FINAL_INPUT = $(REVB)/eco/eco_routed.odb
+endif
+
+$(REVB_RESULTS)/6_final.odb: $(REVB_FINAL_INPUT) $(REVB_SCRIPTS)/final.tcl $(SRAM_FAST_LIB)
+	$(revb_orfs) run RUN_SCRIPT=$(REVB_SCRIPTS)/final.tcl RUN_LOG_NAME_STEM=eco_revb_final \
+	  ECO_LOG=$(REVB_LOGS)/eco_revb_final.log ECO_ROUTED_DB=$< >/dev/null \
+	  || (tail -n 20 $(REVB_LOGS)/eco_revb_final.log; false)
 	cp $(REVB_BASE)/6_final.sdc $(REVB_RESULTS)/6_final.sdc
 	cp $(REVB_SYNTH) $(REVB_RESULTS)/1_2_yosys.v
 
@@ -200,9 +231,10 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb
 	$(revb_orfs) do-gds
 
 revb-topaz_slice: $(REVB_RESULTS)/6_final.gds
-	@grep -h -E "^ECO netlist|^attempt|Number of violations|FLW-0993|^held nets|enclosures of revision A" $(REVB_LOGS)/eco_revb_global_route.log \
+	@grep -h -E "^ECO netlist|^skew edits|^attempt|Number of violations|FLW-0993|^held nets|enclosures of revision A" $(REVB_LOGS)/eco_revb_global_route.log \
 	  $(REVB_LOGS)/eco_revb_$(basename $(REVB_ROUTE)).log $(wildcard $(REVB_LOGS)/eco_revb_splice_held.log) \
-	  $(REVB_LOGS)/eco_revb_final.log | tail -n 8
+	  $(if $(REVB_SKEW),$(REVB_LOGS)/eco_revb_skew.log $(REVB_LOGS)/eco_revb_skew_route.log) \
+	  $(REVB_LOGS)/eco_revb_final.log | tail -n 12
 
 # SIGN-OFF OF REVISION B
 revb-signoff: $(REVB)/topaz_slice_$(ECO_REVISION).json $(REVB_RESULTS)/6_final.gds

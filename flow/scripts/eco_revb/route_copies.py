@@ -97,8 +97,11 @@ for net in block.getNets():
 # 4 nm piece of blockage left where a kept via place meets an inner place
 # (_37114_/A and spare_9_inv_1/A). The real cells have no such blockage, and
 # sign-off judges the layout with the real cells (routing, DRC and LVS passed).
+# ECO_ROUTE_REUSE=1 takes the copies' routed database of an earlier run of the
+# same inputs and runs only the steps after the router.
 log_path = os.environ["ECO_LOG"]
-for attempt in range(4):
+reuse = os.environ.get("ECO_ROUTE_REUSE") == "1" and os.path.exists(f"{work}/eco_copies_routed.odb")
+for attempt in range(0 if reuse else 4):
     seen = os.path.getsize(log_path) if os.path.exists(log_path) else 0
     tcl(f"detailed_route -droute_end_iter {os.environ['ECO_ROUTE_PASSES']} "
         f"-output_drc {work}/route_drc.rpt -drc_report_iter_step 1 -verbose 1")
@@ -119,12 +122,21 @@ for attempt in range(4):
     print(f"attempt {attempt}: pins without access {' '.join(pins)}, rerouting {' '.join(sorted(nets))}", flush=True)
     edit.destroy_wires(block, nets)
 print(f"detailed route done, {time.time() - started:.0f} s", flush=True)
-design.writeDb(f"{work}/eco_copies_routed.odb")
+if reuse:
+    print(f"detailed route taken from {work}/eco_copies_routed.odb", flush=True)
+else:
+    design.writeDb(f"{work}/eco_copies_routed.odb")
 
 # REAL MASTERS, CLOCK RULES AND REVISION A ENCLOSURES
 routed = odb.dbDatabase.create()
 odb.read_db(routed, f"{work}/eco_copies_routed.odb")
 block = routed.getChip().getBlock()
+# The router's access points belong to the copies' pins, and would be left
+# pointing at the destroyed copies (a later round on this database stopped with
+# SIGSEGV in dbAccessPoint::destroy): they go first, and a later router finds
+# its own.
+for point in list(block.getAccessPoints()):
+    odb.dbAccessPoint_destroy(point)
 first_metal.restore_masters(routed.findLib(library),
                             [(block.findInst(name), routed.findMaster(master), untouchable)
                              for name, master, untouchable in swapped])
