@@ -345,10 +345,15 @@ take the same layout. For integration:
   changes.
 * The distributor does not change. Its views for either option are written
   from its revision A database and are its revision A views.
-* The slice's outline, pins and clock tree are frozen, so the slice's LEF
-  stays. The slice's timing models and layout change, and with them the top's
-  timing models and GDS.
-* The scan chains keep their order and length. Inside each slice the spare
+* The slice's outline and pins are frozen, so the slice's LEF stays. Its
+  clock tree keeps every cell and place; in ``revb`` the clock pins of the
+  ``u_arbiter.ahead`` registers' clock gate and of two revision A registers
+  move to later leaves of that tree (``eco/revb/skew_revb.json`` gives each
+  move and its reason). The slice's timing models and layout change, and with
+  them the top's timing models and GDS.
+* The scan chains keep their order and length; in ``revb`` five chain hops
+  pass spare buffers or inverter pairs, which hold those hops' timing after
+  the clock moves. Inside each slice the spare
   flops that hold the new registers (and in revision B some bits of
   ``u_arbiter.ahead``) take new names at the same chain positions, which the
   option's chain list gives.

@@ -29,8 +29,18 @@
       "instance": "u_alu.forward[18]$_DFF_P_", "pin": "SI",
       "spares": ["spare_69_buf_0"],
       "reason": "The later clock of u_alu.forward[18] leaves its scan input about 0 ps of hold at FF."
+    },
+    {
+      "instance": "hold4567", "pin": "A",
+      "spares": ["spare_15_buf_0"],
+      "reason": "Scan input scan_in[1]: the option's clock tree reads a few ps later than revision A's after the routes, and the top's hold from its scan_in[9] to the slice's scan_in[1] fell to -2.6 ps at FF in shift and capture (from +5.2 ps with revb_carry)."
+    },
+    {
+      "instance": "g_queue[1].u_queue.read_addr[4]$_SDFFE_PN0P_", "pin": "SI",
+      "spares": ["spare_9_inv_1", "spare_9_inv_2"],
+      "reason": "Scan input scan_in[2], first register of its chain: the top's hold from its scan_in[10] fell to +0.2 ps at FF in shift and capture (from +4.0 ps with revb_carry)."
     }
   ],
-  "reroute": ["_05175_"],
-  "reroute_reason": "The first route left an M3 end-of-line and spacing marker between _05175_ and VDD at (62.3, 49.4) um."
+  "reroute": ["_05175_", "eco_revb_917", "net4405"],
+  "reroute_reason": "The first route left an M3 end-of-line and spacing marker between _05175_ and VDD at (62.3, 49.4) um, and this round's first route left M3 spacing markers between VSS's via stack at x = 59.1 um and eco_revb_917 (y = 49.2 um) and net4405 (y = 51.9 um)."
 }

@@ -3,7 +3,9 @@
 # change leaves, by kind, with the reach of the unused ones from the fuse buffer,
 # the arbiter and the ALU, and writes the table to runs/spare_budget.rst. Every
 # option is compared with revision A's database (base). Where an option's ECO
-# edit list is found, its spares must be exactly the ones found used.
+# edit list is found, its spares, with those of the option's second round on the
+# routed database (eco/revb/skew_OPTION.json) where it has one, must be exactly
+# the ones found used.
 SPARE_BUDGET_VARIANTS ?= base revb revb_carry
 SPARE_BUDGET_RESULTS ?= build/flow/topaz_slice/results/asap7/topaz_slice
 SPARE_BUDGET_ECO_WORK ?= build
@@ -21,6 +23,11 @@ spare-budget:
 	    listed=$(SPARE_BUDGET)/$${variant}_eco_spares.txt; \
 	    jq -r '.cells[].instance, .flops[].instance' $$edits > $$listed \
 	      || { echo "FAIL spare budget $$variant: $$edits cannot be read"; failed=1; continue; }; \
+	    skew=eco/revb/skew_$$variant.json; \
+	    if [ -f $$skew ]; then \
+	      jq -r '.delays[].spares[]' $$skew >> $$listed \
+	        || { echo "FAIL spare budget $$variant: $$skew cannot be read"; failed=1; continue; }; \
+	    fi; \
 	  fi; \
 	  TARGET_LEVEL=topaz_slice TARGET_STAGE=6_final TARGET_DB=$(SPARE_BUDGET_RESULTS)/$$variant/6_final.odb \
 	    SPARE_BUDGET_REFERENCE=$(SPARE_BUDGET_RESULTS)/base/6_final.odb SPARE_BUDGET_VARIANT=$$variant \

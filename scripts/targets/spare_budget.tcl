@@ -107,8 +107,8 @@ set used_total [array size used_names]
 puts "$variant: $used_total spares used, $renamed renamed, $rewired with new wiring"
 
 # EDIT LIST OF THE ECO
-# Where the option was made by the ECO scripts, the spares that its edit list
-# names must be exactly the spares found used here.
+# Where the option was made by the ECO scripts, the spares that its edit lists
+# name must be exactly the spares found used here.
 if { [info exists ::env(SPARE_BUDGET_ECO_SPARES)] && $::env(SPARE_BUDGET_ECO_SPARES) != "" } {
   set stream [open $::env(SPARE_BUDGET_ECO_SPARES)]
   set listed [lsort -unique [regexp -all -inline {\S+} [read $stream]]]
@@ -120,7 +120,7 @@ if { [info exists ::env(SPARE_BUDGET_ECO_SPARES)] && $::env(SPARE_BUDGET_ECO_SPA
     lappend failures "the ECO's edit list names [llength $listed] spares and $used_total are used,\
       [llength $unlisted] not listed ([lrange $unlisted 0 4]), [llength $unused] listed but unused ([lrange $unused 0 4])"
   }
-  set eco_note "The ECO's edit list names the same [llength $listed] spares."
+  set eco_note "The ECO's edit lists name the same [llength $listed] spares."
 } elseif { $::env(TARGET_DB) != $::env(SPARE_BUDGET_REFERENCE) } {
   set eco_note "No edit list of the ECO was found to compare with."
 } else {
