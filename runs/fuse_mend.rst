@@ -331,3 +331,111 @@ Not done in rel-s21: the top on option ``revb``, its layer XOR, flat timing,
 scan shift and ``make bad-inputs REVISION=revb``. ``make spare-budget`` ran on
 all three databases (runs/spare_budget.rst: ``revb`` uses 1,073 spares, and
 its edit list names the same ones).
+
+Run rel-s22
+-----------
+
+rel-s22 takes rel-s21's routed option (the first round, scripts of
+``a5d86c9``, rebuilt from the copies' routed database by ``ECO_ROUTE_REUSE=1``
+with the same 1,420 rerouted revision A nets) through a second metal-only round
+on the routed database (``skew.py``, edits in ``eco/revb/skew_revb.json``, commit
+``ca70b36`` and after).
+
+Sign-off STA on rel-s21 (its SS parasitics, OpenSTA with sign-off's Liberty)
+showed where the time was: every path into ``u_arbiter.ahead`` missed by up to
+66.3 ps, while every path from those registers kept 212 ps or more. Their clock
+gate (``_51014_``, its enable tied high by the patch) hung on the macro
+branch's leaf ``clknet_leaf_2_clk`` (238 ps at SS), beside register-tree
+leaves at 309 to 317 ps. The rest of the failing slack, ``u_inflight.pending[31]``
+(-5.2 ps) and ``u_alu.forward[18]`` (-0.2 ps), came from the first round's
+rerouted wires (about 8 ps more launch latency at ``u_inflight.order_read[0]``
+and coupling near the endpoints). Compared with the estimate, the routed
+option's own stages were 10 to 25% slower, with 3 to 30% more capacitance on
+the nets of the worst path; the estimate had judged the wait-count path
++43.5 ps.
+
+The round moves clock pins to later leaves of the unchanged tree and puts
+unused spares on the scan hops whose hold the moves take:
+
+- ``_51014_/CLK`` to ``clknet_leaf_1_clk_regs``: about 75 ps later at SS;
+  into ``u_arbiter.ahead`` +22.1 ps in STA before routing.
+- ``u_inflight.pending[31]/CLK`` to ``clknet_leaf_74_clk_regs`` and
+  ``u_alu.forward[18]/CLK`` to ``clknet_leaf_80_clk_regs``: about 6.5 ps later
+  each.
+- ``u_arbiter.ahead[3][2]/SI``, a BUFx2 and four inverters: its hold from
+  ``u_inflight.key[1][183]`` at FF fell to -48.5 ps with the moved clock
+  (+2.4 ps in STA with the chain).
+- ``u_arbiter.ahead[3][1]/SI``, two inverters: hold from
+  ``u_front.u_fuse.entry_word[324]`` at FF -2.7 ps.
+- ``u_alu.forward[18]/SI``, a BUFx2: hold from its chain neighbour at FF
+  -0.2 ps.
+- ``hold4567/A`` (behind ``scan_in[1]``), a BUFx2, and
+  ``g_queue[1].u_queue.read_addr[4]/SI`` (first register behind
+  ``scan_in[2]``), two inverters: the top's hold from ``scan_in[9]`` and
+  ``scan_in[10]`` to them was -2.6 ps and +0.2 ps at FF (skew-1, below).
+- ``_05175_``, ``eco_revb_917`` and ``net4405`` routed again: the first
+  round's M3 marker, and skew-1's M3 spacings to VSS's via stack at
+  x = 59.1 um.
+
+The moves were judged before routing in STA on the routed option with the
+sign-off parasitics and a wire load of 0.22 fF/um for each new connection.
+Other ways were measured the same way and left: a spare BUFx2 between the
+gate and its first tree buffer gave 75 ps but 50 ps of clock slew at TT on
+the gate's output (limit 60), and the same buffer after the first tree buffer
+gave 52 ps (-13.7 ps into ``ahead``). Spare XNOR2 cells in the clock path were
+not tried in the layout, since the equivalence and clock checks might not pass
+through them.
+
+Three rounds ran (4 threads each; the route takes about 32 minutes and
+reroutes about 210 revision A nets beside the changed ones):
+
+- skew-1 (clock moves, three delay chains, ``_05175_``): ``SIGNOFF FAIL``
+  with 28 checks passed, routing failed on two M3 spacings to VSS
+  (``eco_revb_917`` and ``net4405``). Setup +1.8 ps, hold +4.0 ps. The top on
+  it (not recorded) failed hold in shift and capture at FF, -2.6 ps from
+  ``scan_in[9]`` to ``u_slice0/scan_in[1]``: the slice's fast view asks for
+  7.4 ps more hold at its scan inputs than ``revb_carry``'s (the cause was
+  not traced; the first round's router also rerouted parts of the clock tree,
+  147 of 937 clock nets). Every other check of the top that ran passed (it
+  was stopped before DRC).
+- skew-2 (the two nets added to the reroute list) was stopped in its route
+  when the top's hold miss was read.
+- skew-3 (delays on the scan inputs 1 and 2 added, ``0b2fd90``): the route
+  took 34 minutes and ended with six end-of-line keep-outs on M1 against the
+  pin copies' blockages; 2,857 nets differ from revision A in all.
+
+The sign-off of skew-3 (``signoff run signoff/topaz_slice_revb.toml
+--record``, and ``make revb-top-signoff REVISION=revb`` with ``--record`` on
+the top built from it):
+
+=================== ============================================================
+check               result
+=================== ============================================================
+slice               ``SIGNOFF PASS``, 29 checks; setup +1.8 ps at SS
+                    (``u_inflight.order_read[0]`` to ``u_inflight.pending[28]``,
+                    revision A's path), hold +4.0 ps at FF (revision A's
+                    ``u_front.u_fuse.entry_word[224]/SI``), data slew 265 ps,
+                    clock-pin slew 58.7 ps at TT, 51.0 mW and IR drop 0.49%
+                    (estimates); frozen passes with the three moved clock pins
+                    excepted by name; routing, DRC and LVS pass
+moved registers     STA with the sign-off parasitics at SS: into
+                    ``u_arbiter.ahead`` +25.4 ps, from it +129.4 ps;
+                    ``u_inflight.pending[31]`` +12.0 ps, ``u_alu.forward[18]``
+                    +6.3 ps
+top                 ``SIGNOFF PASS``, 30 checks; setup +30.6 ps, hold +8.2 ps
+                    (FF, shift and capture), +10.6 ps (FF, func), 295.9 mW,
+                    IR drop 1.67% VDD and 1.92% VSS (estimates); frozen against
+                    revision A's top with no change on M1 to M7
+own checks          layer XOR of slice and top: 8 layers differ, none below V1;
+                    flat timing setup +1.8 ps (func, slow), hold +2.2 ps (fast,
+                    every mode); scan shift of the slice passes (every renamed
+                    register on a chain); ``make bad-inputs REVISION=revb`` 15
+                    of 15 fail as expected; ``make spare-budget`` passes
+                    (``revb`` 1,084 spares; it failed once on the round's 11
+                    spares missing from the edit list, and now reads them from
+                    the round's file)
+=================== ============================================================
+
+rel-s22 is not a fresh-clone run: the slice's first round is rel-s21's
+route, rebuilt with ``ECO_ROUTE_REUSE=1``, and the top and its checks ran on
+rel-s19's databases.

@@ -87,3 +87,4 @@ rel-s18,all levels,fresh clone of 0899252 then 7a87f61 (bench); make signoff wit
 rel-s19,all levels,fresh clone of a61797e; slice SLVT swap of ce96482 on the routed database; 64a4809 and 109598e for the metal-only options,"SIGNOFF PASS: distributor 28, slice 28 (after the swap; 26 and setup -2.7 ps before), top 29, revb_carry slice 29; make flat-timing fails hold in shift and capture (-5.1 ps); revb_carry top not run; revb not routed (estimate -34.95 ps)","+0.9 (slice; top +30.5; revb_carry slice +1.0)",0 (slice sign-off),"+6.4 (slice; top +4.0 shift, +11.9 func)",0,0 (sign-off DRC at every level),29810 (slice synthesized),5769.7 (slice),52.07 (slice start),not read,"slice flow 96 (route 75), distributor about 46, top about 123 (to its last ECO), on 15 cores",fuse_mend.rst
 rel-s20,all levels,rel-s19 clone and databases; top scan-enable hold session of 22436c8 on the routed top; bench of 1e74da9; sign-off of every level again with --record,"SIGNOFF PASS: distributor, slice, top, revb_carry slice and top; make flat-timing passes; revb_carry layer XOR, flat timing, scan shift and bad inputs pass; revb estimate -29.15 (d8f3013)","+0.9 (slice; top +30.6; revb_carry slice +1.0)",0 (slice sign-off),"+6.4 (slice; top +4.0 shift, +11.7 func; flat +2.1)",0,0 (sign-off DRC at every level),29810 (slice synthesized),5769.7 (slice),52.07 (slice start),not read,top hold session about 20; sign-off runs 40 to 80 each,fuse_mend.rst
 rel-s21,topaz_slice option revb,rel-s19 slice; revb scripts of 2d91feb and a5d86c9 (select mapped with revision A arrivals; net names with escaped brackets),"ECO route and GDS; SIGNOFF FAIL, 27 passed (slack, routing, record failed); spare budget of all three databases passes","-66.3 (revb slice, 9 endpoints)",-246.4 (revb slice),+4.3 (revb slice),0,0 (sign-off DRC); 1 M3 routing marker,1073 spares used (revb),not read,not read,not read,"patch 2, place 10, estimate 6, ECO route 63, final and GDS 5, sign-off 35",fuse_mend.rst
+rel-s22,topaz_slice and topaz_auc option revb,rel-s21 routed option (first round rebuilt with ECO_ROUTE_REUSE=1); second round on the routed database of ca70b36 and 0b2fd90 (clock pins to later leaves; spare delays on five scan hops; three nets rerouted),"SIGNOFF PASS: revb slice 29, revb top 30 (skew-3; skew-1 failed routing on two M3 spacings and the top's scan-input hold by 2.6 ps); layer XOR, flat timing, scan shift, bad inputs and spare budget pass","+1.8 (revb slice; top +30.6; flat +1.8)",0 (revb slice sign-off),"+4.0 (revb slice; top +8.2 shift, +10.6 func; flat +2.2)",0,0 (sign-off DRC at both levels),1084 spares used (revb),5769.7 (slice),not read,not read,"second round: edits 1, route 32 to 34, final and GDS 5; slice sign-off 31, top build 8, top sign-off 37",fuse_mend.rst

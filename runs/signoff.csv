@@ -22,29 +22,30 @@ topaz_auc,setup_slack_ns,0.030607
 topaz_auc,synth_cells,3443
 topaz_auc,timed_endpoints,20717
 topaz_auc,wire_length_um,402568
-topaz_auc-revb,bench_cycles,8289
+topaz_auc-revb,bench_cycles,1.9262e+06
 topaz_auc-revb,bench_hot_rmws_after_probe,132
-topaz_auc-revb,bench_hot_updates_per_kcycle,1667.8
-topaz_auc-revb,bench_max_age_request_gap,22
-topaz_auc-revb,bench_most_completions_in_cycle,16
-topaz_auc-revb,bench_rmw_per_kcycle,4000
+topaz_auc-revb,bench_hot_updates_per_kcycle,1657
+topaz_auc-revb,bench_max_age_request_gap,23
+topaz_auc-revb,bench_most_completions_in_cycle,64
+topaz_auc-revb,bench_rmw_per_kcycle,3970.7
+topaz_auc-revb,bench_rmw_per_kcycle_lowest_window,3960
 topaz_auc-revb,bench_round_robin_breaks,0
 topaz_auc-revb,bench_row_miss_longest_wait,8
 topaz_auc-revb,bench_sequential_rmw_per_kcycle,2342
 topaz_auc-revb,bench_stride_rmw_per_kcycle,4000
-topaz_auc-revb,cell_area_um2,1631.72
+topaz_auc-revb,cell_area_um2,1637.6
 topaz_auc-revb,core_area_um2,80618.8
 topaz_auc-revb,die_area_um2,81924.2
 topaz_auc-revb,excepted_endpoints,28
 topaz_auc-revb,exceptions,19
-topaz_auc-revb,hold_slack_ns,0.008815
+topaz_auc-revb,hold_slack_ns,0.008189
 topaz_auc-revb,max_delays_ns,0.5
 topaz_auc-revb,period_ns,1
-topaz_auc-revb,power_mw,293.41
-topaz_auc-revb,setup_slack_ns,0.020793
+topaz_auc-revb,power_mw,295.853
+topaz_auc-revb,setup_slack_ns,0.030607
 topaz_auc-revb,synth_cells,3443
-topaz_auc-revb,timed_endpoints,20759
-topaz_auc-revb,wire_length_um,404657
+topaz_auc-revb,timed_endpoints,20729
+topaz_auc-revb,wire_length_um,402568
 topaz_auc-revb_carry,bench_cycles,1.92631e+06
 topaz_auc-revb_carry,bench_hot_rmws_after_probe,132
 topaz_auc-revb_carry,bench_hot_updates_per_kcycle,1657
@@ -112,28 +113,29 @@ topaz_slice,setup_slack_ns,0.000928
 topaz_slice,synth_cells,29810
 topaz_slice,timed_endpoints,43068
 topaz_slice,wire_length_um,227962
-topaz_slice-revb,bench_cycles,8289
+topaz_slice-revb,bench_cycles,1.9262e+06
 topaz_slice-revb,bench_hot_rmws_after_probe,132
-topaz_slice-revb,bench_hot_updates_per_kcycle,1667.8
-topaz_slice-revb,bench_max_age_request_gap,22
-topaz_slice-revb,bench_most_completions_in_cycle,16
-topaz_slice-revb,bench_rmw_per_kcycle,4000
+topaz_slice-revb,bench_hot_updates_per_kcycle,1657
+topaz_slice-revb,bench_max_age_request_gap,23
+topaz_slice-revb,bench_most_completions_in_cycle,64
+topaz_slice-revb,bench_rmw_per_kcycle,3970.7
+topaz_slice-revb,bench_rmw_per_kcycle_lowest_window,3960
 topaz_slice-revb,bench_round_robin_breaks,0
 topaz_slice-revb,bench_row_miss_longest_wait,8
 topaz_slice-revb,bench_sequential_rmw_per_kcycle,2342
 topaz_slice-revb,bench_stride_rmw_per_kcycle,4000
-topaz_slice-revb,cell_area_um2,5718.32
+topaz_slice-revb,cell_area_um2,5769.73
 topaz_slice-revb,core_area_um2,11042.5
 topaz_slice-revb,die_area_um2,11512.8
 topaz_slice-revb,excepted_endpoints,0
 topaz_slice-revb,exceptions,3
-topaz_slice-revb,hold_slack_ns,0.00152
+topaz_slice-revb,hold_slack_ns,0.004049
 topaz_slice-revb,period_ns,1
-topaz_slice-revb,power_mw,50.4315
-topaz_slice-revb,setup_slack_ns,0.00197
-topaz_slice-revb,synth_cells,29838
+topaz_slice-revb,power_mw,50.9976
+topaz_slice-revb,setup_slack_ns,0.001764
+topaz_slice-revb,synth_cells,30205
 topaz_slice-revb,timed_endpoints,43344
-topaz_slice-revb,wire_length_um,252680
+topaz_slice-revb,wire_length_um,251682
 topaz_slice-revb_carry,bench_cycles,1.92631e+06
 topaz_slice-revb_carry,bench_hot_rmws_after_probe,132
 topaz_slice-revb_carry,bench_hot_updates_per_kcycle,1657

@@ -20,13 +20,17 @@ on its routed database. rel-s20 added the top's scan-enable hold session of
 `22436c8` on the top's routed database and the 16-seed workload run of
 `1e74da9`, and ran the sign-off of every level and of `revb_carry` again
 (with `--record`). rel-s21 then drew option `revb` from the same slice with
-the scripts of `a5d86c9`, routed it and ran its sign-off (not signed off).
+the scripts of `a5d86c9` and routed it (setup -66.3 ps). rel-s22 took that
+routed option through a second metal-only round on its routed database (clock
+pins moved to later leaves of the unchanged tree, spare delays on five scan
+hops, three nets routed again; `skew.py` and `eco/revb/skew_revb.json` of
+`0b2fd90`), and signed off its slice and the top on it (with `--record`).
 
 | level | revision A | revision B |
 |---|---|---|
-| `topaz_slice` | signed off: `SIGNOFF PASS`, 27 checks passed (the lock check had no lock beside the clone at its start, and passed in a run of its own after), record written; setup +0.9 ps (SS), hold +6.4 ps (FF), 50.5 mW and IR drop 0.49% (estimates) (rel-s20) | `revb_carry`: `SIGNOFF PASS`, 29 checks, record written; setup +1.0 ps, hold +6.1 ps, 58 spares used (rel-s20). `revb`: routed and not signed off, `SIGNOFF FAIL` (run rel-s21, scripts of `a5d86c9`, on rel-s19's slice): setup -66.3 ps (SS, 9 endpoints), M3 spacing marker; 27 checks passed, failed slack, routing and record; see Open |
+| `topaz_slice` | signed off: `SIGNOFF PASS`, 27 checks passed (the lock check had no lock beside the clone at its start, and passed in a run of its own after), record written; setup +0.9 ps (SS), hold +6.4 ps (FF), 50.5 mW and IR drop 0.49% (estimates) (rel-s20) | `revb_carry`: `SIGNOFF PASS`, 29 checks, record written; setup +1.0 ps, hold +6.1 ps, 58 spares used (rel-s20). `revb`: `SIGNOFF PASS`, 29 checks, record written; setup +1.8 ps (SS), hold +4.0 ps (FF), 51.0 mW (estimate), 1,084 spares used (rel-s22) |
 | `topaz_dist` | signed off: `SIGNOFF PASS`, 27 checks passed (lock as for the slice), record written; setup +21.0 ps, hold +1.2 ps (rel-s20) | not changed |
-| `topaz_auc` | signed off: `SIGNOFF PASS`, 29 checks, record written; setup +30.6 ps (SS), hold +11.7 ps (FF, func), +4.0 ps (FF, shift and capture), 293.9 mW, IR drop 1.66% VDD and 1.90% VSS (estimates) (rel-s20) | `revb_carry`: `SIGNOFF PASS`, 30 checks, record written; setup +30.6 ps, hold +4.0 ps (FF, shift), 293.9 mW, every cell, pin and wire of revision A kept (frozen, M1 to M7) (rel-s20). `revb`: not built |
+| `topaz_auc` | signed off: `SIGNOFF PASS`, 29 checks, record written; setup +30.6 ps (SS), hold +11.7 ps (FF, func), +4.0 ps (FF, shift and capture), 293.9 mW, IR drop 1.66% VDD and 1.90% VSS (estimates) (rel-s20) | `revb_carry`: `SIGNOFF PASS`, 30 checks, record written; setup +30.6 ps, hold +4.0 ps (FF, shift), 293.9 mW, every cell, pin and wire of revision A kept (frozen, M1 to M7) (rel-s20). `revb`: `SIGNOFF PASS`, 30 checks, record written; setup +30.6 ps, hold +8.2 ps (FF, shift and capture), +10.6 ps (FF, func), 295.9 mW, IR drop 1.67% VDD and 1.92% VSS (estimates), frozen M1 to M7 (rel-s22) |
 | release 1.0 | released before the mend (commit `177dce6`); its figures describe the design before the mend | as revision A |
 
 The own checks on rel-s20: `make flat-timing` passes (setup +0.9 ps in func
@@ -36,12 +40,16 @@ difference below V1, flat timing with setup +1.0 ps and hold +2.2 ps, scan
 shift of the slice) and `make bad-inputs REVISION=revb_carry` (15 of 15 bad
 inputs fail as expected). From rel-s19 on the same partition databases: `make
 targets` and `make scan-shift` pass at every level, `make fourstate` passes,
-and `make spare-budget` ran on revision A and `revb_carry`; on rel-s21 it ran
-on revision A and both options (runs/spare_budget.rst, `revb` 1,073 spares).
+and `make spare-budget` ran on revision A and `revb_carry`. On rel-s22 the
+option's checks pass for `revb` (layer XOR of slice and top with no difference
+below V1, flat timing with setup +1.8 ps and hold +2.2 ps, scan shift of the
+slice), `make bad-inputs REVISION=revb` has 15 of 15 bad inputs fail as
+expected, and `make spare-budget` passes on revision A and both options
+(runs/spare_budget.rst, `revb` 1,084 spares).
 
 Everything below about release 1.0, clean-1, clean-2, rel-s14, rel-s15 and
 revb-copies-4, and the target table's figures except where a row names
-rel-s18, rel-s19, rel-s20 or rate-16, describes the design before the fuse-buffer
+rel-s18, rel-s19, rel-s20, rel-s22 or rate-16, describes the design before the fuse-buffer
 mend; the table above gives the mended design's sign-off figures.
 
 Release 1.0 is the repository at `177dce6`, whose build inputs are those of
@@ -128,37 +136,35 @@ passing results.
 | four-state outputs after reset | no unknown control output | none | `make fourstate` on `1ff8ee5` |
 | scan shift | every chain shifts | every chain of the three levels | `make scan-shift-LEVEL`, final databases (clean-2 at the top) |
 | revision B bench | every revision A run and the new cases pass | change 2 alone 13 of 13, both changes 14 of 14 | `make -f eco/revb/revb.mk bench` on `1e74da9` (16-seed workload run) |
-| revision B, slice | SIGNOFF PASS | PASS, 30 checks: setup +2.0 ps (SS), hold +1.5 ps (FF), slew 296 ps, M1 wire 0 um, 2,469 nets rerouted | revb-copies-4 (recorded), runs/revb_eco.rst |
-| revision B, top | SIGNOFF PASS | PASS, 30 checks: setup +20.8 ps (SS), hold +8.8 ps (FF, shift), +12.0 ps (FF, func), 293.4 mW, IR 1.65% VDD, 1.90% VSS, frozen against clean-2 | clean-2 with revb-copies-4 (recorded), runs/revb_top.rst |
-| layer XOR, revision A against B | no difference below V1 | PASS at the slice and at the top: M2 to M5 and V1 to V4 differ, no layer below V1 | `make xor-LEVEL` on revb-copies-4, runs/revb_eco.rst |
-| flat timing with revision B slices | 0 ps | setup +7.2 ps (func, slow), hold +1.4 ps (fast, every mode) | `make flat-timing-revb` on clean-2 with revb-copies-4, runs/flat_timing_revb/ |
+| revision B, slice | SIGNOFF PASS | PASS, 29 checks: setup +1.8 ps (SS), hold +4.0 ps (FF), slew 265 ps, clock-pin slew 58.7 ps, M1 wire 0 um, 2,857 nets rerouted | rel-s22 (recorded), runs/fuse_mend.rst |
+| revision B, top | SIGNOFF PASS | PASS, 30 checks: setup +30.6 ps (SS), hold +8.2 ps (FF, shift and capture), +10.6 ps (FF, func), 295.9 mW, IR 1.67% VDD, 1.92% VSS (estimates), frozen against revision A's top | rel-s22 (recorded), runs/fuse_mend.rst |
+| layer XOR, revision A against B | no difference below V1 | PASS at the slice and at the top: M2 to M5 and V1 to V4 differ, no layer below V1 | `make xor-LEVEL REVISION=revb` on rel-s22 |
+| flat timing with revision B slices | 0 ps | setup +1.8 ps (func, slow), hold +2.2 ps (fast, every mode) | `make flat-timing-revb` on rel-s22, runs/flat_timing_revb/ |
 
 Open:
-- Option `revb` is not signed off on the mended slice. With the scripts of
-  `a5d86c9` (the select behind the grant mapped with revision A's arrivals)
-  on rel-s19's slice, its placement model ends at -37.4 ps and the estimate on
-  its global routes at -4.34 ps, and the routed option (run rel-s21) ends in
-  `SIGNOFF FAIL` with 27 checks passed: setup -66.3 ps at SS on 9 endpoints
-  (TNS -246.4 ps; revision A's `u_inflight.pending[31]` among them at -5.2 ps
-  after 1,420 of its nets were rerouted), one M3 spacing marker between
-  `_05175_` and `VDD` left by the ECO route, and the record check against
-  the stale revb-copies-4 rows. Equivalence, bench and gate-level simulation
-  pass. The worst paths run
-  from the new wait-count registers and from `bk_credit_q` through the
-  patch's early logic, whose x1 spares drive nets of 16 to 20 fF between
-  clusters, into `u_arbiter.ahead`; the cut nets that the grant selects arrive
-  from 900 to 1,050 ps, as late as the grant. Both the model and the estimate
-  were optimistic against sign-off (runs/fuse_mend.rst, section Run rel-s21).
-  Revision A's own slack in the slice (+0.9 ps) bounds every option's setup.
-- The top on option `revb` has not been built.
+- Option `revb` closes only with the second round on its routed database:
+  the first round (scripts of `a5d86c9`) leaves setup -66.3 ps into
+  `u_arbiter.ahead`, because the patch's early logic runs on x1 spares
+  between clusters, and its placement model and global-route estimate were
+  optimistic by 32 and 62 ps (runs/fuse_mend.rst, sections Run rel-s21 and
+  Run rel-s22). The round's edits name instances and nets of this layout, so
+  a new revision A layout needs them worked out again.
+- Option `revb`'s margins are thin: hold +4.0 ps in the slice (revision A's
+  own path) and setup +1.8 ps (revision A's `u_inflight.pending[28]`); the
+  moved registers keep +25.4 ps (`u_arbiter.ahead`), +12.0 ps and +6.3 ps at
+  SS in STA with the sign-off parasitics. The slice's fast view asks for more
+  hold at its scan inputs than `revb_carry`'s, which the spare delays on scan
+  inputs 1 and 2 answer; that cause was not traced further.
 - The slice keeps +0.9 ps of setup (`u_inflight.order_read` to
-  `u_inflight.pending`), and `revb_carry` +1.0 ps.
+  `u_inflight.pending`), `revb_carry` +1.0 ps and `revb` +1.8 ps.
 - Scripts and data of ECOs that the mended layout no longer needs: the lifting
   of `net3382` by `REVB_LIFTED_NETS` (now empty) in the revision B route ran
   last on the slice of `944b1d1` (revb-copies-4 of `aac3d2d`).
-- rel-s20 is not one uninterrupted `make signoff` from a fresh clone: the
-  top's scan-enable hold session and the sign-off runs were added to rel-s19's
-  databases. Release 1.1 has not been run.
+- rel-s20 and rel-s22 are not one uninterrupted `make signoff` from a fresh
+  clone: the top's scan-enable hold session, option `revb`'s second round and
+  the sign-off runs were added to rel-s19's databases (rel-s22's first round
+  was rebuilt from rel-s21's routed copies with `ECO_ROUTE_REUSE=1`). Release
+  1.1 has not been run.
 - The workload run now takes about 140 s of the bench's 142 s on RTL, and
   several minutes at gate level and in the revision B bench (549 s at -O0,
   under its 900 s time-out), well over the 40 s that sign-off suggests for all
@@ -169,9 +175,10 @@ Also open, from before the mend:
   `eco_clock.tcl`, because the flow's rebalance on the first global route
   misplaced one branch by about 90 ps. The flow itself still balances on
   global routes.
-- Revision B's slice keeps 2.0 ps of setup at SS (revb-copies-4). Its
-  route left two router markers against the pin copies' own blockages, which
-  the real cells lack; sign-off's routing, DRC and LVS pass.
+- The ECO routes end with router markers against the pin copies' own
+  blockages, which the real cells lack (two in revb-copies-4, six end-of-line
+  keep-outs on M1 in rel-s22's second round); sign-off's routing, DRC and LVS
+  pass.
 - The AXI4-Lite register reset now drops the transfers at two `clk_reg`
   edges (interface specification, section Resets), where the plan's first
   reading named one.
