@@ -201,7 +201,7 @@ Also open, from before the mend:
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`) |
 | `flow/` | OpenROAD-flow-scripts configurations and the project's Tcl hooks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `eco/` | revision B changes as RTL and bench patches, their bench runs and trial synthesis |
+| `eco/` | revision B changes as RTL and bench patches, their bench runs and trial synthesis, and the edits of option `revb`'s second round on its routed database (`skew_revb.json`) |
 | `doc/` | specification, interface, constraints notes, protocol models, design review |
 | `runs/` | run table, run records, the release runs' excerpts (`release_1.0.txt`) and layout pictures (the routed slice in `topaz_slice_routed.png`) |
 | `scripts/` | the project's own checks: floorplan, target checks, four-state and scan shift simulations, flat timing |
