@@ -230,8 +230,8 @@ The function checks run beside the rest and take longest (20 minutes of the
 22 that `make ci` took at `5527439` on an idle machine), because the workload
 run's 16 traffic seeds take 140 s on RTL and the mutant check repeats it.
 At `a5d86c9`, from a fresh clone with an empty HOME, it passed in 31 minutes
-beside a sign-off run on 8 threads, and at `0351042` in 27 minutes beside a
-sign-off run and the bad-input checks.
+beside a sign-off run on 8 threads, and at `0351042` in 27 minutes on an otherwise idle
+machine.
 
 The full build, which CI does not run (about six hours on 15 cores for
 revision A by the step times in runs/runs.csv, and about two more for
