@@ -155,6 +155,8 @@ Open:
   SS in STA with the sign-off parasitics. The slice's fast view asks for more
   hold at its scan inputs than `revb_carry`'s, which the spare delays on scan
   inputs 1 and 2 answer; that cause was not traced further.
+- `skew.py` repeats the six-line pin reconnection of `edit.py`; it was left
+  so, since `edit.py` is part of the signed-off first round.
 - The slice keeps +0.9 ps of setup (`u_inflight.order_read` to
   `u_inflight.pending`), `revb_carry` +1.0 ps and `revb` +1.8 ps.
 - Scripts and data of ECOs that the mended layout no longer needs: the lifting
